@@ -1,0 +1,418 @@
+Firebrickle-IPE interface
+=========================
+
+Firebrickle-IPE is seen from outside through six groups of ports: the block
+parameter link from the entropy decoder, the prediction link to
+reconstruction, an AXI4 master to memory, an AXI4-Lite slave for the frame
+registers, the clock and reset pins, and the scan pins. This page gives what
+you need to drive and check each of them. The behaviour behind the ports is
+in the specification.
+
+Ports
+-----
+
+Every input is registered at the boundary and every output comes from a
+register, so no combinational path runs from an input to an output. Ready
+and valid outputs are additionally forced low while the logic behind them
+is in reset (see Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     - 
+     - Core clock, 1.0 GHz; 100 MHz in shift mode
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset, active low
+   * - ``ctrl_rst_n``
+     - in
+     - async
+     - Control reset, active low
+   * - ``ctrl_clken``
+     - in
+     - ``clk_core``
+     - Control clock phase: high in the core cycle two cycles before each
+       ``clk_ctrl`` rising edge
+   * - ``bp_valid``, ``bp_ready``, ``bp_data[127:0]``
+     - in, out, in
+     - ``clk_core``
+     - Block parameter beats
+   * - ``bp_hp_valid``, ``bp_hp[1:0]``
+     - out
+     - ``clk_core``
+     - High-precision flags for the next delta beat, one cycle pulse
+   * - ``pred_valid``, ``pred_ready``, ``pred_data[63:0]``, ``pred_last``
+     - out, in, out, out
+     - ``clk_core``
+     - Predicted pixels; ``pred_last`` marks the last beat of a block
+   * - ``m_axi_ar*``, ``m_axi_r*``, ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``
+     - 
+     - ``clk_core``
+     - AXI4 master, 128-bit data, 32-bit address
+   * - ``s_axil_*``
+     - 
+     - ``clk_ctrl``
+     - AXI4-Lite slave, 32-bit data, 12-bit address
+   * - ``ctrl_irq``
+     - out
+     - ``clk_ctrl``
+     - Interrupt, active high level
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 
+     - Scan test mode and shift enable; both 0 in functional use
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - ``clk_shift``
+     - Scan chains
+
+AXI4 master signals present: ``araddr[31:0]``, ``arlen[7:0]``,
+``arvalid``, ``arready``, ``rdata[127:0]``, ``rresp[1:0]``, ``rlast``,
+``rvalid``, ``rready``, ``awaddr[31:0]``, ``awlen[7:0]``, ``awvalid``,
+``awready``, ``wdata[127:0]``, ``wlast``, ``wvalid``, ``wready``,
+``bresp[1:0]``, ``bvalid``, ``bready``. The signals left out take their
+AXI4 defaults: one ID (0), full-width beats (16 bytes), INCR bursts, all
+write strobes set, normal non-secure data access.
+
+AXI4-Lite signals present: ``awaddr[11:0]``, ``awvalid``, ``awready``,
+``wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``, ``wready``, ``bresp[1:0]``,
+``bvalid``, ``bready``, ``araddr[11:0]``, ``arvalid``, ``arready``,
+``rdata[31:0]``, ``rresp[1:0]``, ``rvalid``, ``rready``.
+
+Block parameter link
+--------------------
+
+The entropy decoder sends each block of a frame, in decoding order, as a
+header beat, followed by delta beats where the block has new vectors. A
+beat is transferred in a cycle in which ``bp_valid`` and ``bp_ready`` are
+both high. Bits 1:0 give the kind of beat. Unused bits must be zero.
+
+Header beat (kind 1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - kind
+     - 1
+   * - 2
+     - is_inter
+     - 1 for an inter block, 0 for an intra block
+   * - 3
+     - last
+     - 1 on the last block of the frame
+   * - 7:4
+     - bsize
+     - Block size in the format's order: 0 4x4, 1 4x8, 2 8x4, 3 8x8, 4
+       8x16, 5 16x8, 6 16x16, 7 16x32, 8 32x16, 9 32x32, 10 32x64, 11 64x32,
+       12 64x64 (width x height)
+   * - 16:8
+     - mi_row
+     - Row of the block's top left 8x8 unit
+   * - 25:17
+     - mi_col
+     - Column of the block's top left 8x8 unit
+   * - 27:26
+     - ref0
+     - First reference: 1 LAST, 2 GOLDEN, 3 ALTREF; 0 for an intra block
+   * - 29:28
+     - ref1
+     - Second reference of a compound block, 0 for a single-reference block
+   * - 31:30
+     - filter
+     - 0 regular, 1 smooth, 2 sharp, 3 bilinear
+   * - 39:32
+     - modes
+     - Inter mode of each sub-block, two bits each (sub-block 0 in 33:32):
+       0 NEARESTMV, 1 NEARMV, 2 ZEROMV, 3 NEWMV. A block of 8x8 or larger
+       uses 33:32 alone. A 4x8 block uses sub-blocks 0 and 1, an 8x4 block 0
+       and 2, a 4x4 block all four.
+   * - 48:40
+     - tile_start
+     - First 8x8 column of the block's tile
+   * - 57:49
+     - tile_end
+     - One past the last 8x8 column of the block's tile
+
+Delta beat (kind 2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - kind
+     - 2
+   * - 3:2
+     - sub
+     - Sub-block index, 0 for blocks of 8x8 and larger
+   * - 19:4
+     - delta0_row
+     - Vector difference of the first reference, rows, 1/8 pel, two's
+       complement
+   * - 35:20
+     - delta0_col
+     - Same, columns
+   * - 51:36
+     - delta1_row
+     - Vector difference of the second reference, 0 if single
+   * - 67:52
+     - delta1_col
+     - Same, columns
+
+A block of 8x8 or larger with mode NEWMV is followed by one delta beat. A
+smaller block is followed by one delta beat for each of its sub-blocks in
+the mode NEWMV, in increasing sub-block order. Blocks in other modes, and
+intra blocks, have no delta beat.
+
+Before each delta beat the engine reports on ``bp_hp`` whether the
+high-precision bit is coded for each reference: ``bp_hp[0]`` for the first
+reference, ``bp_hp[1]`` for the second (0 for a single-reference block).
+``bp_hp_valid`` is high for exactly one cycle for each delta beat that the
+engine expects. The entropy decoder must wait for that pulse before it
+sends the delta beat. The pulse comes at most 64 core cycles after the
+header beat, or after the previous delta beat of the same block, was
+transferred, provided that ``pred_ready`` and the AXI4 slave do not stall
+the engine for longer than its queues absorb. A delta beat sent early is
+still accepted in order, but the entropy decoder cannot know the flag at
+that time.
+
+``bp_ready`` is low while no frame is active (see Frame control), so blocks
+of a frame can be queued before software starts it.
+
+Prediction link
+---------------
+
+For each inter block, the engine sends the predicted luma block, then the
+blue-difference block, then the red-difference block. Intra blocks give no
+beats. Each plane's block is cut into prediction units: the whole plane
+block, except that a block smaller than 8x8 has four 4x4 luma units in
+sub-block order (top left, top right, bottom left, bottom right) and one
+4x4 unit in each chroma plane. A unit whose block uses a scaled reference
+(either reference of a compound block) is cut further into pieces of at
+most 32x32 pixels in raster order. An unscaled unit is one piece.
+
+Within a piece, the beats go in strips of four columns from left to right,
+and within a strip from the top down, two rows a beat:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits of ``pred_data``
+     - Pixel
+   * - 7:0, 15:8, 23:16, 31:24
+     - Row r, columns c, c+1, c+2, c+3
+   * - 39:32, 47:40, 55:48, 63:56
+     - Row r+1, columns c to c+3
+
+``pred_last`` is high on the last beat of a block's last chroma piece. Every
+block size gives whole beats. ``pred_ready`` may be held low for any time;
+the engine then stalls.
+
+Frame registers
+---------------
+
+Registers are 32 bits wide and word aligned. Writes with some byte strobes
+low update only the enabled bytes. Fields not listed read as zero and
+ignore writes. An access to an address not listed completes with SLVERR,
+and a read of it returns zero.
+
+The frame registers (0x010 to 0x09C) are double buffered. Software writes
+the next frame's values at any time; they take effect only when a frame
+starts, when the engine copies all of them at once. Writes during a frame
+therefore never change the frame in flight, and reading a register returns
+the value last written, not the one in use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 58
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - bit 0 START (write 1 to start a frame, reads 0), bit 1 IRQ_EN
+   * - 0x004
+     - STATUS
+     - RO / W1C
+     - bit 0 BUSY (a frame is active), bit 1 DONE (sticky, write 1 to
+       clear), bit 2 AXI_ERR (sticky, write 1 to clear: a read or write
+       response other than OKAY), bit 3 START_PENDING
+   * - 0x008
+     - ID
+     - RO
+     - 0x49504501
+   * - 0x010
+     - FRAME_SIZE
+     - RW
+     - 12:0 luma width, 28:16 luma height, in pixels, 8 to 4096 and 8 to
+       2304
+   * - 0x014
+     - FRAME_FLAGS
+     - RW
+     - bit 0 allow_high_precision_mv, bit 1 use_prev_frame_mvs, bits 6:4
+       sign bias of LAST, GOLDEN and ALTREF
+   * - 0x018
+     - MV_BASE
+     - RW
+     - Current frame vector buffer, 512-byte aligned (bits 8:0 read 0)
+   * - 0x01C
+     - PREV_MV_BASE
+     - RW
+     - Previous frame vector buffer, 512-byte aligned
+   * - 0x040 + 0x20 (k-1)
+     - REFk_Y_BASE
+     - RW
+     - Luma plane of reference k (1 LAST, 2 GOLDEN, 3 ALTREF), 16-byte
+       aligned (bits 3:0 read 0)
+   * - 0x044 + 0x20 (k-1)
+     - REFk_U_BASE
+     - RW
+     - Blue-difference plane, 16-byte aligned
+   * - 0x048 + 0x20 (k-1)
+     - REFk_V_BASE
+     - RW
+     - Red-difference plane, 16-byte aligned
+   * - 0x04C + 0x20 (k-1)
+     - REFk_STRIDE
+     - RW
+     - 15:0 luma stride, 31:16 chroma stride, in bytes, multiples of 16
+   * - 0x050 + 0x20 (k-1)
+     - REFk_SIZE
+     - RW
+     - 12:0 luma width, 28:16 luma height of the reference
+   * - 0x054 + 0x20 (k-1)
+     - REFk_SCALE
+     - RW
+     - 15:0 xScale, 31:16 yScale: (reference size << 14) / frame size,
+       truncated, as the format computes them; 16384 when unscaled
+
+Frame control
+-------------
+
+Writing CTRL with START set while no frame is active copies the frame
+registers to the core, sets BUSY, and opens ``bp_ready`` two to six core
+cycles later. Writing START while a frame is active sets START_PENDING, and
+the next frame then starts as soon as the current one completes, with the
+register values at that time. A frame completes when the last block's last
+beat has been transferred on the prediction link and every vector
+write-back has its response; DONE is then set and BUSY cleared. The
+interrupt ``ctrl_irq`` is high while IRQ_EN is set and DONE or AXI_ERR is
+set.
+
+Where requests meet on one register:
+
+* A write and a read accepted in the same cycle are ordered write first
+  when they name the same register, so the read returns the new value.
+* Writing 1 to DONE in the cycle in which the engine sets it leaves it set.
+* A START written while START_PENDING is already set has no further effect.
+
+Memory layout
+-------------
+
+Reference planes are raster, one byte a pixel, with the stride of REFk_STRIDE.
+Chroma planes are ``(width + 1) / 2`` by ``(height + 1) / 2``. The engine
+reads only within each plane, and pixels outside it are taken from the
+nearest edge pixel.
+
+Vector buffers hold one 64-bit word for each 8x8 unit, grouped by
+superblock. The superblock in row R and column C of the frame's 64x64 grid
+starts at ``base + (R * superblock_columns + C) * 512``, where
+``superblock_columns = (width + 63) / 64``, and its 8x8 unit in row r and
+column c is the word at byte ``(8 r + c) * 8``. The word is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 14:0
+     - First vector, rows, 1/8 pel, two's complement
+   * - 29:15
+     - First vector, columns
+   * - 44:30
+     - Second vector, rows
+   * - 59:45
+     - Second vector, columns
+   * - 61:60
+     - First reference (0 intra)
+   * - 63:62
+     - Second reference (0 none)
+
+For a block smaller than 8x8 the stored vectors are those of its bottom
+right sub-block. Words of 8x8 units outside the frame are written with
+unspecified values. The engine writes every superblock of the frame as one
+32-beat burst to MV_BASE, and reads the previous frame's superblocks, and
+rows 5 and 6 of the current frame's superblocks above, from the two
+buffers.
+
+AXI4 master
+-----------
+
+All reads use ID 0, so their data returns in request order. The engine
+keeps up to 32 read bursts outstanding and one write burst at a time. A
+read burst is one row of a reference window, split in two where it would
+cross a 4 KB boundary, or a part of a vector buffer. Writes are whole
+superblocks of vectors. A read of vectors from the current frame's buffer
+is issued only after every write burst issued before it has received its
+response, so it always returns data written in the same frame.
+
+A response other than OKAY sets AXI_ERR; the data are used as returned and
+the frame continues.
+
+Resets
+------
+
+Both resets are asserted asynchronously at the pins and act on the logic
+synchronously, at the first rising edge of their domain's clock after the
+pin falls, through a three-flop synchronizer. ``ctrl_clken`` must keep
+toggling while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``core_rst_n``
+     - The engine, the block parameter, prediction and AXI4 ports, a frame
+       in flight (BUSY falls, DONE is not set)
+     - The frame registers, CTRL and STATUS bits other than BUSY, the
+       AXI4-Lite port
+   * - ``ctrl_rst_n``
+     - The frame registers (to zero, with every REFk_SCALE at 16384),
+       CTRL, DONE, AXI_ERR, START_PENDING, the interrupt, the AXI4-Lite
+       port
+     - The engine and a frame in flight, which completes with the values
+       copied at its start; its completion is then not recorded in DONE
+
+The minimum assertion length is 4 core cycles for ``core_rst_n`` and 4
+``ctrl_clken`` pulses for ``ctrl_rst_n``. The first transfer after a reset
+can be made in the first cycle after the reset ends: ports open at most
+four core cycles (core reset) or two control cycles (control reset) after
+the pin rises, and a transfer offered before that simply waits.
+
+No port accepts or offers a transfer while the logic behind it is in reset.
+The AXI4 fabric shares ``core_rst_n``, so outstanding AXI4 transactions are
+abandoned with the core.
