@@ -186,11 +186,12 @@ reference, ``bp_hp[1]`` for the second (0 for a single-reference block).
 ``bp_hp_valid`` is high for exactly one cycle for each delta beat that the
 engine expects. The entropy decoder must wait for that pulse before it
 sends the delta beat. The pulse comes at most 64 core cycles after the
-header beat, or after the previous delta beat of the same block, was
-transferred, provided that ``pred_ready`` and the AXI4 slave do not stall
-the engine for longer than its queues absorb. A delta beat sent early is
-still accepted in order, but the entropy decoder cannot know the flag at
-that time.
+header beat, or the previous delta beat of the same block, was transferred.
+Two waits come on top of that bound: a full job queue, while reconstruction
+holds ``pred_ready`` low or the lanes are behind, and, for the first block
+of a superblock, the load of that superblock's context over AXI4 when it
+was not prefetched. A delta beat sent early is still accepted in order,
+but the entropy decoder cannot know the flag at that time.
 
 ``bp_ready`` is low while no frame is active (see Frame control), so blocks
 of a frame can be queued before software starts it.

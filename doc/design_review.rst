@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work by readers who had no
+part in it, working concrete cases through it: ordinary operation, limits
+and mode changes, and the budgets. A second reading later worked two more
+cases through the clocking and the context memories. Every finding below
+was fixed in the plan before the RTL was written; the last column names
+the bench run (``+test=...``, see the verification plan) or the flow run in
+``runs/`` that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With one piece per window half and 8 reads outstanding at 80 cycles
+       of latency, the design mix reached 310 to 540 pixels per 1,000
+       cycles against 747. The AXI4 load is about 0.67 beats per pixel, half
+       the read channel.
+     - serious
+     - Window halves hold batches of pieces, each with its own ready flag.
+       The fetcher keeps 32 reads outstanding and works a batch ahead.
+     - ``workload`` (prints ``pixels_per_kcycle``), ``fetch_bound``
+   * - DR-2
+     - One word a column for each of two rows above could not hold the -3
+       row and column candidates of 16x16 and larger blocks, nor the bottom
+       sub-block vectors that a block smaller than 8x8 takes from its
+       neighbour above.
+     - serious
+     - The motion rows hold the row directly above at two words a column.
+       Rows two and three above are read back from the written vectors.
+       Left and in-superblock context are three columns deep.
+     - ``context``, ``sizes``
+   * - DR-3
+     - The entropy decoder cannot parse a NEWMV delta without knowing
+       whether the best candidate is under 8 pixels, and the link was one
+       way.
+     - serious
+     - Header beat first, flags returned on ``bp_hp_valid`` and ``bp_hp``
+       within a stated latency, then the delta beat, per sub-block.
+     - ``hp``
+   * - DR-4
+     - A lane alternating references took 184 cycles for a 16x16 compound
+       block with 4 lanes, twice the stated rate.
+     - serious
+     - Two filter pipes per lane, both references read and aligned in the
+       same cycle, the second pipe gated off for single-reference blocks.
+     - ``workload``, ``sizes``
+   * - DR-5
+     - Resets acting only on clock edges left flops random behind a closed
+       gate or a stopped ``ctrl_clken``. A reset asserting during a
+       handshake let the entropy decoder count a dropped beat.
+     - serious
+     - Reset ORed into every functional clock-gate enable, ``ctrl_clken``
+       kept toggling during resets, ready and valid outputs gated by the
+       reset, synchronizer flops outside the scan chains.
+     - ``reset_core``, ``reset_ctrl``, ``reset_both``, gate-level runs of
+       the sign-off
+   * - DR-6
+     - A 25 ps frozen margin was smaller than the kit update's cost on one
+       path (30 to 45 ps for a four-input AOI, 19 ps for an SLVT flop).
+     - serious
+     - No SLVT flops or clock gates. The kit derivation script is written
+       early and every closure run is also timed as a trial ECO.
+     - Trial-ECO timing in ``runs/``, the ``ipe_eco`` sign-off
+   * - DR-7
+     - A registered ``ctrl_clken`` asserted one cycle ahead put
+       ``clk_ctrl`` a core cycle late, and an unregistered one made the gate
+       a port register 270 ps early.
+     - serious
+     - ``ctrl_clken`` asserted two core cycles ahead and registered at the
+       boundary; the register drives the gate enable.
+     - ``regs`` (AXI4-Lite master on its own 500 MHz clock), port skew in
+       the ``func`` sign-off
+   * - DR-8
+     - The window read budget left out the wire to a central aligner and
+       underrated a five-level alignment.
+     - minor
+     - Budget restated at about 765 ps, with aligners at the centre of
+       their reference's bank pairs.
+     - Placed and routed slack of the window read path in ``runs/``
+   * - R2-1
+     - In a frame wider than one superblock, the read-back of rows two and
+       three above could return an older frame's vectors, because AXI4 does
+       not order a read after a write and the plan held the read back only
+       for frames one superblock wide. A 16x16 block at a superblock-row top
+       then ranks a stale -3 candidate.
+     - serious
+     - At every width the read-back is issued only after every earlier
+       write burst has its response, and it is requested only after the
+       write-back of the superblock above. It reads columns -3 to +7 only.
+     - ``context`` (slow write responses, fast intra superblocks)
+   * - R2-2
+     - An asynchronously asserted reset reached the data inputs of some
+       flops before a clock edge and of others after it, so a control reset
+       could clear the reference bases but leave START set, and the core
+       would start on default addresses.
+     - serious
+     - The synchronized reset is retimed by one more flop, so assertion is
+       synchronous too. Flops, clock-gate enables and port gates all use
+       that reset, and its latency is in the minimum reset length.
+     - ``reset_ctrl``, ``reset_both``
