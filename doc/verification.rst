@@ -1,0 +1,240 @@
+Firebrickle-IPE verification
+============================
+
+The engine is verified at the top level by a self-checking testbench that
+drives every port of ``ipe`` as the SoC would and compares everything the
+engine produces with a bit-exact reference model. The model is written from
+the *Firebrickle-IPE specification* and the *Firebrickle-IPE interface*
+alone, and a generator turns it into small cases that the testbench reads
+with ``$readmemh``.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Function
+   * - Reference model (``model/ipe_model.py``)
+     - Candidate lists on a full 8x8-unit grid, block vectors and flags,
+       prediction units, clamping, scaling, eight-tap filtering with the
+       clipped intermediate, compound average, beat order, vector buffer
+   * - Case generator (``tests/gen_cases.py``)
+     - Random legal streams in decoding order, reference pictures, memory
+       image and the expected results of each run
+   * - Testbench top (``tb/ipe_tb.sv``)
+     - Clocks, resets, entropy decoder, prediction sink, AXI4-Lite master,
+       frame control and the checks below
+   * - AXI4 memory (``tb/ipe_tb_axi_mem.sv``)
+     - Byte memory of 2 MB at ``0x8000_0000`` holding the planes and vector
+       buffers, with configurable latency, gaps and error responses
+
+The generator chooses modes and deltas block by block with the model's own
+candidate lists, so it can force properties such as sub-pel vectors, and
+then decodes the finished stream again from scratch to produce the expected
+results. Streams follow the format's rules: tiles in raster order,
+superblocks in raster order within a tile, the partition quad-tree with the
+forced splits at frame edges, compound pairs from the sign bias, and NEWMV
+deltas within 16,384 that are even whenever the flag is 0. Reference
+pictures are smooth gradients with noise, so a wrong tap or phase changes
+pixels. Memory that the engine must not use (stride padding, stale vector
+buffers) holds random bytes.
+
+Running
+-------
+
+To regenerate the cases after a change to the model or the generator, run
+``python3 tests/gen_cases.py`` from the project root (or name single runs
+as arguments). Every file starts with a line saying that it is generated.
+
+To run the testbench, build ``tb/ipe_tb_axi_mem.sv`` and ``tb/ipe_tb.sv``
+with the RTL using ``verilator --binary --timing`` (top ``ipe_tb``) and run
+the binary from the project root with ``+test=NAME +period_ns=1``. A run
+ends with ``BENCH PASS`` or with ``BENCH FAIL`` lines that name the
+check, the beat or address and the cycle. While it runs, the testbench
+prints the case, each frame's completion and, for the throughput runs, the
+figure.
+
+Every input of the engine changes 10% of a period after the clock edge that
+launches it. Verilator otherwise lets a flop on the gated control clock see
+an update made at the same edge, which would move every AXI4-Lite input one
+core cycle early.
+
+Clocks and resets
+-----------------
+
+The core clock runs at ``+period_ns``. The SoC's 500 MHz clock toggles on
+every core rising edge, and ``ctrl_clken`` is driven high in the core cycle
+that starts at each SoC rising edge, so the block's ``clk_ctrl`` rises two
+core cycles later, together with the SoC clock. The AXI4-Lite master runs
+on the SoC clock.
+
+Both resets are pulled low before the first clock edge and released after
+20 core cycles. No output is judged before that. Later resets are asserted
+at a chosen fraction of a core period after a SoC clock edge, for exactly
+the minimum of the interface page: 4 core cycles for ``core_rst_n`` and 8
+core cycles (4 ``ctrl_clken`` pulses) for ``ctrl_rst_n``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Link
+     - Checked
+   * - Block parameters
+     - No beat accepted before its frame starts; each ``bp_hp_valid`` pulse
+       comes after its block's header and carries the flags of the delta
+       beat it precedes; one pulse per delta beat; in runs with the latency
+       option, a pulse within 64 cycles of the header or previous delta
+   * - Prediction
+     - Every beat and ``pred_last`` against the model, no beat beyond the
+       expected stream
+   * - AXI4 reads
+     - Read bursts inside one plane or vector buffer, no 4 KB crossing, the
+       outstanding limit, and no read of the current vector buffer while an
+       earlier write burst has no response
+   * - AXI4 writes
+     - 32-beat bursts at 512-byte boundaries inside the current vector
+       buffer, ``wlast`` on the last beat, one burst at a time. Data reach
+       memory only when the response is accepted, so a read that overtakes
+       a write returns stale words
+   * - Vector buffer
+     - At each frame end, every word of an 8x8 unit inside the frame:
+       references always, the first vector when ``ref0`` is not 0, the
+       second when ``ref1`` is not 0
+   * - Registers
+     - Defaults, read-back of every listed field, byte strobes, SLVERR and
+       zero for unlisted addresses, write-before-read on one register,
+       STATUS after each frame, ``ctrl_irq`` against IRQ_EN, DONE and
+       AXI_ERR
+   * - Control clock (DR-7)
+     - AXI4-Lite outputs and ``ctrl_irq`` change only at SoC clock rising
+       edges
+   * - Resets (DR-5)
+     - Every ready and valid output of a domain low from the second edge
+       of its clock after the pin falls until the pin rises
+
+A watchdog stops a run after 40,000 cycles without progress on any link,
+and prints how far each stream got.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 12 14
+
+   * - Plusargs
+     - Content
+     - Finding
+     - Pixels
+   * - ``+test=workload``
+     - 320x128 frame in the design mix of the specification's Throughput
+       section: by luma area 10% 64x64, 20% 32x32, 30% 16x16, 30% 8x8, 10%
+       below 8x8; half the blocks compound; all vectors sub-pel in both
+       directions; 1/8 of the area from a 2:1 reference; flags answered in
+       4 cycles; read latency 80 and 32 outstanding; no stalls. Prints
+       ``FIGURE pixels_per_kcycle``
+     - DR-1, DR-4
+     - 61,440
+   * - ``+test=fetch_bound``
+     - 128x64 frame of 8x8 compound blocks only, same link timing. Prints
+       ``FIGURE fetch_bound_pixels_per_kcycle``
+     - DR-1
+     - 12,288
+   * - ``+test=blocks``
+     - All 13 sizes, single and compound, four filters, sub-8x8 blocks next
+       to sub-8x8 blocks, random back-pressure, random read latency 10 to
+       200, gaps on every channel
+     - 
+     - 29,760
+   * - ``+test=scaling``
+     - References at 2:1 and 1:16; a 100x76 frame with ratios that differ
+       per reference and direction; vectors far outside the frame
+     - 
+     - 36,192
+   * - ``+test=context``
+     - A frame one superblock wide; a 512x128 frame in two tile columns and
+       two tile rows whose first superblock row is intra; superblock edges
+       mostly intra so -2 and -3 candidates decide; write responses delayed
+       150 to 400 cycles
+     - DR-2
+     - 48,192
+   * - ``+test=precision``
+     - allow_high_precision_mv on and off, best vectors on both sides of the
+       8-pixel threshold, odd deltas where allowed, flag latency checked
+     - DR-3
+     - 23,424
+   * - ``+test=registers``
+     - Register checks, then a frame with the registers in use, the next
+       frame's values written during it, START while busy (twice), SLVERR
+       on reads and write responses, interrupt and W1C
+     - DR-7
+     - 17,664
+   * - ``+test=reset_core``
+     - Core reset at 0.3 and 1.6 core periods after a SoC edge with a
+       handshake pending on every link and an AXI4-Lite read held across
+       it; the frame restarts and completes; a second frame follows
+     - DR-5
+     - 21,408
+   * - ``+test=reset_ctrl``
+     - Control reset at 0.6 and 1.2 periods with an AXI4-Lite read pending
+       and the prediction link stalled; an access in the first control
+       cycle after it; defaults read back; the frame in flight completes
+       without DONE
+     - DR-5
+     - 21,216
+   * - ``+test=reset_both``
+     - Both resets at 0.8 and 1.4 periods with every link pending; the
+       frame is programmed again and completes
+     - DR-5
+     - 21,888
+   * - ``+test=prev_frames``
+     - Three 136x72 frames with use_prev_frame_mvs: the first from a
+       prepared previous buffer, then each from the one before, with two
+       buffers used in turn
+     - 
+     - 42,240
+   * - ``+test=stress``
+     - Mixed ratios (3:2, 2:1 by 1:2), random stalls everywhere, 6 reads
+       outstanding, slow and fast write responses
+     - 
+     - 46,272
+
+The pixel counts are beats times 8 over all frames of a run. At the
+required 747 pixels per 1,000 cycles they keep every run to a few tens of
+thousands of cycles.
+
+Readings of the pages
+---------------------
+
+Where the pages leave a point open, the model takes the reading below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Point
+     - Reading
+   * - Unused fields of a vector word
+     - The second vector of a single-reference block and both vectors of
+       an intra block are not compared, since no candidate rule reads them
+   * - STRIDE bits 3:0
+     - Read back as written, because the fields are listed as 15:0 and
+       31:16
+   * - Write to ID
+     - OKAY, value unchanged
+   * - Chroma clamping expression
+     - ``((to_left * 2) >> s) - (4 + W) * 16`` and likewise for the other
+       edges
+   * - Flag latency bound
+     - Checked only in runs without back-pressure and with fixed read
+       latency
+   * - Frame completion with a pending START
+     - The next frame's beats may be taken once the last prediction beat of
+       the current frame has been delivered
