@@ -76,6 +76,7 @@ module ipe_regs
   logic start_ack;
   logic done_event;
   logic error_event;
+  logic status_busy;
 
   // Next frame's values
   logic [12:0] frame_width;
@@ -158,7 +159,7 @@ module ipe_regs
     read_data = '0;
     case (read_addr)
       CTRL: read_data = {30'd0, irq_en, 1'b0};
-      STATUS: read_data = {28'd0, start_request && !start_ack, axi_err || error_event, done || done_event, frame_active};
+      STATUS: read_data = {28'd0, start_request && !start_ack, axi_err || error_event, done || done_event, status_busy};
       ID: read_data = ID_VALUE;
       FRAME_SIZE: read_data = {3'd0, frame_height, 3'd0, frame_width};
       FRAME_FLAGS: read_data = {25'd0, sign_bias, 2'd0, use_prev_mvs, allow_hp};
@@ -321,6 +322,7 @@ module ipe_regs
     .error_event(error_event),
     .frame_start(frame_start),
     .frame_active(frame_active),
+    .status_busy(status_busy),
     .frame(frame),
     .refs(refs)
   );

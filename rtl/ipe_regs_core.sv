@@ -20,16 +20,23 @@ module ipe_regs_core
 
   output logic        frame_start,
   output logic        frame_active,
+  output logic        status_busy,
   output frame_regs_t frame,
   output ref_regs_t   refs [1:3]
 );
 
   logic start;
   logic completion;
+  logic start_seen;
+  logic done_seen;
+  logic error_seen;
+  logic frame_active_next;
   logic completion_wanted;
 
   assign start = start_request && !start_ack && !frame_active && engine_idle && !ctrl_rst && !core_rst;
   assign completion = frame_complete && frame_active && completion_wanted && !core_rst;
+
+  assign frame_active_next = !core_rst && (start || (frame_active && !frame_complete));
 
   // Track the active frame
   always_ff @(posedge clk) begin
@@ -54,13 +61,26 @@ module ipe_regs_core
     end
   end
 
-  // Hold the acknowledge and the events until the next control edge.
+  // Hand the acknowledge, the events and BUSY to the control side only on core edges that are
+  // not control edges, so each value is stable across the control edge that samples it. The
+  // domains are synchronous, and this keeps the handover exact in simulation as well, where a
+  // flop on the derived control clock can see a core flop's update from the same edge.
   // They are left out of the core reset, so an event raised just before it still reaches STATUS
-  // and a consumed start request is not replayed; each clears within two core cycles.
+  // and a consumed start request is not replayed.
   always_ff @(posedge clk) begin
-    start_ack <= start || (start_ack && !ctrl_phase);
-    done_event <= completion || (done_event && !ctrl_phase);
-    error_event <= (axi_error && !core_rst) || (error_event && !ctrl_phase);
+    if (ctrl_phase) begin
+      start_seen <= start_seen || start;
+      done_seen <= done_seen || completion;
+      error_seen <= error_seen || (axi_error && !core_rst);
+    end else begin
+      start_ack <= start_seen || start;
+      done_event <= done_seen || completion;
+      error_event <= error_seen || (axi_error && !core_rst);
+      status_busy <= frame_active_next;
+      start_seen <= 1'b0;
+      done_seen <= 1'b0;
+      error_seen <= 1'b0;
+    end
   end
 
   // Copy the frame registers at the start

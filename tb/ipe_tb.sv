@@ -593,6 +593,29 @@ module ipe_tb;
     s_axil_rready = 1'b0;
   end
 
+  // Sample the control outputs between SoC clock edges. They change only on those edges, and
+  // a process woken by the SoC clock can see values that the derived control clock has already
+  // updated in the same time step.
+  logic lite_awready;
+  logic lite_wready;
+  logic lite_bvalid;
+  logic lite_arready;
+  logic lite_rvalid;
+  logic [31:0] lite_rdata;
+  logic [1:0] lite_bresp;
+  logic [1:0] lite_rresp;
+
+  always @(negedge soc_clk) begin
+    lite_awready <= s_axil_awready;
+    lite_wready <= s_axil_wready;
+    lite_bvalid <= s_axil_bvalid;
+    lite_arready <= s_axil_arready;
+    lite_rvalid <= s_axil_rvalid;
+    lite_rdata <= s_axil_rdata;
+    lite_bresp <= s_axil_bresp;
+    lite_rresp <= s_axil_rresp;
+  end
+
   task automatic lite_write(input logic [11:0] address, input logic [31:0] data,
                             input logic [3:0] strobes, output logic [1:0] response);
     logic address_done;
@@ -614,11 +637,11 @@ module ipe_tb;
         lite_idle();
         return;
       end
-      if (s_axil_awvalid && s_axil_awready) begin
+      if (s_axil_awvalid && lite_awready) begin
         address_done = 1'b1;
         s_axil_awvalid <= #(skew) 1'b0;
       end
-      if (s_axil_wvalid && s_axil_wready) begin
+      if (s_axil_wvalid && lite_wready) begin
         data_done = 1'b1;
         s_axil_wvalid <= #(skew) 1'b0;
       end
@@ -640,8 +663,8 @@ module ipe_tb;
         lite_idle();
         return;
       end
-    end while (!s_axil_bvalid);
-    response = s_axil_bresp;
+    end while (!lite_bvalid);
+    response = lite_bresp;
     s_axil_bready <= #(skew) 1'b0;
     last_progress <= cycle;
     shadow_write(address, data, strobes);
@@ -667,7 +690,7 @@ module ipe_tb;
         lite_idle();
         return;
       end
-    end while (!s_axil_arready);
+    end while (!lite_arready);
     s_axil_arvalid <= #(skew) 1'b0;
 
     // Hold rready low on request, so the read stays pending across a reset
@@ -683,9 +706,9 @@ module ipe_tb;
         lite_idle();
         return;
       end
-    end while (!(s_axil_rvalid && s_axil_rready));
-    data = s_axil_rdata;
-    response = s_axil_rresp;
+    end while (!(lite_rvalid && s_axil_rready));
+    data = lite_rdata;
+    response = lite_rresp;
     s_axil_rready <= #(skew) 1'b0;
     last_progress <= cycle;
   endtask
@@ -921,7 +944,7 @@ module ipe_tb;
     $display("BENCH pending at reset: bp %0b pred %0b ar %0b aw %0b w %0b lite %0b",
              bp_valid && !bp_ready, pred_valid && !pred_ready, m_axi_arvalid && !m_axi_arready,
              m_axi_awvalid && !m_axi_awready, m_axi_wvalid && !m_axi_wready,
-             s_axil_rvalid && !s_axil_rready);
+             lite_rvalid && !s_axil_rready);
   endtask
 
   // Pull the pins low a given time after a SoC clock edge, for a given number of core cycles;
@@ -1099,28 +1122,28 @@ module ipe_tb;
     s_axil_rready <= #(skew) 1'b1;
     while (!(response_done && data_in) && cycle < limit) begin
       @(posedge soc_clk);
-      if (s_axil_awvalid && s_axil_awready) begin
+      if (s_axil_awvalid && lite_awready) begin
         address_done = 1'b1;
         s_axil_awvalid <= #(skew) 1'b0;
       end
-      if (s_axil_wvalid && s_axil_wready) begin
+      if (s_axil_wvalid && lite_wready) begin
         data_done = 1'b1;
         s_axil_wvalid <= #(skew) 1'b0;
       end
       if (address_done && data_done && write_cycle < 0) begin
         write_cycle = cycle;
       end
-      if (s_axil_arvalid && s_axil_arready) begin
+      if (s_axil_arvalid && lite_arready) begin
         read_cycle = cycle;
         s_axil_arvalid <= #(skew) 1'b0;
       end
-      if (s_axil_bvalid && s_axil_bready) begin
+      if (lite_bvalid && s_axil_bready) begin
         response_done = 1'b1;
         s_axil_bready <= #(skew) 1'b0;
       end
-      if (s_axil_rvalid && s_axil_rready) begin
+      if (lite_rvalid && s_axil_rready) begin
         data_in = 1'b1;
-        data = s_axil_rdata;
+        data = lite_rdata;
         s_axil_rready <= #(skew) 1'b0;
       end
     end

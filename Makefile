@@ -1,0 +1,107 @@
+# Firebrickle-IPE implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/ipe
+NUM_CORES ?= 8
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+include flow/dont_use.mk
+
+WORK_HOME := $(abspath $(BUILD))
+RESULTS := $(WORK_HOME)/results/asap7/ipe/base
+LOGS := $(WORK_HOME)/logs/asap7/ipe/base
+REPORTS := $(WORK_HOME)/reports/asap7/ipe/base
+STAMPS := $(WORK_HOME)/stamps
+CORE_AREA_FILE := $(WORK_HOME)/core_area.mk
+
+# Synthesis reads the RTL in this order, the package first
+VERILOG_FILES ?= $(abspath rtl/ipe_pkg.sv $(filter-out rtl/ipe_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" VERILOG_FILES="$(VERILOG_FILES)" \
+  CORE_UTILIZATION= $(if $(wildcard $(CORE_AREA_FILE)),$(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1="\2"/p' $(CORE_AREA_FILE)))
+
+ORFS_ENV = FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+  RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) PROJECT_DIR=$(CURDIR)
+
+SYNTH_INPUTS = $(VERILOG_FILES) constraints/ipe_func.sdc flow/config.mk flow/dont_use.mk
+FLOORPLAN_INPUTS = $(STAMPS)/synth.hash scripts/core_area.tcl flow/config.mk flow/dont_use.mk \
+  flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl flow/route_layers.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.hash flow/pins.tcl flow/connect_supplies.tcl flow/config.mk flow/dont_use.mk
+
+.PHONY: all synth floorplan place ci-flow check-floorplan check-selftest clean FORCE feed-points
+all: place
+
+# Stage stamps hold a hash of their inputs and change only with them
+$(STAMPS)/synth.hash: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_INPUTS)
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(FLOORPLAN_INPUTS)
+$(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(PLACE_INPUTS)
+
+# Synthesis
+synth: $(STAMPS)/synth.done
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	@echo "synth: yosys"
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@echo "synth: core outline"
+	$(ORFS_ENV) CORE_UTILIZATION=53 PLACE_SITE=asap7sc7p5t CORE_AREA_FILE=$(CORE_AREA_FILE) \
+	  $(OPENROAD) -no_init -exit scripts/core_area.tcl
+	touch $@
+
+# Floorplan, macros, taps, power grid and scan swap
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	@echo "floorplan: $$(cat $(CORE_AREA_FILE) | tr '\n' ' ')"
+	$(ORFS) do-floorplan
+	touch $@
+
+# Global placement, pins and detailed placement
+place: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+	$(ORFS) do-place
+	touch $@
+
+# Through global placement, with the flow checks
+ci-flow: $(STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@echo "ci-flow: shift constraints"
+	$(ORFS_ENV) ODB=$(RESULTS)/3_3_place_gp.odb SDC=constraints/ipe_shift.sdc \
+	  $(OPENROAD) -no_init -exit scripts/read_sdc.tcl | tee $(LOGS)/ci_shift_sdc.log
+	@echo "ci-flow: flow checks"
+	$(ORFS_ENV) ODB=$(RESULTS)/3_3_place_gp.odb SDC=$(RESULTS)/2_floorplan.sdc \
+	  $(OPENROAD) -no_init -exit scripts/check_flow.tcl | tee $(LOGS)/ci_check_flow.log
+	$(PYTHON) scripts/check_logs.py $(LOGS)
+
+# Floorplan and scan targets on the placed design
+check-floorplan:
+	$(ORFS_ENV) ODB=$(RESULTS)/2_floorplan.odb PLACED=$(RESULTS)/3_place.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Slack per clock at the slow corner on the placed design
+.PHONY: placed-timing
+placed-timing: $(STAMPS)/place.done
+	$(ORFS_ENV) ODB=$(RESULTS)/3_place.odb SDC=constraints/ipe_func.sdc \
+	  $(OPENROAD) -no_init -exit scripts/placed_timing.tcl | tee $(REPORTS)/placed_timing.txt
+
+# Each check fails on its bad inputs
+check-selftest:
+	$(PYTHON) scripts/check_logs.py --selftest
+	$(ORFS_ENV) SELFTEST=1 ODB=$(RESULTS)/3_3_place_gp.odb SDC=$(RESULTS)/2_floorplan.sdc \
+	  $(OPENROAD) -no_init -exit scripts/check_flow.tcl
+	$(ORFS_ENV) SELFTEST=1 ODB=$(RESULTS)/2_floorplan.odb PLACED=$(RESULTS)/3_place.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(WORK_HOME)
+
+# Supply feed points for the static drop, from the floorplan's M9 straps
+feed-points: $(STAMPS)/floorplan.done
+	ODB=$(RESULTS)/2_floorplan.odb FEED_POINTS=$(WORK_HOME)/feed_points.toml \
+	  $(OPENROAD) -no_init -exit scripts/feed_points.tcl
