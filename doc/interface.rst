@@ -185,16 +185,20 @@ high-precision bit is coded for each reference: ``bp_hp[0]`` for the first
 reference, ``bp_hp[1]`` for the second (0 for a single-reference block).
 ``bp_hp_valid`` is high for exactly one cycle for each delta beat that the
 engine expects. The entropy decoder must wait for that pulse before it
-sends the delta beat. The pulse comes at most 64 core cycles after the
-header beat, or the previous delta beat of the same block, was transferred.
-Two waits come on top of that bound: a full job queue, while reconstruction
-holds ``pred_ready`` low or the lanes are behind, and, for the first block
-of a superblock, the load of that superblock's context over AXI4 when it
-was not prefetched. A delta beat sent early is still accepted in order,
-but the entropy decoder cannot know the flag at that time.
+sends the delta beat. When the engine has delivered every earlier block's
+prediction at the time a header is transferred, and the block is not the
+first of its superblock, the pulse comes at most 64 core cycles after the
+header, or the previous delta beat of the same block, was transferred.
+Otherwise the block also waits for room in the engine's job queue, which
+frees as prediction proceeds, and the first block of a superblock can
+wait for that superblock's context to be read over AXI4. A delta beat sent
+early is still accepted in order, but the entropy decoder cannot know the
+flag at that time.
 
-``bp_ready`` is low while no frame is active (see Frame control), so blocks
-of a frame can be queued before software starts it.
+``bp_ready`` is low while no frame is active (see Frame control), and from
+the last beat of a frame's last block (its header, or its last delta beat)
+until the next frame starts, so a beat is never accepted before its frame
+has started.
 
 Prediction link
 ---------------

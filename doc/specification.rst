@@ -250,7 +250,10 @@ and 0 to 7 of the second; columns +8 and beyond are never needed, since
 positive column offsets stay inside the block. It is requested only after
 the write-back of superblock (R-1, C) has been requested, and the fetcher
 issues it only after every earlier write burst has its response, at every
-frame width. The motion row memory keeps the row above until the blocks
+frame width. In the previous-frame memory, row 5 of the superblock row
+above (offset -3) is held in words 64 to 74 and row 6 (offset -2) in words
+80 to 90, column ``c`` (-3 to +7, relative to the superblock) at word
+``64 + c + 3`` or ``80 + c + 3``. The motion row memory keeps the row above until the blocks
 that can still read it are done: a unit in columns 5 to 7 of a superblock
 is read as an above-left candidate by the next superblock in the row, so
 the new values for those columns are held in registers and written once

@@ -39,6 +39,14 @@ module ipe_bp_in (
   logic [1:0]           count_next;
   logic                 hp_valid_q;
   logic [1:0]           hp_q;
+  logic                 closed;
+  logic                 closed_next;
+  logic                 last_open;
+  logic [2:0]           deltas_left;
+  logic [2:0]           header_deltas;
+  logic [3:0]           new_mode;
+  logic                 push_last_header;
+  logic                 push_delta;
 
   assign push = bp_valid & bp_ready;
   assign pop = beat_valid & beat_ready;
@@ -49,6 +57,56 @@ module ipe_bp_in (
       count_next = count + 2'd1;
     end else if (pop & ~push) begin
       count_next = count - 2'd1;
+    end
+  end
+
+  // Count the delta beats that follow a header
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      new_mode[i] = bp_data[33 + 2 * i -: 2] == 2'd3;
+    end
+    unique case (bp_data[7:4])
+      4'd0: header_deltas = 3'(new_mode[0]) + 3'(new_mode[1]) + 3'(new_mode[2]) + 3'(new_mode[3]);
+      4'd1: header_deltas = 3'(new_mode[0]) + 3'(new_mode[1]);
+      4'd2: header_deltas = 3'(new_mode[0]) + 3'(new_mode[2]);
+      default: header_deltas = 3'(new_mode[0]);
+    endcase
+    if (!bp_data[2]) begin
+      header_deltas = 3'd0;
+    end
+  end
+
+  assign push_last_header = push & (bp_data[1:0] == 2'd1) & bp_data[3];
+  assign push_delta = push & (bp_data[1:0] == 2'd2);
+
+  // Close the port after the frame's last beat until the next frame starts
+  always_comb begin
+    closed_next = closed;
+    if (!frame_active) begin
+      closed_next = 1'b0;
+    end else if (push_last_header && header_deltas == 3'd0) begin
+      closed_next = 1'b1;
+    end else if (last_open && push_delta && deltas_left == 3'd1) begin
+      closed_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closed <= 1'b0;
+      last_open <= 1'b0;
+      deltas_left <= '0;
+    end else begin
+      closed <= closed_next;
+      if (!frame_active) begin
+        last_open <= 1'b0;
+      end else if (push_last_header) begin
+        last_open <= header_deltas != 3'd0;
+        deltas_left <= header_deltas;
+      end else if (last_open && push_delta) begin
+        last_open <= deltas_left != 3'd1;
+        deltas_left <= deltas_left - 3'd1;
+      end
     end
   end
 
@@ -74,7 +132,7 @@ module ipe_bp_in (
         read_ptr <= ~read_ptr;
       end
       // Leave room for the beat that can arrive while ready is seen high
-      ready_q <= frame_active & (count_next != 2'd2);
+      ready_q <= frame_active & ~closed_next & (count_next != 2'd2);
     end
   end
 

@@ -389,7 +389,10 @@ module ipe_fetch
   logic context_written;
   logic context_active;
   logic writeback_busy;
-  logic writeback_accept;
+  logic writeback_ready;
+
+  // Start no write-back while a context load runs, so its read-back never follows an unanswered write
+  assign wb_req_ready = writeback_ready && ctx_req_ready;
   logic write_error;
   logic writeback_active;
 
@@ -405,8 +408,6 @@ module ipe_fetch
     .request_sel(ctx_req_sel),
     .done(ctx_done),
     .writeback_busy(writeback_busy),
-    .writeback_accept(writeback_accept),
-    .writeback_done(wb_done),
     .burst_valid(context_valid),
     .burst_take(context_take),
     .burst_address(context_address),
@@ -423,8 +424,8 @@ module ipe_fetch
     .clk(core_clk),
     .rst(rst),
     .frame(frame),
-    .request_valid(wb_req_valid),
-    .request_ready(wb_req_ready),
+    .request_valid(wb_req_valid && ctx_req_ready),
+    .request_ready(writeback_ready),
     .request_row(wb_req_sb_row),
     .request_column(wb_req_sb_col),
     .request_half(wb_req_half),
@@ -446,7 +447,6 @@ module ipe_fetch
     .m_axi_bvalid(m_axi_bvalid),
     .m_axi_bready(m_axi_bready),
     .busy(writeback_busy),
-    .accept(writeback_accept),
     .write_error(write_error),
     .active(writeback_active)
   );

@@ -17,8 +17,6 @@ module ipe_fetch_context
 
   // Write-back state, for the read-after-write rule
   input  logic        writeback_busy,
-  input  logic        writeback_accept,
-  input  logic        writeback_done,
 
   // Bursts to the read port
   output logic        burst_valid,
@@ -46,7 +44,6 @@ module ipe_fetch_context
   logic need_previous;
   logic need_above;
   logic need_left;
-  logic wait_write;
   logic [12:0] product;
   logic [12:0] index_previous;
   logic [12:0] index_above;
@@ -68,7 +65,6 @@ module ipe_fetch_context
       busy <= 1'b0;
       step <= '0;
       done <= 1'b0;
-      wait_write <= 1'b0;
       need_previous <= 1'b0;
       need_above <= 1'b0;
       need_left <= 1'b0;
@@ -80,11 +76,7 @@ module ipe_fetch_context
         need_previous <= frame.use_prev_mvs;
         need_above <= request_row != 6'd0;
         need_left <= request_row != 6'd0 && request_column > request_column_start;
-        wait_write <= writeback_busy || writeback_accept;
       end else begin
-        if (writeback_done) begin
-          wait_write <= 1'b0;
-        end
         if (busy && step != 3'd4) begin
           step <= step + 1'b1;
         end
@@ -141,14 +133,14 @@ module ipe_fetch_context
       burst_word = 6'd0;
       burst_final = !need_above;
     end else if (need_above) begin
-      burst_valid = issuing && !wait_write;
+      burst_valid = issuing && !writeback_busy;
       burst_address = address_above;
       burst_length = 8'd7;
       burst_kind = KIND_ABOVE;
       burst_word = 6'd40;
       burst_final = !need_left;
     end else begin
-      burst_valid = issuing && !wait_write && need_left;
+      burst_valid = issuing && !writeback_busy && need_left;
       burst_address = address_left;
       burst_length = 8'd5;
       burst_kind = KIND_ABOVE_LEFT;

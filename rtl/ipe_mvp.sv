@@ -1215,7 +1215,7 @@ module ipe_mvp
 
   ipe_clock_gate u_gate (
     .clk(clk),
-    .enable(busy | rst | beat_valid | frame_start | ctx_done | prev_wr_valid | wb_rd_valid | wb_done),
+    .enable(busy | rst | beat_valid | frame_start | ctx_done | prev_wr_valid | wb_rd_valid | wb_done | (ending & ~last_block_done)),
     .test_enable(scan_en),
     .gated_clk(gclk)
   );

@@ -20,6 +20,7 @@ module ipe_tb;
   localparam int OPT_FLAG_LATENCY = 1;
   localparam int OPT_FIGURE = 2;
   localparam int OPT_FETCH_FIGURE = 4;
+  localparam int OPT_DRAIN = 8;
 
   localparam longint FLAG_LATENCY = 64;
   localparam longint IDLE_LIMIT = 40000;
@@ -81,6 +82,8 @@ module ipe_tb;
   int delta_header [MAX_BP];
   int beat_frame [MAX_BP];
   int beat_delta [MAX_BP];
+  int preds_before [MAX_BP];
+  logic beat_timed [MAX_BP];
   int delta_total;
 
   // Clocks, resets and ports
@@ -334,6 +337,31 @@ module ipe_tb;
       end
     end
     delta_first[frames] = delta_total;
+
+    // Prediction beats of the blocks ahead of each header, and the first block of each superblock
+    begin
+      int ends_seen;
+      int inter_seen;
+      int block_end [$];
+      logic [17:0] last_sb;
+      for (int i = 0; i < pred_first[frames]; i++) begin
+        if (pred_mem[i][64]) begin
+          block_end.push_back(i + 1);
+        end
+      end
+      inter_seen = 0;
+      last_sb = '1;
+      for (int i = 0; i < bp_first[frames]; i++) begin
+        preds_before[i] = inter_seen == 0 ? 0 : block_end[inter_seen - 1];
+        if (bp_mem[i][1:0] == 2'd1) begin
+          beat_timed[i] = {bp_mem[i][16:11], bp_mem[i][25:20]} == last_sb[11:0] && i != bp_first[beat_frame[i]];
+          last_sb = {6'd0, bp_mem[i][16:11], bp_mem[i][25:20]};
+          if (bp_mem[i][2]) begin
+            inter_seen++;
+          end
+        end
+      end
+    end
     $display("BENCH case %s: %0d frames, %0d block parameter beats, %0d prediction beats",
              test, frames, bp_first[frames], pred_first[frames]);
   end
@@ -477,6 +505,7 @@ module ipe_tb;
       // Flag latency bound of the interface
       if ((options & OPT_FLAG_LATENCY) != 0 && pulse_count < delta_total
           && ed_index >= delta_beat[pulse_count] && latency_reported != pulse_count
+          && beat_timed[delta_header[pulse_count]]
           && cycle - beat_cycle[delta_beat[pulse_count] - 1] > FLAG_LATENCY) begin
         fail($sformatf("no flag pulse %0d cycles after beat %0d", FLAG_LATENCY,
                        delta_beat[pulse_count] - 1));
@@ -496,6 +525,7 @@ module ipe_tb;
             first_bp_cycle = cycle;
           end
           beat_cycle[ed_index] = cycle;
+          beat_timed[ed_index] = beat_timed[ed_index] && pred_index == preds_before[ed_index];
           ed_index++;
           last_progress <= cycle;
         end
@@ -509,7 +539,7 @@ module ipe_tb;
       offer = 1'b1;
     end else if (next < ed_end && started) begin
       if (bp_mem[next][1:0] == 2'd1) begin
-        offer = !chance(bp_gap);
+        offer = !chance(bp_gap) && ((options & OPT_DRAIN) == 0 || pred_index == preds_before[next]);
       end else if (beat_delta[next] < pulse_count) begin
         offer = cycle + 1 >= pulse_cycle[beat_delta[next]] + longint'(pulse_wait[beat_delta[next]]);
       end

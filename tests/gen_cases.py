@@ -33,6 +33,7 @@ SCENARIO_BOTH_RESET = 4
 OPT_FLAG_LATENCY = 1
 OPT_FIGURE = 2
 OPT_FETCH_FIGURE = 4
+OPT_DRAIN = 8
 
 # Frame options
 FRAME_AXI_ERROR = 1
@@ -613,7 +614,7 @@ class ThresholdPolicy(Policy):
 
 def case_precision():
     case = Case("precision", 106, ed_wait=(0, 16), bp_gap=0, pred_stall=0, latency=(60, 60),
-                ar_gap=0, r_gap=0, w_gap=0, options=OPT_FLAG_LATENCY)
+                ar_gap=0, r_gap=0, w_gap=0, options=OPT_FLAG_LATENCY | OPT_DRAIN)
     bias = {1: 0, 2: 1, 3: 0}
     width, height = 128, 64
     pictures = standard_pictures(case, width, height)
