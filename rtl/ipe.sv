@@ -353,7 +353,7 @@ module ipe
     if (core_rst) begin
       frame_complete <= 1'b0;
     end else begin
-      frame_complete <= frame_active & last_block_done & engine_idle & ~frame_complete;
+      frame_complete <= frame_active & ~frame_start & last_block_done & engine_idle & ~frame_complete;
     end
   end
 
