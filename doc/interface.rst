@@ -144,7 +144,7 @@ Header beat (kind 1):
      - First 8x8 column of the block's tile
    * - 57:49
      - tile_end
-     - One past the last 8x8 column of the block's tile
+     - One past the last 8x8 column of the block's tile; 0 stands for 512
 
 Delta beat (kind 2):
 
@@ -233,12 +233,13 @@ the engine then stalls.
 Frame registers
 ---------------
 
-Registers are 32 bits wide and word aligned. Writes with some byte strobes
-low update only the enabled bytes. Fields not listed read as zero and
+Registers are 32 bits wide and word aligned; address bits 1:0 are ignored.
+Writes with some byte strobes low update only the enabled bytes, and a write
+to a read-only register completes with OKAY and changes nothing. Fields not listed read as zero and
 ignore writes. An access to an address not listed completes with SLVERR,
 and a read of it returns zero.
 
-The frame registers (0x010 to 0x09C) are double buffered. Software writes
+The frame registers (0x010 to 0x094) are double buffered. Software writes
 the next frame's values at any time; they take effect only when a frame
 starts, when the engine copies all of them at once. Writes during a frame
 therefore never change the frame in flight, and reading a register returns
@@ -365,7 +366,8 @@ column c is the word at byte ``(8 r + c) * 8``. The word is:
      - Second reference (0 none)
 
 For a block smaller than 8x8 the stored vectors are those of its bottom
-right sub-block. Words of 8x8 units outside the frame are written with
+right sub-block. An intra block stores zero vectors, and a single-reference
+block a zero second vector. Words of 8x8 units outside the frame are written with
 unspecified values. The engine writes every superblock of the frame as one
 32-beat burst to MV_BASE, and reads the previous frame's superblocks, and
 rows 5 and 6 of the current frame's superblocks above, from the two

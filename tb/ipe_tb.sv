@@ -21,6 +21,7 @@ module ipe_tb;
   localparam int OPT_FIGURE = 2;
   localparam int OPT_FETCH_FIGURE = 4;
   localparam int OPT_DRAIN = 8;
+  localparam int OPT_EARLY_DELTA = 16;
 
   localparam longint FLAG_LATENCY = 64;
   localparam longint IDLE_LIMIT = 40000;
@@ -542,6 +543,9 @@ module ipe_tb;
         offer = !chance(bp_gap) && ((options & OPT_DRAIN) == 0 || pred_index == preds_before[next]);
       end else if (beat_delta[next] < pulse_count) begin
         offer = cycle + 1 >= pulse_cycle[beat_delta[next]] + longint'(pulse_wait[beat_delta[next]]);
+      end else if ((options & OPT_EARLY_DELTA) != 0) begin
+        // Send some deltas before their flag; the engine must still hold them until the pulse
+        offer = chance(50);
       end
     end
     bp_valid <= #(skew) offer;
@@ -1061,6 +1065,17 @@ module ipe_tb;
       lite_write(12'h04C, $urandom(), 4'(strobes), response);
       expect_reg(REG_FRAME_SIZE, shadow[4], 32'hFFFF_FFFF);
       expect_reg(12'h04C, shadow[19], 32'hFFFF_FFFF);
+    end
+
+    // Each byte lane alone on every frame register
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int i = 4; i < 38; i++) begin
+        mask = reg_mask(12'(4 * i), listed);
+        if (listed) begin
+          lite_write(12'(4 * i), $urandom(), 4'(1 << lane), response);
+        end
+      end
+      check_registers();
     end
 
     // A write and a read presented together on one register

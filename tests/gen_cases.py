@@ -34,6 +34,7 @@ OPT_FLAG_LATENCY = 1
 OPT_FIGURE = 2
 OPT_FETCH_FIGURE = 4
 OPT_DRAIN = 8
+OPT_EARLY_DELTA = 16
 
 # Frame options
 FRAME_AXI_ERROR = 1
@@ -686,7 +687,8 @@ def case_prev_frames():
 
 def case_stress():
     case = Case("stress", 112, bp_gap=30, pred_stall=40, latency=(1, 250), outstanding=6,
-                ar_gap=30, r_gap=30, w_gap=30, b_delay=(1, 200), ed_wait=(0, 40))
+                ar_gap=30, r_gap=30, w_gap=30, b_delay=(1, 200), ed_wait=(0, 40),
+                options=OPT_EARLY_DELTA)
     bias = {1: 1, 2: 1, 3: 0}
     width, height = 200, 136
     pictures = {1: case.picture(width, height), 2: case.picture(300, 136),
