@@ -385,7 +385,11 @@ is issued only after every write burst issued before it has received its
 response, so it always returns data written in the same frame.
 
 A response other than OKAY sets AXI_ERR; the data are used as returned and
-the frame continues.
+the frame continues. ``m_axi_bready`` is high only from the cycle a write burst is
+offered on the address channel until its response.
+
+On the AXI4-Lite port, ``s_axil_bresp``, ``s_axil_rresp`` and
+``s_axil_rdata`` keep their values from one response to the next.
 
 Resets
 ------

@@ -444,6 +444,20 @@ module ipe_tb;
     end
   end
 
+  // The engine takes a write response only while it expects one
+  int writes_open = 0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      writes_open <= 0;
+    end else if (started) begin
+      if (m_axi_bready && writes_open == 0 && !m_axi_awvalid) begin
+        fail("m_axi_bready high with no write outstanding");
+      end
+      writes_open <= writes_open + int'(m_axi_awvalid && m_axi_awready) - int'(m_axi_bvalid && m_axi_bready);
+    end
+  end
+
   // Control-side outputs must change only on the SoC clock's rising edges (DR-7)
   logic [41:0] ctrl_outputs_prev;
 
@@ -648,6 +662,23 @@ module ipe_tb;
     lite_rdata <= s_axil_rdata;
     lite_bresp <= s_axil_bresp;
     lite_rresp <= s_axil_rresp;
+  end
+
+  // Responses hold their values until the next response
+  logic [1:0] lite_bresp_held;
+  logic [33:0] lite_read_held;
+
+  always @(posedge soc_clk) begin
+    if (started && ctrl_rst_n) begin
+      if (!lite_bvalid && lite_bresp !== lite_bresp_held) begin
+        fail("s_axil_bresp changed without a write response");
+      end
+      if (!lite_rvalid && {lite_rresp, lite_rdata} !== lite_read_held) begin
+        fail("s_axil_rdata or s_axil_rresp changed without a read response");
+      end
+    end
+    lite_bresp_held <= lite_bresp;
+    lite_read_held <= {lite_rresp, lite_rdata};
   end
 
   task automatic lite_write(input logic [11:0] address, input logic [31:0] data,
