@@ -68,16 +68,27 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 	$(ORFS) do-place
 	touch $@
 
-# Through global placement, with the flow checks
-ci-flow: $(STAMPS)/floorplan.done
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+# Through placement, with the flow checks; supplies are judged once cells sit on rows
+ci-flow: $(STAMPS)/place.done
 	@echo "ci-flow: shift constraints"
-	$(ORFS_ENV) ODB=$(RESULTS)/3_3_place_gp.odb SDC=constraints/ipe_shift.sdc \
+	$(ORFS_ENV) ODB=$(RESULTS)/3_place.odb SDC=constraints/ipe_shift.sdc \
 	  $(OPENROAD) -no_init -exit scripts/read_sdc.tcl | tee $(LOGS)/ci_shift_sdc.log
 	@echo "ci-flow: flow checks"
-	$(ORFS_ENV) ODB=$(RESULTS)/3_3_place_gp.odb SDC=$(RESULTS)/2_floorplan.sdc \
+	$(ORFS_ENV) ODB=$(RESULTS)/3_place.odb SDC=$(RESULTS)/3_place.sdc \
 	  $(OPENROAD) -no_init -exit scripts/check_flow.tcl | tee $(LOGS)/ci_check_flow.log
 	$(PYTHON) scripts/check_logs.py $(LOGS)
+
+# Continuous integration: sign-off of the sources, the flow, early sign-off and the floorplan
+.PHONY: ci
+ci:
+	@echo "ci: sign-off of the sources"
+	signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	@echo "ci: flow through placement"
+	$(MAKE) ci-flow
+	@echo "ci: early sign-off of the placed design"
+	signoff run signoff/ipe.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) check-floorplan
 
 # Floorplan and scan targets on the placed design
 check-floorplan:
