@@ -238,3 +238,36 @@ Where the pages leave a point open, the model takes the reading below.
    * - Frame completion with a pending START
      - The next frame's beats may be taken once the last prediction beat of
        the current frame has been delivered
+
+Surviving mutants
+-----------------
+
+The mutant draw of the sign-off leaves these survivors, which no run catches yet and which
+need better tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+     - Why no run sees it
+   * - ``ipe_mvp_ctx.sv``, context issue
+     - ``!frame_start`` held at 1
+     - No run starts a frame while a context request is being issued
+   * - ``ipe_regs_core.sv``, done event
+     - held at 1 in control-phase cycles
+     - The value is never sampled by the control domain, so it is likely equivalent
+   * - ``ipe_lane_pipe.sv``, lane 2 reference 0 tap index
+     - bit 3 held at 1
+     - Not understood yet
+   * - ``ipe_mvp.sv``, delta acceptance
+     - ``hp_wait`` held at 1
+     - A delta beat taken before its flag changes no port value in any run
+   * - ``ipe_mvp.sv``, write-back half busy
+     - ``fwd_half`` held at 1
+     - Control draw; no run holds a write-back long enough
+   * - ``ipe_regs_axil.sv``, write response
+     - ``write`` held at 1 for ``bresp``
+     - Control draw; ``bresp`` is only compared while it is held
+
+A 4,096-pixel-wide frame (tile_end 0) is not in any case yet.
