@@ -10,6 +10,7 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 
 include flow/dont_use.mk
+include flow/backend.mk
 
 WORK_HOME := $(abspath $(BUILD))
 RESULTS := $(WORK_HOME)/results/asap7/ipe/base
@@ -33,9 +34,12 @@ SYNTH_INPUTS = $(VERILOG_FILES) constraints/ipe_func.sdc flow/config.mk flow/don
 FLOORPLAN_INPUTS = $(STAMPS)/synth.hash scripts/core_area.tcl flow/config.mk flow/dont_use.mk \
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl flow/route_layers.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.hash flow/pins.tcl flow/connect_supplies.tcl flow/config.mk flow/dont_use.mk
+CTS_INPUTS = $(STAMPS)/place.hash flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_stitch.tcl constraints/ipe_func.sdc
+ROUTE_INPUTS = $(STAMPS)/cts.hash flow/backend.mk flow/global_route.tcl
+FINISH_INPUTS = $(STAMPS)/route.hash flow/final_report.tcl
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-selftest clean FORCE feed-points
-all: place
+.PHONY: all synth floorplan place cts route finish ci-flow check-floorplan check-selftest clean FORCE feed-points
+all: finish
 
 # Stage stamps hold a hash of their inputs and change only with them
 $(STAMPS)/synth.hash: FORCE
@@ -44,6 +48,12 @@ $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOORPLAN_INPUTS)
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(PLACE_INPUTS)
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(CTS_INPUTS)
+$(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ROUTE_INPUTS)
+$(STAMPS)/finish.hash: $(STAMPS)/route.hash FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(FINISH_INPUTS)
 
 # Synthesis
 synth: $(STAMPS)/synth.done
@@ -66,6 +76,24 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
 place: $(STAMPS)/place.done
 $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 	$(ORFS) do-place
+	touch $@
+
+# Scan stitching, clock tree and post-tree repair
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+# Global and detailed routing, filler cells
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) do-route
+	touch $@
+
+# Final database, DEF, netlist and GDS
+finish: $(STAMPS)/finish.done
+$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
+	$(ORFS) do-finish do-gds
 	touch $@
 
 # Through placement, with the flow checks; supplies are judged once cells sit on rows
@@ -116,3 +144,31 @@ clean:
 feed-points: $(STAMPS)/floorplan.done
 	ODB=$(RESULTS)/2_floorplan.odb FEED_POINTS=$(WORK_HOME)/feed_points.toml \
 	  $(OPENROAD) -no_init -exit scripts/feed_points.tcl
+
+# Own checks on the final design
+SPEF := $(RESULTS)/6_final.spef
+.PHONY: signoff own-checks check-clocks check-size check-scan check-reset
+check-clocks:
+	for corner in SS TT FF; do \
+	  $(ORFS_ENV) ODB=$(RESULTS)/6_final.odb SPEF=$(SPEF) SDC=constraints/ipe_func.sdc CORNER=$$corner \
+	    $(OPENROAD) -no_init -threads 4 -exit scripts/check_clocks.tcl | tee $(REPORTS)/check_clocks_$$corner.txt || exit 1; \
+	done
+
+check-size:
+	$(PYTHON) scripts/check_size.py $(RESULTS)/1_2_yosys.v
+
+check-scan:
+	$(PYTHON) scripts/gate_scan_shift.py $(RESULTS)/6_final.v $(RESULTS)/scan_chains.json
+
+check-reset:
+	$(PYTHON) scripts/gate_reset_x.py $(RESULTS)/6_final.v
+
+own-checks: check-floorplan check-clocks check-size check-scan check-reset trial-eco
+
+# Sign-off of the final design, then the own checks; every part runs, and any miss fails the target
+signoff: $(STAMPS)/finish.done
+	mkdir -p build/signoff
+	status=0; \
+	signoff run signoff/ipe.toml --out build/signoff/ipe 2>&1 | tee build/signoff/ipe.log || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status

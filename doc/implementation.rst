@@ -28,6 +28,14 @@ Results go to ``build/ipe`` (``BUILD`` moves them), in the flow's usual
      - Outline, scan flop swap, macro rows, taps and power grid
    * - ``place``
      - Global placement, pin placement, resizing and detailed placement
+   * - ``cts``
+     - Scan stitching, clock tree and timing repair with the built tree
+   * - ``route``
+     - Global routing with repair, detailed routing and filler cells
+   * - ``finish``
+     - Final database, DEF, netlist, parasitics and GDS
+   * - ``signoff``
+     - The full sign-off of the final design, then the own checks below
    * - ``ci-flow``
      - Floorplan and global placement, then the flow checks below
    * - ``check-floorplan``
@@ -268,6 +276,38 @@ pins, the flop is rebuilt rather than swapped in place. SE is connected to
 QN, so the swap is timed from the first placement. The four ``DFFASRHQNx1``
 synchronizer stages in ``u_clkrst/u_core_sync`` and ``u_clkrst/u_ctrl_sync``
 stay non-scan.
+
+The chains are stitched by location on the placed design, ahead of the
+clock tree (``flow/scan_stitch.tcl``). The scan flops are sorted by the clock
+that reaches them, so that no chain crosses between ``clk_core`` and
+``clk_ctrl``, and each domain gets chains in proportion to its flops: 15
+chains for the core clock and one for the control clock. A domain is cut into
+columns of equal flop count, and each chain runs up the west half of its
+column and down the east half. The chains are then given to the
+``scan_in`` ports in the order of their columns from west to east. Each
+chain starts at its port's buffer and ends at the buffer that drives its
+``scan_out`` port, which the RTL ties low until this step. Because
+``SDFHx*`` has only QN, every stage inverts, so a chain of odd length
+returns its pattern inverted. The order is written to
+``scan_chains.json`` in the results folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 14
+     - ``clk_core``
+     - 830 or 831 flops
+   * - 15
+     - ``clk_ctrl``
+     - 701 flops
+
+``make check-scan`` shifts a pseudo-random pattern through every chain of
+the final netlist in Icarus Verilog and fails on any chain that does not
+return it after its own length.
 
 Cell choice
 -----------

@@ -1,16 +1,20 @@
 # Shared setup for the flow checks
 
-# Read the database and the slow corner's Liberty views
-proc load_slow_corner {odb} {
+# Read the database and one corner's Liberty views (SS, TT or FF)
+proc load_corner {odb corner} {
   set platform $::env(FLOW_HOME)/platforms/asap7
   read_db $odb
   foreach vt {LVT RVT SLVT} {
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*]] {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*]] {
       read_liberty $lib
     }
   }
   read_liberty $platform/lib/NLDM/fakeram_256x64.lib
   read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+}
+
+proc load_slow_corner {odb} {
+  load_corner $odb SS
 }
 
 # Instance name without the netlist's escapes

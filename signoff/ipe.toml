@@ -2,7 +2,7 @@ include = "signoff/ipe.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/ipe/results/asap7/ipe/base/1_synth.v"
+synth = "build/ipe/results/asap7/ipe/base/1_2_yosys.v"
 odb = "build/ipe/results/asap7/ipe/base/6_final.odb"
 gds = "build/ipe/results/asap7/ipe/base/6_final.gds"
 
@@ -72,3 +72,30 @@ load_ff = 6
 name = "*_rst_n"
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after placement, and the RTL ties scan_out low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ctrl_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets from the SoC reset controller, each into its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ctrl_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds both synchronized resets inactive, so the reset pins reach no register that shifts"
+
+# Supply feed points under the SoC's bumps, written by 'make feed-points' from the floorplan's M9 straps
+[power]
+mode = "func"
+sources.VDD = [["M9", 101.360, 102.160], ["M9", 101.360, 142.160], ["M9", 101.360, 22.160], ["M9", 101.360, 62.160], ["M9", 14.960, 102.160], ["M9", 14.960, 142.160], ["M9", 14.960, 22.160], ["M9", 14.960, 62.160], ["M9", 144.560, 102.160], ["M9", 144.560, 142.160], ["M9", 144.560, 22.160], ["M9", 144.560, 62.160], ["M9", 187.760, 102.160], ["M9", 187.760, 142.160], ["M9", 187.760, 22.160], ["M9", 187.760, 62.160], ["M9", 230.960, 102.160], ["M9", 230.960, 142.160], ["M9", 230.960, 22.160], ["M9", 230.960, 62.160], ["M9", 274.160, 102.160], ["M9", 274.160, 142.160], ["M9", 274.160, 22.160], ["M9", 274.160, 62.160], ["M9", 317.360, 102.160], ["M9", 317.360, 142.160], ["M9", 317.360, 22.160], ["M9", 317.360, 62.160], ["M9", 58.160, 102.160], ["M9", 58.160, 142.160], ["M9", 58.160, 22.160], ["M9", 58.160, 62.160]]
+sources.VSS = [["M9", 106.760, 102.160], ["M9", 106.760, 142.160], ["M9", 106.760, 22.160], ["M9", 106.760, 62.160], ["M9", 149.960, 102.160], ["M9", 149.960, 142.160], ["M9", 149.960, 22.160], ["M9", 149.960, 62.160], ["M9", 193.160, 102.160], ["M9", 193.160, 142.160], ["M9", 193.160, 22.160], ["M9", 193.160, 62.160], ["M9", 20.360, 102.160], ["M9", 20.360, 142.160], ["M9", 20.360, 22.160], ["M9", 20.360, 62.160], ["M9", 236.360, 102.160], ["M9", 236.360, 142.160], ["M9", 236.360, 22.160], ["M9", 236.360, 62.160], ["M9", 279.560, 102.160], ["M9", 279.560, 142.160], ["M9", 279.560, 22.160], ["M9", 279.560, 62.160], ["M9", 322.760, 102.160], ["M9", 322.760, 142.160], ["M9", 322.760, 22.160], ["M9", 322.760, 62.160], ["M9", 63.560, 102.160], ["M9", 63.560, 142.160], ["M9", 63.560, 22.160], ["M9", 63.560, 62.160]]
+

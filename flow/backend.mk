@@ -1,0 +1,17 @@
+# Firebrickle-IPE settings from the clock tree on
+
+# Clock tree
+# Scan stitching and the SRAM clock pins are handled around the tree builder, and the SDC is read
+# again once the tree is built, so the tree stage repairs timing in its own hook.
+export PRE_CTS_TCL = $(CURDIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(CURDIR)/flow/cts_post.tcl
+export IPE_SDC = $(CURDIR)/constraints/ipe_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export SKIP_REPORT_METRICS = 1
+
+# Detailed routing
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(CURDIR)/flow/final_report.tcl

@@ -1,0 +1,19 @@
+# Clock tree preparation
+
+# Estimate clock wires on M5, where the trunk and branches run
+set_wire_rc -clock -layer M5
+
+# Stitch the scan chains by location
+source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# Take the SRAM clock pins off the tree, so that the builder balances registers only
+set ::sram_clock_nets [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  dict set ::sram_clock_nets [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+puts "cts_pre: [dict size $::sram_clock_nets] SRAM clock pins held off the tree"
