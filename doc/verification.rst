@@ -161,10 +161,14 @@ Runs
    * - ``+test=context``
      - A frame one superblock wide; a 512x128 frame in two tile columns and
        two tile rows whose first superblock row is intra; superblock edges
-       mostly intra so -2 and -3 candidates decide; write responses delayed
-       150 to 400 cycles
+       mostly intra so -2 and -3 candidates decide; a 4,096x72 frame in two
+       tile columns, the second ending at column 512 and so sent with
+       tile_end 0, whose top right superblock and the one two before it
+       are single NEWMV blocks; a 512x64 frame whose write data are
+       accepted in one cycle in ten, with two single intra superblocks
+       after each inter one; write responses delayed 150 to 400 cycles
      - DR-2
-     - 48,192
+     - 94,752
    * - ``+test=precision``
      - allow_high_precision_mv on and off, best vectors on both sides of the
        8-pixel threshold, odd deltas where allowed, flag latency checked
@@ -173,7 +177,10 @@ Runs
    * - ``+test=registers``
      - Register checks, then a frame with the registers in use, the next
        frame's values written during it, START while busy (twice), SLVERR
-       on reads and write responses, interrupt and W1C
+       on reads and write responses, interrupt and W1C. Writes with the
+       address and data presented six cycles apart, and a write accepted
+       while the previous response is held back, each followed by a
+       response of the other kind
      - DR-7
      - 17,664
    * - ``+test=reset_core``
@@ -202,7 +209,9 @@ Runs
      - 42,240
    * - ``+test=stress``
      - Mixed ratios (3:2, 2:1 by 1:2), random stalls everywhere, 6 reads
-       outstanding, slow and fast write responses
+       outstanding, slow and fast write responses, delta beats sent before
+       their flag pulse. Such a beat must wait in the two-beat input buffer
+       until its pulse, so at most one more beat is accepted behind it
      - 
      - 46,272
 
@@ -242,32 +251,67 @@ Where the pages leave a point open, the model takes the reading below.
 Surviving mutants
 -----------------
 
-The mutant draw of the sign-off leaves these survivors, which no run catches yet and which
-need better tests:
+The mutant draw of the sign-off has left the seven survivors below. The
+bottom row copy mutant is drawn when the sign-off sets the context issue
+mutant aside. Four of them are caught by the runs listed. The other three
+change no port under any input that the interface allows, and they stay
+listed with the reason.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 18 60
 
    * - Place
      - Change
-     - Why no run sees it
+     - Status
    * - ``ipe_mvp_ctx.sv``, context issue
      - ``!frame_start`` held at 1
-     - No run starts a frame while a context request is being issued
+     - Equivalent. START is taken only while ``engine_idle`` is high, and
+       an idle candidate builder has no context load queued.
+       ``frame_start`` follows one cycle later, while ``bp_ready`` is still
+       low, so no load can be queued in that cycle and the term never
+       decides ``issue``
    * - ``ipe_regs_core.sv``, done event
-     - held at 1 in control-phase cycles
-     - The value is never sampled by the control domain, so it is likely equivalent
-   * - ``ipe_lane_pipe.sv``, lane 2 reference 0 tap index
+     - ``done_event`` set to 1 in control-phase cycles
+     - Equivalent. The wrong value lasts from a control clock edge to the
+       next core edge, where ``done_event`` is written again. STATUS, DONE
+       and ``ctrl_irq`` read it only at control clock edges. Only a
+       ``ctrl_clken`` high in two core cycles in a row, which is a 1 GHz
+       control clock, could show it
+   * - ``ipe_lane_pipe.sv``, lane 2 reference 0, index of tap 1
      - bit 3 held at 1
-     - Not understood yet
+     - Equivalent within the supported scaling. The index changes only when
+       the lane's tap offset is 7. Lane 2's offset is
+       ``((sx & 15) + 2 step_x) >> 4``, at most 4 with the largest step of
+       32 (a reference twice the frame size). A step of 49 or more would be
+       needed, which REFk_SCALE can hold but no supported reference size
+       gives
    * - ``ipe_mvp.sv``, delta acceptance
      - ``hp_wait`` held at 1
-     - A delta beat taken before its flag changes no port value in any run
+     - Caught by ``+test=stress``. A delta beat sent early is taken from the
+       input buffer one cycle before its pulse, so a further beat is
+       accepted before the pulse appears
    * - ``ipe_mvp.sv``, write-back half busy
      - ``fwd_half`` held at 1
-     - Control draw; no run holds a write-back long enough
+     - Caught by ``+test=context``. In the 512x64 frame with slow write
+       data, the first block of the superblock after next is written into
+       half 0 while that half is still being read for the write-back of the
+       inter superblock, and the vector buffer check finds intra words in
+       its place
+   * - ``ipe_mvp.sv``, bottom row copy from the forwarding register
+     - bit 9 of ``fwd_col + fwd_width`` held at 0
+     - Caught by ``+test=context``. The sum reaches 512 only for a block
+       at the right edge of a 4,096-pixel-wide frame. The top right
+       superblock of that frame is one 64x64 block, still in the block
+       writer when its bottom row is copied. The copy then takes the older
+       words of its write-back half, left by another 64x64 block with
+       another vector, and the blocks below find other candidates
    * - ``ipe_regs_axil.sv``, write response
      - ``write`` held at 1 for ``bresp``
-     - Control draw; ``bresp`` is only compared while it is held
+     - Caught by ``+test=registers``. With the address accepted ahead of
+       the data, ``bresp`` takes the new address's response before the
+       write is done, and a write accepted behind a held response changes
+       that response before it is taken
 
-A 4,096-pixel-wide frame (tile_end 0) is not in any case yet.
+The 4,096-pixel-wide frame, whose second tile is sent with tile_end 0, is
+the third frame of ``+test=context``.

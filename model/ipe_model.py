@@ -122,15 +122,16 @@ class Header:
             modes |= mode << (2 * index)
         return (1 | self.is_inter << 2 | self.last << 3 | self.bsize << 4 | self.mi_row << 8
                 | self.mi_col << 17 | self.ref0 << 26 | self.ref1 << 28 | self.interp << 30
-                | modes << 32 | self.tile_start << 40 | self.tile_end << 49)
+                | modes << 32 | self.tile_start << 40 | (self.tile_end & 511) << 49)
 
     @staticmethod
     def unpack(beat):
         assert beat & 3 == 1
         modes = [(beat >> (32 + 2 * i)) & 3 for i in range(4)]
+        # A tile end of 512 columns is carried as 0 in its 9-bit field
         return Header((beat >> 2) & 1, (beat >> 3) & 1, (beat >> 4) & 15, (beat >> 8) & 511,
                       (beat >> 17) & 511, (beat >> 26) & 3, (beat >> 28) & 3, (beat >> 30) & 3,
-                      modes, (beat >> 40) & 511, (beat >> 49) & 511)
+                      modes, (beat >> 40) & 511, ((beat >> 49) & 511) or 512)
 
 
 def pack_delta(sub, delta0, delta1):

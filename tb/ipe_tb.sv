@@ -536,6 +536,13 @@ module ipe_tb;
             fail($sformatf("beat %0d of frame %0d accepted before the frame started", ed_index,
                            beat_frame[ed_index]));
           end
+
+          // An early delta beat waits in the two-beat input buffer for its pulse, so at most one
+          // more beat can be taken behind it before the pulse
+          if (pulse_count < delta_total && delta_beat[pulse_count] + 2 <= ed_index) begin
+            fail($sformatf("beat %0d accepted while delta beat %0d still waits for its flag pulse",
+                           ed_index, delta_beat[pulse_count]));
+          end
           if (first_bp_cycle < 0) begin
             first_bp_cycle = cycle;
           end
@@ -778,6 +785,129 @@ module ipe_tb;
     last_progress <= cycle;
   endtask
 
+  // Write with the address and the data presented a number of SoC cycles apart
+  task automatic lite_write_timed(input logic [11:0] address, input logic [31:0] data,
+                                  input logic [3:0] strobes, input int address_delay,
+                                  input int data_delay, output logic [1:0] response);
+    logic address_done;
+    logic data_done;
+    longint limit;
+    response = 2'bxx;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    limit = cycle + 4000;
+    for (int wait_cycles = 0; !(address_done && data_done); wait_cycles++) begin
+      @(posedge soc_clk);
+      if (s_axil_awvalid && lite_awready) begin
+        address_done = 1'b1;
+        s_axil_awvalid <= #(skew) 1'b0;
+      end
+      if (s_axil_wvalid && lite_wready) begin
+        data_done = 1'b1;
+        s_axil_wvalid <= #(skew) 1'b0;
+      end
+      if (wait_cycles == address_delay) begin
+        s_axil_awaddr <= #(skew) address;
+        s_axil_awvalid <= #(skew) 1'b1;
+      end
+      if (wait_cycles == data_delay) begin
+        s_axil_wdata <= #(skew) data;
+        s_axil_wstrb <= #(skew) strobes;
+        s_axil_wvalid <= #(skew) 1'b1;
+      end
+      if (cycle > limit) begin
+        fail($sformatf("AXI4-Lite write to %03x not accepted", address));
+        lite_idle();
+        return;
+      end
+    end
+    s_axil_bready <= #(skew) 1'b1;
+    do begin
+      @(posedge soc_clk);
+      if (cycle > limit) begin
+        fail($sformatf("AXI4-Lite write to %03x has no response", address));
+        lite_idle();
+        return;
+      end
+    end while (!lite_bvalid);
+    response = lite_bresp;
+    s_axil_bready <= #(skew) 1'b0;
+    last_progress <= cycle;
+    shadow_write(address, data, strobes);
+  endtask
+
+  // Two writes in a row, the second accepted while the first response is held back
+  task automatic lite_write_behind(input logic [11:0] first_address, input logic [31:0] first_data,
+                                   input logic [11:0] second_address, input logic [31:0] second_data,
+                                   output logic [1:0] first_response,
+                                   output logic [1:0] second_response);
+    logic address_done;
+    logic data_done;
+    longint limit;
+    first_response = 2'bxx;
+    second_response = 2'bxx;
+    limit = cycle + 4000;
+    for (int k = 0; k < 2; k++) begin
+      address_done = 1'b0;
+      data_done = 1'b0;
+      @(posedge soc_clk);
+      s_axil_awaddr <= #(skew) k == 0 ? first_address : second_address;
+      s_axil_awvalid <= #(skew) 1'b1;
+      s_axil_wdata <= #(skew) k == 0 ? first_data : second_data;
+      s_axil_wstrb <= #(skew) 4'hF;
+      s_axil_wvalid <= #(skew) 1'b1;
+      while (!(address_done && data_done)) begin
+        @(posedge soc_clk);
+        if (s_axil_awvalid && lite_awready) begin
+          address_done = 1'b1;
+          s_axil_awvalid <= #(skew) 1'b0;
+        end
+        if (s_axil_wvalid && lite_wready) begin
+          data_done = 1'b1;
+          s_axil_wvalid <= #(skew) 1'b0;
+        end
+        if (cycle > limit) begin
+          fail("AXI4-Lite write behind a held response not accepted");
+          lite_idle();
+          return;
+        end
+      end
+
+      // Wait for the first response without taking it
+      while (k == 0 && !lite_bvalid) begin
+        @(posedge soc_clk);
+        if (cycle > limit) begin
+          fail($sformatf("AXI4-Lite write to %03x has no response", first_address));
+          lite_idle();
+          return;
+        end
+      end
+    end
+
+    // Let the second write wait behind the first response, then take both
+    repeat (6) @(posedge soc_clk);
+    s_axil_bready <= #(skew) 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      do begin
+        @(posedge soc_clk);
+        if (cycle > limit) begin
+          fail("AXI4-Lite write behind a held response has no response");
+          lite_idle();
+          return;
+        end
+      end while (!lite_bvalid);
+      if (k == 0) begin
+        first_response = lite_bresp;
+      end else begin
+        second_response = lite_bresp;
+      end
+    end
+    s_axil_bready <= #(skew) 1'b0;
+    last_progress <= cycle;
+    shadow_write(first_address, first_data, 4'hF);
+    shadow_write(second_address, second_data, 4'hF);
+  endtask
+
   task automatic lite_idle();
     s_axil_awvalid <= #(skew) 1'b0;
     s_axil_wvalid <= #(skew) 1'b0;
@@ -878,6 +1008,8 @@ module ipe_tb;
 
   // Start the frame's streams and write START
   task automatic start_frame(input int frame, input logic irq);
+    // Write data gap of the frame, else of the run
+    w_gap = frame_word(frame, 26) != 0 ? int'(frame_word(frame, 26)) : int'(config_words[11]);
     ed_end = bp_first[frame + 1];
     open_limit = frame;
     mv_old_low = '0;
@@ -1122,6 +1254,37 @@ module ipe_tb;
       end
       shadow[7] = value;
     end
+
+    // Address and data channels apart, with responses of both kinds in turn
+    for (int trial = 0; trial < 4; trial++) begin
+      logic [11:0] address;
+      logic [1:0] expected;
+      address = trial % 2 == 0 ? 12'h010 + 12'(4 * trial) : 12'h020 + 12'(4 * trial);
+      expected = trial % 2 == 0 ? OKAY : SLVERR;
+      lite_write_timed(address, $urandom(), 4'hF, trial < 2 ? 0 : 6, trial < 2 ? 6 : 0, response);
+      if (response !== expected) begin
+        fail($sformatf("write to %03x with its channels apart answered %b", address, response));
+      end
+    end
+    check_registers();
+
+    // A second write accepted while the first one's response waits
+    for (int trial = 0; trial < 2; trial++) begin
+      logic [1:0] first_response;
+      logic [1:0] second_response;
+      logic [11:0] first_address;
+      logic [11:0] second_address;
+      first_address = trial == 0 ? 12'h03C : 12'h04C;
+      second_address = trial == 0 ? 12'h04C : 12'h03C;
+      lite_write_behind(first_address, $urandom(), second_address, $urandom(), first_response,
+                        second_response);
+      if (first_response !== (trial == 0 ? SLVERR : OKAY)
+          || second_response !== (trial == 0 ? OKAY : SLVERR)) begin
+        fail($sformatf("writes to %03x and %03x back to back answered %b and %b", first_address,
+                       second_address, first_response, second_response));
+      end
+    end
+    check_registers();
 
     // Frame 0 running while the registers are used
     program_frame(0);

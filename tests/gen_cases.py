@@ -367,7 +367,8 @@ class Case:
     def picture(self, width, height):
         return Picture(self.mem, self.nrng, width, height)
 
-    def frame(self, cfg, pictures, policy, mv_base, prev_base=0, tiles=(0, 0), options=0):
+    def frame(self, cfg, pictures, policy, mv_base, prev_base=0, tiles=(0, 0), options=0,
+              write_gap=0):
         beats, decoded = build_frame(cfg, policy, tiles)
         registers = [cfg.width | cfg.height << 16,
                      cfg.allow_hp | cfg.use_prev << 1 | cfg.sign_bias[1] << 4
@@ -382,7 +383,7 @@ class Case:
         mv = [(mask << 96) | ((mv_base + offset) << 64) | word
               for offset, word, mask in decoded.frame.vector_buffer()]
         self.frames.append(dict(registers=registers, bp=entries, pred=decoded.pred, mv=mv,
-                                options=options, blocks=len(decoded.blocks)))
+                                options=options, write_gap=write_gap, blocks=len(decoded.blocks)))
         return decoded
 
     def write(self):
@@ -397,7 +398,7 @@ class Case:
         config += [0] * (32 - len(config))
         for frame in self.frames:
             record = [len(frame["bp"]), len(frame["pred"]), len(frame["mv"]), frame["options"]]
-            record += frame["registers"]
+            record += frame["registers"] + [frame["write_gap"]]
             config += record + [0] * (32 - len(record))
         bp = [e for frame in self.frames for e in frame["bp"]]
         pred = [d | last << 64 for frame in self.frames for d, last in frame["pred"]]
@@ -583,6 +584,56 @@ class ContextPolicy(Policy):
         return super().block(bsize, mi_row, mi_col)
 
 
+class WidePolicy(Policy):
+    """Mostly intra, with inter blocks gathered in the last superblock column of each tile. The
+    top right superblock and the one two before it are single NEWMV blocks on LAST. The top right
+    one is still in the block writer when its bottom row is copied to the motion rows, so the copy
+    must take it from the forwarding register, not from the older words in its write-back half."""
+
+    def __init__(self, rng, bias, tile_ends):
+        super().__init__(rng, bias, p_intra=0.0, p_compound=0.4)
+        self.tile_ends = tile_ends
+        self.corners = {(0, tile_ends[-1] - 8), (0, tile_ends[-1] - 24)}
+        self.new_block = False
+
+    def partition(self, size, mi_row, mi_col):
+        if size == 64 and (mi_row, mi_col) in self.corners:
+            return "none"
+        return super().partition(size, mi_row, mi_col)
+
+    def block(self, bsize, mi_row, mi_col):
+        self.new_block = (mi_row, mi_col) in self.corners
+        if self.new_block:
+            return 1, 1, 0, self.rng.choice(self.filters)
+        edge = any(end - 8 <= mi_col < end for end in self.tile_ends)
+        if self.rng.random() < (0.4 if edge else 0.96):
+            return 0, 0, 0, 0
+        return super().block(bsize, mi_row, mi_col)
+
+    def mode(self, ctx, pairs):
+        if self.new_block:
+            return m.NEWMV, [self.delta(ctx.best[i], ctx.flag(i)) for i in range(len(ctx.refs))]
+        return super().mode(ctx, pairs)
+
+
+class HalvesPolicy(Policy):
+    """Two single intra superblocks after every inter one, so the candidate builder reaches the
+    write-back half of the inter superblock while its write-back is still being read out."""
+
+    def __init__(self, rng, bias):
+        super().__init__(rng, bias, p_intra=0.0)
+
+    def partition(self, size, mi_row, mi_col):
+        if (mi_col >> 3) % 3:
+            return "none"
+        return super().partition(size, mi_row, mi_col)
+
+    def block(self, bsize, mi_row, mi_col):
+        if (mi_col >> 3) % 3:
+            return 0, 0, 0, 0
+        return super().block(bsize, mi_row, mi_col)
+
+
 def case_context():
     case = Case("context", 105, b_delay=(150, 400), latency=(20, 60), pred_stall=5, w_gap=20)
     bias = {1: 0, 2: 0, 3: 1}
@@ -601,6 +652,23 @@ def case_context():
     cfg = m.FrameConfig(width, height, 1, 0, bias, refs)
     policy = ContextPolicy(case.rng, bias, intra_rows=(0,))
     case.frame(cfg, pictures, policy, vector_buffer(case.mem, cfg), tiles=(1, 1))
+
+    # Full width in two tile columns; the second ends at column 512, sent as tile_end 0
+    width, height = 4096, 72
+    pictures = {1: case.picture(width, height), 2: case.picture(width, height),
+                3: case.picture(width // 2, height // 2)}
+    refs = {k: p.reference(width, height) for k, p in pictures.items()}
+    cfg = m.FrameConfig(width, height, 1, 0, bias, refs)
+    policy = WidePolicy(case.rng, bias, (256, 512))
+    case.frame(cfg, pictures, policy, vector_buffer(case.mem, cfg), tiles=(1, 0))
+
+    # Write data accepted slowly, so each write-back half stays in use for hundreds of cycles
+    width, height = 512, 64
+    pictures = standard_pictures(case, width, height)
+    refs = {k: p.reference(width, height) for k, p in pictures.items()}
+    cfg = m.FrameConfig(width, height, 1, 0, bias, refs)
+    case.frame(cfg, pictures, HalvesPolicy(case.rng, bias), vector_buffer(case.mem, cfg),
+               write_gap=90)
     return case
 
 
