@@ -11,6 +11,7 @@ OPENROAD ?= openroad
 
 include flow/dont_use.mk
 include flow/backend.mk
+include flow/kit_update.mk
 
 WORK_HOME := $(abspath $(BUILD))
 RESULTS := $(WORK_HOME)/results/asap7/ipe/base
@@ -83,6 +84,14 @@ cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
+
+# Steps after the tree again, from the tree saved by the last clock tree run
+.PHONY: cts-resume
+cts-resume:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_resume.tcl RUN_LOG_NAME_STEM=4_1_cts_resume
+	$(ORFS) do-4_cts
+	@$(PYTHON) scripts/stamp.py $(STAMPS)/cts.hash $(CTS_INPUTS)
+	touch $(STAMPS)/cts.done
 
 # Global and detailed routing, filler cells
 route: $(STAMPS)/route.done

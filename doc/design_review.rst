@@ -1,13 +1,12 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work by readers who had no
-part in it, working concrete cases through it: ordinary operation, limits
-and mode changes, and the budgets. A second reading later worked two more
-cases through the clocking and the context memories. Every finding below
-was fixed in the plan before the RTL was written; the last column names
-the bench run (``+test=...``, see the verification plan) or the flow run in
-``runs/`` that covers it.
+The plan was reviewed against the statement of work by working concrete
+cases through it: ordinary operation, limits and mode changes, and the
+budgets. A second pass later worked two more cases through the clocking and
+the context memories. Every finding below was fixed in the plan before the
+RTL was written. The last column names the bench run (``+test=...``, see the
+verification plan) or the flow run in ``runs/`` that covers it.
 
 .. list-table::
    :header-rows: 1

@@ -265,6 +265,39 @@ Note that OpenSTA passes no rising edge through an ICG cell whose SE pin is
 held at 1. In the shift mode, the flow therefore sees the registers of the
 control domain as unclocked, while sign-off times them.
 
+Clock tree
+----------
+
+The clock enters at the southwest corner, and the tree builder of the flow
+builds the tree from there over every register and clock gate, with
+``BUFx12f_ASAP7_75t_SL`` as its only buffer. Clock wires are estimated on M5
+(``set_wire_rc -clock -layer M5``), where the trunk and branches run, because
+the platform's average is three times M5's resistance. The steps around the
+tree builder are in ``flow/cts_pre.tcl`` and ``flow/cts_post.tcl``:
+
+#. The scan chains are stitched (see below).
+#. The SRAM clock pins are taken off their nets, so that the builder sees
+   registers and clock gates only.
+#. After the tree, each SRAM clock pin is connected to the nearest leaf net
+   of its own clock that drives flops, so that the SRAMs are clocked with
+   the registers around them.
+#. The delay chain that the builder puts ahead of the control clock gate is
+   trimmed until ``clk_ctrl`` reaches its flops at the mean arrival of
+   ``clk_core``. The builder balances that branch against its own estimate
+   and left ``clk_ctrl`` about 430 ps behind ``clk_core``, which every
+   crossing between the two then paid for in hold buffers.
+#. The functional constraints are read again with ``clock_tree_built`` set,
+   so that the port delays count from the built tree, and slew, setup and
+   hold are repaired at both corners with a hold margin of 20 ps.
+
+The tree is saved as ``4_1_cts_tree.odb`` before these last steps, and
+``make cts-resume`` runs them again from it without building the tree anew.
+
+The targets are an insertion delay of at most 350 ps (420 ps for
+``clk_ctrl``) and a skew of at most 80 ps, both measured at every sink, SRAM
+clock pins included. ``make check-clocks`` measures both at the SS, TT and
+FF corners on the final design with its extracted parasitics.
+
 Scan
 ----
 

@@ -10,6 +10,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export SKIP_REPORT_METRICS = 1
 
+# Global routing
+# Timing is repaired once, after the tree, so the router's own repair is left out to keep the run short
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Detailed routing
 export DETAILED_ROUTE_END_ITERATION = 64
 

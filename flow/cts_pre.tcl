@@ -17,3 +17,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "cts_pre: [dict size $::sram_clock_nets] SRAM clock pins held off the tree"
+
+# Keep the SRAM clock nets for the steps after the tree, which can also run on their own
+set stream [open $::env(RESULTS_DIR)/sram_clock_nets.tcl w]
+puts $stream [list set ::sram_clock_nets $::sram_clock_nets]
+close $stream

@@ -1,6 +1,9 @@
 include = "signoff/ipe.limits.toml"
 design = "design.json"
 
+# A flat block of about 130,000 cells: every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/ipe/results/asap7/ipe/base/1_2_yosys.v"
 odb = "build/ipe/results/asap7/ipe/base/6_final.odb"

@@ -1,0 +1,233 @@
+Kit update
+----------
+
+The kit update is a late change of the ASAP7 kit, taken as an ECO. It bans
+three classes of cells and raises the wire capacitance of the signal layers.
+The project keeps no copy of the updated kit. You derive it from the
+installed platform (``/opt/orfs/flow/platforms/asap7``) into the build
+folder with
+
+::
+
+   make kit-update
+
+which runs ``scripts/kit_update.py`` into ``build/ipe/kit_update``. The
+target reruns only when the script or a file of the installed kit changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``lib/*.lib``, ``lib/*.lib.gz``
+     - Every LVT, RVT and SLVT Liberty file of the SS, TT and FF corners,
+       with the banned cells removed
+   * - ``setRC.tcl``
+     - The platform's RC setup with the capacitance scaled
+   * - ``rcx_patterns.rules``
+     - The platform's OpenRCX rules with the capacitance scaled
+   * - ``manifest.json``
+     - Scale factors, every banned cell with its class and replacement,
+       and the cells of each Liberty file before and after
+   * - ``banned_cells.txt``
+     - One line for each banned cell: class, cell and replacement, read by
+       the trial ECO
+
+Banned cells
+~~~~~~~~~~~~
+
+The script decides each class from the Liberty files, not from a fixed list,
+and prints the cells it bans.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Class
+     - Rule
+     - Replacement
+   * - SLVT sequential
+     - Every cell of an SLVT library with an ``ff``, ``latch``, ``ff_bank``,
+       ``latch_bank`` or ``statetable`` group, or a clock-gating attribute:
+       the whole of ``SEQ_SLVT`` (DFF, SDF, DHL, DLL, ICG) and the SLVT
+       multi-bit flops
+     - The LVT cell of the same name
+   * - Weakest buffer and inverter
+     - In each family of the INVBUF libraries, the cell of the lowest drive
+       in its name
+     - The next usable drive of the same family and Vt
+   * - Four-input AOI and OAI
+     - Every cell of the AO and OA libraries whose output function is an
+       and-or-invert or or-and-invert (every literal negated) of exactly
+       four input pins, checked against the input count in its name
+     - None, a logic change
+
+The weakest cells are ``BUFx2`` (replaced by ``BUFx3``), ``CKINVDCx5p33``
+(by ``CKINVDCx6p67``) and ``INVxp33``, which the platform already keeps out
+of the flow. The ``HB`` hold buffers all share one drive and are all
+unusable already, so that family loses nothing. The four-input class is exactly
+``AOI22``, ``AOI211``, ``AOI31``, ``OAI22``, ``OAI211``, ``OAI31``,
+``A2O1A1I`` and ``O2A1O1I`` in all their sizes. Every corner bans the same
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Library, at each corner
+     - LVT
+     - RVT
+     - SLVT
+   * - AO (42 cells)
+     - 8
+     - 8
+     - 8
+   * - OA (34 cells)
+     - 8
+     - 8
+     - 8
+   * - INVBUF (37 cells)
+     - 3
+     - 3
+     - 3
+   * - SEQ (33 cells)
+     - 0
+     - 0
+     - 33
+   * - DFFHQNV2X, DFFHQNH2V2X, DFFHQNV4X (3 cells each)
+     - 0
+     - 0
+     - 9
+   * - SIMPLE (56 cells)
+     - 0
+     - 0
+     - 0
+
+This is 99 cells in all: 42 SLVT sequential, 9 weakest and 48 four-input.
+The SLVT sequential libraries remain as empty libraries, so that every
+library of the platform has its derived twin.
+
+``flow/dont_use.mk`` already keeps every banned cell out of synthesis and
+repair, so the netlist needs no swap unless a later repair brings one in.
+
+Each cell is removed as a whole ``cell`` group, found by brace matching
+outside comments and strings, and the rest of the file is kept byte for
+byte. The script then parses every derived file again, checks that it holds
+exactly the expected cells and no banned one, and reads every file with
+OpenSTA, one session for each corner (``read_liberty_*.log``).
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Layers
+     - Capacitance
+     - Unchanged
+   * - M1, M2, M3
+     - x 1.08
+     - Resistance, via resistance
+   * - M4 to M7
+     - x 1.05
+     - Resistance, via resistance
+   * - M8 and above
+     - x 1
+     -
+
+In ``setRC.tcl`` every ``set_layer_rc -layer`` of M1 to M7 has its
+capacitance scaled. The average wires of the placement estimate are scaled
+by the capacitance-weighted mean of the layers they route on: signals
+(M2 to M7) by 1.0599 and clocks (M4 to M7) by 1.05.
+
+In ``rcx_patterns.rules`` every row of the ``OVER``, ``UNDER``,
+``OVERUNDER`` and ``DIAGUNDER`` tables of Metal 1 to 7 has its coupling
+column and its ground column (fringe and area together) scaled by the factor
+of the table's own metal, that is 2,005 rows. The distance and resistance
+columns, the width tables and the ``RESOVER`` tables, which hold resistance
+only, are copied unchanged. Note that a coupling between two layers is
+scaled by the factor of the layer that owns the table, so the M3 to M4
+coupling takes 1.08 in the M3 tables and 1.05 in the M4 tables. The script
+reads every line of the rules file against the format and stops on any line
+it does not know, then checks that each value moved by exactly its factor.
+
+``make kit-update-selftest`` feeds the script a small kit of its own and
+corrupted copies of it. The script must exit non-zero on an unbalanced
+Liberty brace, an unknown line of the rules file, a DIST table shorter than
+its count and an unknown line of ``setRC.tcl``, and its checks must catch a
+banned cell that survives, an unterminated comment, a cell whose name and
+function disagree, and a Liberty file that OpenSTA cannot read.
+
+Trial ECO
+~~~~~~~~~
+
+The trial ECO times the routed design once under the updated kit. You run
+it with
+
+::
+
+   make trial-eco
+
+which runs ``scripts/trial_eco.tcl`` on ``build/ipe/results/asap7/ipe/base/6_final.odb``
+(``TRIAL_ODB`` moves it) with the functional constraints and writes
+``build/ipe/reports/asap7/ipe/base/trial_eco.txt``. The script reads the
+environment variables ``ODB``, ``SDC``, ``KIT`` and ``REPORT``, and
+optionally ``PARASITICS`` (``extraction``, the default, or ``placement``)
+and ``SPEF_DIR`` for the two SPEF files it writes. It runs on 4 threads.
+
+The design is timed at SS in two corners at once. The ``platform`` corner
+holds the platform's Liberty files and the ``update`` corner the derived
+ones, each with ``fakeram_256x64`` and ``fakeram7_128x64``. Parasitics are
+extracted with OpenRCX and the platform's rules for the ``platform`` corner.
+The constraints are read with propagated clocks (``::clock_tree_built``).
+After the first timing, every banned instance is swapped in place with
+``swapMaster``, the design is extracted again with the derived rules for
+the ``update`` corner, and both corners are timed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Column
+     - Timing
+   * - Platform
+     - Platform kit, cells as in the database
+   * - Swapped
+     - Platform kit and rules, banned cells swapped
+   * - Update
+     - Derived Liberty and rules, banned cells swapped
+   * - Change
+     - Update less Platform, negative where the update costs slack
+
+The report gives, for each clock, the worst and total negative slack of
+setup and hold in each column, the number of banned instances of each class
+and cell, and the worst setup slack of the window read path, that is every
+path through the output pins of the SRAM macros under ``u_win``, with the
+full path in both kits.
+
+Note that a swap to the next drive makes the cell one site (0.054 um) wider.
+The trial database then has overlaps, so the script never writes it back. A
+real ECO must legalize and reroute these cells. Four-input AOI and OAI
+instances cannot be swapped by master. The script counts them, leaves them
+in place and times them with the platform's model in both corners, since
+OpenSTA falls back to the first corner's cell where a corner library lacks
+it. They need a logic change.
+
+The script fails on a missing input file, on a banned instance other than a
+four-input AOI or OAI left after the swap, and when no timed path passes
+through the ``u_win`` SRAM outputs. ``make trial-eco-selftest`` swaps the
+design, then turns one instance of each swappable class back into a banned
+cell, names a missing input and looks for SRAMs under a wrong name, and each
+check must fail.
+
+Before routing, you can run the trial on the placed design with
+
+::
+
+   make trial-eco TRIAL_ODB=build/ipe/results/asap7/ipe/base/3_place.odb PARASITICS=placement
+
+which replaces extraction by the placement estimate, first with the
+platform's ``setRC.tcl`` and then with the derived one for the ``update``
+corner, and keeps the clocks ideal.
