@@ -248,6 +248,40 @@ Where the pages leave a point open, the model takes the reading below.
      - The next frame's beats may be taken once the last prediction beat of
        the current frame has been delivered
 
+Gate-level checks
+-----------------
+
+Two checks run on the final netlist in Icarus Verilog, with the kit's cell
+models given a 10 ps clock-to-output delay so that no flop behind a clock
+buffer or gate captures data of the same edge (``scripts/gate_sim.py``
+prepares them under ``build/gate_sim/cells`` and checks them on a small
+testbench first).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - What it does
+     - Fails on
+   * - ``make check-reset``
+     - Starts every register at X, holds both resets for their minimum
+       lengths with the clocks running in functional mode, then watches the
+       14 control outputs (valid, ready, response and interrupt) for 500
+       cycles. It then reads the ID register and starts a frame.
+     - A control output that is X or Z after reset, or not at its reset
+       value during reset
+   * - ``make check-scan``
+     - Holds ``scan_mode`` and ``scan_en`` at 1 and shifts a pseudo-random
+       pattern through every chain of ``scan_chains.json`` for the longest
+       chain plus 64 cycles at 10 ns
+     - A chain whose output is not its input delayed by its length,
+       inverted for an odd length
+
+Both runners take ``--selftest``, which feeds them bad inputs that must fail:
+a reset never asserted, the kit's models without the delay, chains cut,
+swapped or of a wrong length in a small netlist of their own.
+
 Surviving mutants
 -----------------
 

@@ -1,0 +1,106 @@
+r03: scan stitching, clock tree and post-tree repair
+=====================================================
+
+The placed design of r02 was placed again from the same netlist, then the
+scan chains were stitched and the clock tree built (``make cts``), with the
+steps after the tree rerun three times from the saved tree
+(``make cts-resume``).
+
+Chains and tree
+---------------
+
+The stitcher put the 13,156 scan flops into 15 chains of 830 or 831 flops on
+``clk_core`` and one chain of 701 flops on ``clk_ctrl``. The tree builder saw
+the gated clocks as separate trees, with the clock gates as the sinks of a
+macro tree on each parent net::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 29 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 3854 sinks.
+    [INFO CTS-0011]  Clock net "u_mvp\/gclk" for macros has 23 sinks.
+    [INFO CTS-0033] Balancing latency for clock clk_core
+    [INFO CTS-0036]  inserted 125 delay buffers
+
+The 23 clock gates inside ``u_mvp`` sit behind the unit's own gate, so their
+registers are two gates and two trees from the root. The builder balanced
+every other branch against them with chains of ``BUFx12f`` delay buffers, 18
+of them ahead of the ungated register tree. ``-delay_buffer_derate 0`` did
+not change the tree, since it acts on the macro balancing only.
+
+Findings and fixes
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 38 30
+
+   * - Seen
+     - Cause
+     - Fix
+   * - Every ``u_win`` SRAM clock pin hung on ``clk`` itself
+     - The leaf search took any net that drives a non-buffer, and ``clk``
+       drives the clock gates
+     - Leaves are nets that drive flops from a tree buffer
+   * - ``FLW-0930 no register tree under u_mvp\/gclk``
+     - The builder splits a gated net into a macro net and ``*_regs``
+       through a buffer not named ``clkbuf*``
+     - The search follows every buffer
+   * - ``clk_ctrl`` 1,028 ps at its flops against 606 ps for ``clk_core``
+       (setup skew report), hold WNS -649 ps and 25,035 hold endpoints
+     - 44 delay buffers ahead of the control gate, about 430 ps more than
+       balance needs
+     - The chain is trimmed to the core clock's mean arrival: 29 buffers
+       removed, ``clk_ctrl`` then 53.8 ps behind ``clk_core``
+   * - Hold WNS -525 ps at the SE pins, 12,567 hold endpoints left
+     - The free ``scan_en`` was timed from the ideal clock edge while the
+       flops see a 600 ps tree
+     - ``scan_en`` is timed from the mean arrival after the tree, as every
+       other port
+
+Result
+------
+
+After the last resume (slow and fast corner, placement parasitics)::
+
+    worst slack max -12.37
+    worst slack min -226.55
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 440 hold buffers.
+
+``make check-clocks`` on ``4_cts.odb`` at SS with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion (ps)
+     - Skew (ps)
+     - Target
+   * - ``clk_core``
+     - 12,480
+     - 534.0 to 815.2
+     - 281.2
+     - 350, 80
+   * - ``clk_ctrl``
+     - 703
+     - 624.7 to 633.5
+     - 8.7
+     - 420, 80
+
+The latest ``clk_core`` sinks are the ``u_mvp`` SRAM clock pins. Their
+nearest leaf buffer of ``u_mvp/gclk`` is up to 119 um away, so the wire adds
+up to 200 ps, and at FF the same pins miss hold by up to 144 ps
+(``u_mvp/gen_row[1].u_sram/u_mem/ce_in``). Without those pins, the
+register skew is about 100 ps. Both targets are missed.
+
+Open for the next pass
+----------------------
+
+* The nested clock gates in ``u_mvp`` are removed in the RTL (each inner gate
+  takes ``clk`` with the unit's enable ANDed in), which takes the reason for
+  the delay chains away.
+* An SRAM clock pin should be hung where its arrival matches the flops
+  around it, through a buffer beside the macro, not on the nearest leaf.
+* The planned trunk on M5 and M6 from the southwest corner is not built:
+  the tree builder starts from the clock pin at the southwest corner and
+  places its own root.
