@@ -92,6 +92,7 @@ module ipe_mvp
   typedef logic [59:0] mv_pair_t;
 
   logic gclk;
+  logic gate_enable;
   logic busy;
 
   state_t state;
@@ -128,8 +129,8 @@ module ipe_mvp
   assign is_delta = beat_data[1:0] == 2'd2;
 
   ipe_clock_gate u_header_gate (
-    .clk(gclk),
-    .enable(h_load | rst),
+    .clk(clk),
+    .enable(gate_enable & (h_load | rst)),
     .test_enable(scan_en),
     .gated_clk(h_clk)
   );
@@ -363,8 +364,8 @@ module ipe_mvp
     mv_pair_t value;
 
     ipe_clock_gate u_gate (
-      .clk(gclk),
-      .enable(work_we[k] | rst),
+      .clk(clk),
+      .enable(gate_enable & (work_we[k] | rst)),
       .test_enable(scan_en),
       .gated_clk(work_clk)
     );
@@ -388,8 +389,8 @@ module ipe_mvp
   logic       fwd_clk;
 
   ipe_clock_gate u_fwd_gate (
-    .clk(gclk),
-    .enable(finalize | rst),
+    .clk(clk),
+    .enable(gate_enable & (finalize | rst)),
     .test_enable(scan_en),
     .gated_clk(fwd_clk)
   );
@@ -419,15 +420,15 @@ module ipe_mvp
     assign above_we = finalize && 4'(i) >= {1'b0, cs} && 4'(i) < {1'b0, cs} + width_units;
 
     ipe_clock_gate u_left_gate (
-      .clk(gclk),
-      .enable(left_we | rst),
+      .clk(clk),
+      .enable(gate_enable & (left_we | rst)),
       .test_enable(scan_en),
       .gated_clk(left_clk)
     );
 
     ipe_clock_gate u_above_gate (
-      .clk(gclk),
-      .enable(above_we | rst),
+      .clk(clk),
+      .enable(gate_enable & (above_we | rst)),
       .test_enable(scan_en),
       .gated_clk(above_clk)
     );
@@ -449,8 +450,8 @@ module ipe_mvp
   logic job_clk;
 
   ipe_clock_gate u_job_gate (
-    .clk(gclk),
-    .enable(job_load | rst),
+    .clk(clk),
+    .enable(gate_enable & (job_load | rst)),
     .test_enable(scan_en),
     .gated_clk(job_clk)
   );
@@ -1213,9 +1214,13 @@ module ipe_mvp
 
   assign idle = !busy && !beat_valid;
 
+  // Inner gates take clk and this enable, because a gate behind another made the tree builder add long delay chains
+  assign gate_enable = busy | rst | beat_valid | frame_start | ctx_done | prev_wr_valid | wb_rd_valid | wb_done
+                     | (ending & ~last_block_done);
+
   ipe_clock_gate u_gate (
     .clk(clk),
-    .enable(busy | rst | beat_valid | frame_start | ctx_done | prev_wr_valid | wb_rd_valid | wb_done | (ending & ~last_block_done)),
+    .enable(gate_enable),
     .test_enable(scan_en),
     .gated_clk(gclk)
   );

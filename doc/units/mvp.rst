@@ -77,8 +77,11 @@ in each column are kept in sixteen 60-bit registers. The forwarding register
 holds the stored word, position and size of the block finished last. Every
 register group with a load enable (header, working vectors, forwarding
 register, row and column words, job) has its own ``ipe_clock_gate``, and
-the whole unit runs on a gate that opens on any input valid, ``rst`` or
-pending work.
+the rest of the unit runs on a gate that opens on any input valid, ``rst``
+or pending work. The group gates take ``clk`` with that unit enable ANDed
+into their own, so that no gate stands behind another. With the gates
+nested, the tree builder balanced every other branch of the core clock
+against the two-gate branches with delay chains (run r03).
 
 Candidate pipeline
 ------------------
