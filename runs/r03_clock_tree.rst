@@ -93,6 +93,33 @@ up to 200 ps, and at FF the same pins miss hold by up to 144 ps
 (``u_mvp/gen_row[1].u_sram/u_mem/ce_in``). Without those pins, the
 register skew is about 100 ps. Both targets are missed.
 
+Timing after the tree
+---------------------
+
+``scripts/stage_timing.tcl`` on ``4_cts.odb`` at SS with placement
+parasitics::
+
+    clk_core   setup worst -21.2 ps  total   -64.3 ps    14 endpoints
+    clk_core   hold  worst -59.8 ps  total -1851.8 ps   121 endpoints
+    clk_ctrl   setup worst 186.0 ps  total     0.0 ps     0 endpoints
+    clk_ctrl   hold  worst -31.2 ps  total   -31.2 ps     1 endpoints
+
+At FF the core clock's hold is -143.6 ps worst and -14,116.5 ps total over
+579 endpoints, led by the ``u_mvp`` SRAM inputs (``gen_row[1]`` ``ce_in``),
+and ``clk_ctrl`` misses by 49.5 ps at the first flop of its chain. Setup
+holds at FF (+176.3 ps).
+
+The setup misses at SS are block-parameter input paths into ``u_bp_in``. The hold
+misses are the ``u_mvp`` SRAM inputs and the first flop of several chains,
+whose ``scan_in`` port is timed from the mean clock arrival with no delay.
+
+The window read path (DR-8) has -0.3 ps at SS: the SRAM clock reaches
+``u_win/gen_ref[1].gen_half[0].gen_bank[3]`` at 638.8 ps and the aligner's
+row register at 512.0 ps, so the hung SRAM clock costs the path 127 ps.
+From the SRAM clock, its data part (clock to output 239.8 ps, then the half
+select and the five levels of alignment) takes 821.6 ps, where the plan
+gives it about 680 ps before setup, uncertainty and OCV.
+
 Open for the next pass
 ----------------------
 

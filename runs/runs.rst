@@ -34,5 +34,27 @@ Runs
      - not run
      - 29,891 with macros
      - 122,727
+   * - r03
+     - clock tree and repair
+     - -21.2
+     - -64.3
+     - +186.0
+     - -59.8 (SS), -143.6 (FF)
+     - not routed
+     - not run
+     - not measured
+     - not counted
+   * - r04
+     - global routing, detailed routing started
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not measured
+     - not counted
 
-Slacks are at SS with placement parasitics and ideal clocks, from ``make placed-timing``.
+Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
+from ``make placed-timing``. Those of r03 are with the built tree and
+placement parasitics, from ``scripts/stage_timing.tcl``.

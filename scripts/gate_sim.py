@@ -136,7 +136,7 @@ def compile_bench(top, bench, netlists, output, timeout, cells=None, strict=True
     if cells is None:
         cells = prepare_cells()
     output.parent.mkdir(parents=True, exist_ok=True)
-    command = ["iverilog", "-g2012", "-o", str(output), "-s", top,
+    command = ["iverilog", "-g2012", "-o", str(output), "-s", top, f"-I{pathlib.Path(bench).parent}",
                str(bench), *map(str, cells), *map(str, SRAM_MODELS), *map(str, netlists)]
     log = output.with_suffix(".compile.log")
     say(top, f"compiling {' '.join(map(str, netlists)) or 'the cell models'}")
