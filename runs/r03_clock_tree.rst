@@ -120,6 +120,45 @@ From the SRAM clock, its data part (clock to output 239.8 ps, then the half
 select and the five levels of alignment) takes 821.6 ps, where the plan
 gives it about 680 ps before setup, uncertainty and OCV.
 
+Trial ECO
+---------
+
+``make trial-eco TRIAL_ODB=.../4_cts.odb PARASITICS=placement`` timed the
+design at SS under the derived kit (DR-6), with placement parasitics and
+ideal clocks, so its absolute slacks are not those above::
+
+    Banned instances
+      SLVT sequential                  0  swapped to the LVT cell
+      Weakest buffer, inverter         0  swapped to the next drive (0 one site wider)
+      Four-input AOI, OAI              0  left in place, need a logic change
+                                  Platform             Swapped              Update              Change
+      Clock      Check       WNS       TNS       WNS       TNS       WNS       TNS       WNS       TNS
+      clk_core   setup    -175.7   -7690.3    -175.7   -7690.3    -183.0   -8601.5      -7.4    -911.1
+      clk_ctrl   setup     230.6       0.0     230.6       0.0     229.4       0.0      -1.1       0.0
+    Window read path
+       Platform   Swapped    Update    Change
+           77.8      77.8      60.2     -17.6
+
+No instance needs a swap, since synthesis and repair already avoid every
+banned cell. The derived wire capacitance costs 7.4 ps of worst setup slack
+and 17.6 ps on the window read path. The routed design has not been timed
+under the derived kit yet.
+
+Early sign-off
+--------------
+
+``signoff run --early`` on ``4_cts.odb`` passed lock, placement (taps),
+exceptions and constrained in both modes, and failed sdc in the functional
+mode::
+
+    fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more: no [[timing.port]] gives input_ns (the SDC has [0, 0.4] ns as written at SS)
+    fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 13 more: no [[timing.port]] gives output_ns (the SDC has [0, 0.4] ns as written at SS)
+
+Once stitched, the chain ends are timed in the functional mode too, where
+the limits give them no budget. ``signoff/ipe.toml`` now gives them the
+budget, driver and load of an ordinary core port in that mode, as the SDC
+has.
+
 Open for the next pass
 ----------------------
 

@@ -102,3 +102,16 @@ mode = "func"
 sources.VDD = [["M9", 101.360, 102.160], ["M9", 101.360, 142.160], ["M9", 101.360, 22.160], ["M9", 101.360, 62.160], ["M9", 14.960, 102.160], ["M9", 14.960, 142.160], ["M9", 14.960, 22.160], ["M9", 14.960, 62.160], ["M9", 144.560, 102.160], ["M9", 144.560, 142.160], ["M9", 144.560, 22.160], ["M9", 144.560, 62.160], ["M9", 187.760, 102.160], ["M9", 187.760, 142.160], ["M9", 187.760, 22.160], ["M9", 187.760, 62.160], ["M9", 230.960, 102.160], ["M9", 230.960, 142.160], ["M9", 230.960, 22.160], ["M9", 230.960, 62.160], ["M9", 274.160, 102.160], ["M9", 274.160, 142.160], ["M9", 274.160, 22.160], ["M9", 274.160, 62.160], ["M9", 317.360, 102.160], ["M9", 317.360, 142.160], ["M9", 317.360, 22.160], ["M9", 317.360, 62.160], ["M9", 58.160, 102.160], ["M9", 58.160, 142.160], ["M9", 58.160, 22.160], ["M9", 58.160, 62.160]]
 sources.VSS = [["M9", 106.760, 102.160], ["M9", 106.760, 142.160], ["M9", 106.760, 22.160], ["M9", 106.760, 62.160], ["M9", 149.960, 102.160], ["M9", 149.960, 142.160], ["M9", 149.960, 22.160], ["M9", 149.960, 62.160], ["M9", 193.160, 102.160], ["M9", 193.160, 142.160], ["M9", 193.160, 22.160], ["M9", 193.160, 62.160], ["M9", 20.360, 102.160], ["M9", 20.360, 142.160], ["M9", 20.360, 22.160], ["M9", 20.360, 62.160], ["M9", 236.360, 102.160], ["M9", 236.360, 142.160], ["M9", 236.360, 22.160], ["M9", 236.360, 62.160], ["M9", 279.560, 102.160], ["M9", 279.560, 142.160], ["M9", 279.560, 22.160], ["M9", 279.560, 62.160], ["M9", 322.760, 102.160], ["M9", 322.760, 142.160], ["M9", 322.760, 22.160], ["M9", 322.760, 62.160], ["M9", 63.560, 102.160], ["M9", 63.560, 142.160], ["M9", 63.560, 22.160], ["M9", 63.560, 62.160]]
 
+
+# Functional mode keeps the chain ends timed with the budget of an ordinary core port
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+load_ff = 6
