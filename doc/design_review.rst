@@ -67,7 +67,7 @@ verification plan) or the flow run in ``runs/`` that covers it.
      - serious
      - No SLVT flops or clock gates. The kit derivation script is written
        early and every closure run is also timed as a trial ECO.
-     - Trial-ECO timing in ``runs/``, the ``ipe_eco`` sign-off
+     - ``make trial-eco`` (r03, after the tree), the ``ipe_eco`` sign-off
    * - DR-7
      - A registered ``ctrl_clken`` asserted one cycle ahead put
        ``clk_ctrl`` a core cycle late, and an unregistered one made the gate
@@ -83,7 +83,8 @@ verification plan) or the flow run in ``runs/`` that covers it.
      - minor
      - Budget restated at about 765 ps, with aligners at the centre of
        their reference's bank pairs.
-     - Placed and routed slack of the window read path in ``runs/``
+     - Slack of the window read path after placement (r01) and after the
+       tree (r03)
    * - R2-1
      - In a frame wider than one superblock, the read-back of rows two and
        three above could return an older frame's vectors, because AXI4 does
