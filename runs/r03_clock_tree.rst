@@ -66,25 +66,53 @@ After the last resume (slow and fast corner, placement parasitics)::
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
     [INFO RSZ-0032] Inserted 440 hold buffers.
 
-``make check-clocks`` on ``4_cts.odb`` at SS with placement parasitics:
+``scripts/check_clocks.tcl`` on ``4_cts.odb`` with placement parasitics,
+one session a corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Corner
+     - Clock
      - Sinks
      - Insertion (ps)
      - Skew (ps)
-     - Target
-   * - ``clk_core``
+     - Target (ps)
+   * - SS
+     - ``clk_core``
      - 12,480
      - 534.0 to 815.2
      - 281.2
      - 350, 80
-   * - ``clk_ctrl``
+   * - SS
+     - ``clk_ctrl``
      - 703
      - 624.7 to 633.5
      - 8.7
+     - 420, 80
+   * - TT
+     - ``clk_core``
+     - 12,480
+     - 400.9 to 673.7
+     - 272.8
+     - 350, 80
+   * - TT
+     - ``clk_ctrl``
+     - 703
+     - 488.4 to 495.9
+     - 7.5
+     - 420, 80
+   * - FF
+     - ``clk_core``
+     - 12,480
+     - 331.2 to 599.6
+     - 268.4
+     - 350, 80
+   * - FF
+     - ``clk_ctrl``
+     - 703
+     - 416.9 to 423.5
+     - 6.7
      - 420, 80
 
 The latest ``clk_core`` sinks are the ``u_mvp`` SRAM clock pins. Their

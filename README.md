@@ -23,14 +23,17 @@ The RTL is frozen at commit `b51fd86`, which takes the candidate builder's clock
 | Planned size | about 50,000 cells | 113,823 without buffers and ties (2.28 times), fails `make check-size` | r02 |
 | Core clock, setup at SS after the tree | 0 ps | -12.4 ps WNS (placement parasitics) | r03 |
 | Hold after the tree | 0 ps | -226.6 ps WNS, misses at the `u_mvp` SRAM inputs | r03 |
-| Insertion delay, `clk_core` | at most 350 ps | 534 to 815 ps at SS | r03 |
-| Insertion delay, `clk_ctrl` | at most 420 ps | 625 to 634 ps at SS | r03 |
+| Insertion delay, `clk_core` | at most 350 ps | 534 to 815 ps at SS, 331 to 600 ps at FF | r03 |
+| Insertion delay, `clk_ctrl` | at most 420 ps | 625 to 634 ps at SS, 417 to 424 ps at FF | r03 |
 | Skew | at most 80 ps | 281 ps (`clk_core`), 9 ps (`clk_ctrl`) | r03 |
+| Early sign-off after the tree (lock, taps, sdc, constrained, exceptions) | pass, both modes | pass | r03 |
+| Trial ECO under the derived kit, after the tree (DR-6) | recorded | -7.4 ps setup WNS, -17.6 ps on the window read path | r03 |
+| Window read path after the tree, SS (DR-8) | positive | -0.3 ps, 127 ps of it from the late SRAM clock | r03 |
 | Global routing overflow | 0 | 0 | r04 |
 | Outline | 2:1 rectangle | 342.7 x 171.7 um core | r02 |
 | Starting utilization | 53% | 53.0% | r02 |
 | SLVT share | at most 28% | 13.3% after placement | r02 |
-| Window read path, trial ECO, IR drop, DRC, LVS, power, hold at FF after routing | see the specification | not run | |
+| Routed timing, trial ECO on the routed design, IR drop, DRC, LVS, power | see the specification | not run | |
 
 Because `ipe` is one flat level, flat timing across a hierarchy does not apply.
 
@@ -73,4 +76,4 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 - Detailed routing, fill, GDS and the full sign-off of both modes (`make signoff`), with every miss listed in `signoff/pending`.
 - Clock tree: insertion and skew miss their targets (r03). The planned trunk on M5 and M6 is not built, and the SRAM clock pins of `u_mvp` hang on leaves up to 119 um away, which also costs hold at their inputs.
 - Cell count 2.28 times the plan. The window unit alone is about 58,000 cells; the fetcher 23,000, the scaling unit 14,000 and the candidate builder 11,000.
-- The trial ECO under the derived kit has run on the placed design only (DR-6), and the window read path has no routed slack yet (DR-8).
+- The trial ECO under the derived kit has run after the tree only (DR-6), and the window read path has no routed slack yet (DR-8).
