@@ -187,6 +187,9 @@ the limits give them no budget. ``signoff/ipe.toml`` now gives them the
 budget, driver and load of an ordinary core port in that mode, as the SDC
 has.
 
+The picture ``runs/cts.png`` shows the design after the tree, drawn from
+its DEF by ``scripts/layout_png.py``.
+
 Open for the next pass
 ----------------------
 

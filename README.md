@@ -2,7 +2,7 @@
 
 Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder SoC, sized for 4K60 Profile 0 (8-bit 4:2:0) and implemented flat on ASAP7 at 1.0 GHz with 23 SRAM macros. It builds each block's motion vectors from its neighbours and the previous frame, fetches reference windows over AXI4 with edge replication, filters them with the VP9 eight-tap filters in four lanes of two pipes each, and sends predicted pixels to reconstruction.
 
-![Placed design](runs/placed.png)
+![Design after the clock tree, run r03](runs/cts.png)
 
 The design is **not signed off**. Its first full pass has reached detailed routing: scan chains are stitched, the clock tree is built and global routing has no overflow (runs r03 and r04). The GDS and the full sign-off of both modes have not been run yet.
 
