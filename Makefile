@@ -141,6 +141,9 @@ placed-timing: $(STAMPS)/place.done
 # Each check fails on its bad inputs
 check-selftest:
 	$(PYTHON) scripts/check_logs.py --selftest
+	$(PYTHON) scripts/check_size.py --selftest
+	$(PYTHON) scripts/gate_scan_shift.py --selftest
+	$(PYTHON) scripts/kit_update.py --selftest
 	$(ORFS_ENV) SELFTEST=1 ODB=$(RESULTS)/3_3_place_gp.odb SDC=$(RESULTS)/2_floorplan.sdc \
 	  $(OPENROAD) -no_init -exit scripts/check_flow.tcl
 	$(ORFS_ENV) SELFTEST=1 ODB=$(RESULTS)/2_floorplan.odb PLACED=$(RESULTS)/3_place.odb \
