@@ -22,12 +22,21 @@ M2 carries the most, at 47% of its derated capacity. M7 is nearly free, so
 the upper layers can take more of the long nets in a later pass.
 
 Detailed routing is slow at this size. Pin access took 7.6 minutes, and the
-first two passes took about 28 and 40 minutes on 12 threads::
+passes took about 28, 40 and 26 minutes on 12 threads:
 
-    Completing 100% with 22938 violations.
-    [INFO DRT-0195] Start 1st optimization iteration.
-    Completing 60% with 19785 violations.
+.. list-table::
+   :header-rows: 1
 
-The router needed up to 46 GB, all of this machine's memory, so a swap file
-was added while it ran. Detailed routing, fill, GDS and the sign-off were
-not finished in this run.
+   * - Pass
+     - Violations left
+   * - 0
+     - 22,938
+   * - 1
+     - 3,679
+   * - 2
+     - 2,540
+
+The router needs up to 46 GB, nearly all of this machine's memory, so a
+swap file was added while it ran. The router was still in its fourth pass
+when the run was stopped, so the routed database, fill, GDS and the
+sign-off of this pass are not there yet.

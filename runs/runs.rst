@@ -45,7 +45,7 @@ Runs
      - not measured
      - not counted
    * - r04
-     - global routing, detailed routing started
+     - global routing, three passes of detailed routing
      - not timed
      - not timed
      - not timed
