@@ -21,8 +21,9 @@ Global routing finished with no overflow on any layer::
 M2 carries the most, at 47% of its derated capacity. M7 is nearly free, so
 the upper layers can take more of the long nets in a later pass.
 
-Detailed routing is slow at this size. Pin access took 7.6 minutes, and the
-passes took about 28, 40 and 26 minutes on 12 threads:
+Detailed routing took 2 h 16 min on 12 threads, with a peak of 47.7 GB.
+Pin access took 7.6 minutes, and the first three passes about 28, 40 and
+26 minutes:
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +36,21 @@ passes took about 28, 40 and 26 minutes on 12 threads:
      - 3,679
    * - 2
      - 2,540
+   * - 3
+     - about 1,300 at 60%
+   * - last (stubborn tiles)
+     - 0
 
-The router needs up to 46 GB, nearly all of this machine's memory, so a
-swap file was added while it ran. The router was still in its fourth pass
-when the run was stopped, so the routed database, fill, GDS and the
-sign-off of this pass are not there yet.
+::
+
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 898551 um.
+    Total number of vias = 1385982.
+    Design area 33657 um^2 57% utilization.
+
+The routed wire is 20% shorter than the global estimate, and M2 to M4 carry
+81% of it (M2 188,493 um, M3 269,084 um, M4 269,589 um, M5 79,149 um, M6
+86,367 um, M7 5,867 um). The router needs nearly all of this machine's 48 GB,
+so a swap file was added while it ran. Filler cells were inserted
+(``5_route.odb``). The final report, the GDS and the sign-off of this pass
+were not run, and routed timing was not measured.

@@ -45,13 +45,13 @@ Runs
      - not measured
      - not counted
    * - r04
-     - global routing, three passes of detailed routing
+     - detailed routing and filler cells
      - not timed
      - not timed
      - not timed
      - not timed
      - 0
-     - not run
+     - 0 router violations
      - not measured
      - not counted
 

@@ -4,7 +4,7 @@ Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder 
 
 ![Design after the clock tree, run r03](runs/cts.png)
 
-The design is **not signed off**. Its first full pass has reached detailed routing: scan chains are stitched, the clock tree is built and global routing has no overflow (runs r03 and r04). The GDS and the full sign-off of both modes have not been run yet.
+The design is **not signed off**. Its first full pass is routed: scan chains are stitched, the clock tree is built, global routing has no overflow and detailed routing ends with no violation (runs r03 and r04). The final report, the GDS and the full sign-off of both modes have not been run yet.
 
 ## RTL freeze
 
@@ -30,6 +30,7 @@ The RTL is frozen at commit `b51fd86`, which takes the candidate builder's clock
 | Trial ECO under the derived kit, after the tree (DR-6) | recorded | -7.4 ps setup WNS, -17.6 ps on the window read path | r03 |
 | Window read path after the tree, SS (DR-8) | positive | -0.3 ps, 127 ps of it from the late SRAM clock | r03 |
 | Global routing overflow | 0 | 0 | r04 |
+| Detailed routing violations | 0 | 0, 898,551 um of wire, 1,385,982 vias | r04 |
 | Outline | 2:1 rectangle | 342.7 x 171.7 um core | r02 |
 | Starting utilization | 53% | 53.0% | r02 |
 | SLVT share | at most 28% | 13.3% after placement | r02 |
@@ -73,7 +74,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 
 ## Open
 
-- Detailed routing, fill, GDS and the full sign-off of both modes (`make signoff`), with every miss listed in `signoff/pending`.
+- The final report, the GDS and the full sign-off of both modes (`make signoff`), with every miss listed in `signoff/pending`. The routed design is built from the RTL before the freeze, so the next pass starts again from synthesis.
 - Clock tree: insertion and skew miss their targets (r03). The planned trunk on M5 and M6 is not built, and the SRAM clock pins of `u_mvp` hang on leaves up to 119 um away, which also costs hold at their inputs.
 - Cell count 2.28 times the plan. The window unit alone is about 58,000 cells; the fetcher 23,000, the scaling unit 14,000 and the candidate builder 11,000.
 - The trial ECO under the derived kit has run after the tree only (DR-6), and the window read path has no routed slack yet (DR-8).
