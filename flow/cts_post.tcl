@@ -8,64 +8,6 @@ if {![info exists ::env(IPE_CTS_RESUME)]} {
 }
 source $::env(RESULTS_DIR)/sram_clock_nets.tcl
 
-# Collect the nets below a clock net that reach flop clock pins from a tree buffer
-proc leaf_nets {net} {
-  set leaves {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending current]
-    set drives_flop 0
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB)} $master]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      } elseif {[regexp {^(SDF|DFF)} $master]} {
-        set drives_flop 1
-      }
-    }
-    set driver "NULL"
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$drives_flop && $driver ne "NULL" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-      lappend leaves [list $current $driver]
-    }
-  }
-  return $leaves
-}
-
-# Hang each SRAM clock pin on the nearest leaf of its own register tree
-foreach {name net_name} $::sram_clock_nets {
-  set inst [$block findInst $name]
-  set pin [$inst findITerm clk]
-  set origin [$pin getBBox]
-  set best "NULL"
-  set best_distance 1e12
-  foreach leaf [leaf_nets [$block findNet $net_name]] {
-    lassign $leaf net driver
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - [$origin xMin]) + abs($y - [$origin yMin])}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
-    utl::error FLW 930 "no register tree under $net_name for $name"
-  }
-  $pin connect $best
-  puts [format "cts_post: %s on %s, %.1f um from its buffer" $name [$best getName] [ord::dbu_to_microns $best_distance]]
-}
-
 # Time with the built tree
 set ::clock_tree_built 1
 read_sdc $::env(IPE_SDC)
@@ -77,7 +19,7 @@ if {[info exists ::env(IPE_SCAN_EN_FREE)]} {
 }
 estimate_parasitics -placement
 
-# Mean clock arrival over the flops of one clock
+# Mean clock arrival over the flops of one clock, in ps
 proc mean_arrival {clock} {
   set total 0.0
   set count 0
@@ -88,7 +30,10 @@ proc mean_arrival {clock} {
       incr count
     }
   }
-  return [expr {$total / max($count, 1)}]
+  if {$count == 0} {
+    utl::error FLW 931 "no clocked flop on $clock"
+  }
+  return [expr {$total / $count}]
 }
 
 # Trim the delay chain ahead of the control clock gate to the core clock's mean arrival.
@@ -120,6 +65,9 @@ if {$count > 0} {
   report_worst_slack -max > /dev/null
   puts [format "cts_post: clk_ctrl now %.1f ps from clk_core" [expr {[mean_arrival clk_ctrl] - [mean_arrival clk_core]}]]
 }
+
+# The SRAM clock pins, each through a buffer beside its macro, at the flops' mean arrival
+source $::env(PROJECT_DIR)/flow/sram_clock.tcl
 report_clock_skew
 
 # Repair slews, then setup and hold

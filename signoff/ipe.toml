@@ -4,10 +4,14 @@ design = "design.json"
 # A flat block of about 130,000 cells: every tool gets four times its usual time
 patience = 4
 
+# The flow's results folder; another build is judged with -D results=FOLDER
+[vars]
+results = "build/ipe/results/asap7/ipe/base"
+
 [files]
-synth = "build/ipe/results/asap7/ipe/base/1_2_yosys.v"
-odb = "build/ipe/results/asap7/ipe/base/6_final.odb"
-gds = "build/ipe/results/asap7/ipe/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
