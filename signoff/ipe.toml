@@ -100,6 +100,32 @@ from = ["core_rst_n", "ctrl_rst_n"]
 modes = ["shift"]
 reason = "scan_mode holds both synchronized resets inactive, so the reset pins reach no register that shifts"
 
+# Ports that the interface leaves unread or constant
+[[allow]]
+what = "unread_input"
+names = ["bp_data[67]"]
+reason = "bit 15 of delta1_col: VP9 vector differences lie within 15 bits (1/8 pel, under 2^14 in magnitude), so the field's top bit only repeats its sign; the same bit of the other three fields is read as a header field"
+
+[[allow]]
+what = "unread_input"
+names = ["bp_data[68]", "bp_data[69]", "bp_data[70]", "bp_data[71]", "bp_data[72]", "bp_data[73]", "bp_data[74]", "bp_data[75]", "bp_data[76]", "bp_data[77]", "bp_data[78]", "bp_data[79]", "bp_data[80]", "bp_data[81]", "bp_data[82]", "bp_data[83]", "bp_data[84]", "bp_data[85]", "bp_data[86]", "bp_data[87]", "bp_data[88]", "bp_data[89]", "bp_data[90]", "bp_data[91]", "bp_data[92]", "bp_data[93]", "bp_data[94]", "bp_data[95]", "bp_data[96]", "bp_data[97]", "bp_data[98]", "bp_data[99]", "bp_data[100]", "bp_data[101]", "bp_data[102]", "bp_data[103]", "bp_data[104]", "bp_data[105]", "bp_data[106]", "bp_data[107]", "bp_data[108]", "bp_data[109]", "bp_data[110]", "bp_data[111]", "bp_data[112]", "bp_data[113]", "bp_data[114]", "bp_data[115]", "bp_data[116]", "bp_data[117]", "bp_data[118]", "bp_data[119]", "bp_data[120]", "bp_data[121]", "bp_data[122]", "bp_data[123]", "bp_data[124]", "bp_data[125]", "bp_data[126]", "bp_data[127]"]
+reason = "bits 127:68 of a parameter beat carry no field in any beat kind"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the registers are 32 bits wide and word aligned, so the byte address bits are not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_awaddr[6]", "m_axi_awaddr[7]", "m_axi_awaddr[8]", "m_axi_awlen"]
+reason = "every write-back burst is one superblock's 512 bytes: 32 beats of 16 bytes (awlen = 31) from a 512-byte boundary"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register port answers OKAY or SLVERR only, never EXOKAY or DECERR"
+
 # Supply feed points under the SoC's bumps, written by 'make feed-points' from the floorplan's M9 straps
 [power]
 mode = "func"
