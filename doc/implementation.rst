@@ -278,14 +278,22 @@ tree builder are in ``flow/cts_pre.tcl`` and ``flow/cts_post.tcl``:
 #. The scan chains are stitched (see below).
 #. The SRAM clock pins are taken off their nets, so that the builder sees
    registers and clock gates only.
-#. After the tree, each SRAM clock pin is connected to the nearest leaf net
-   of its own clock that drives flops, so that the SRAMs are clocked with
-   the registers around them.
 #. The delay chain that the builder puts ahead of the control clock gate is
    trimmed until ``clk_ctrl`` reaches its flops at the mean arrival of
    ``clk_core``. The builder balances that branch against its own estimate
    and left ``clk_ctrl`` about 430 ps behind ``clk_core``, which every
    crossing between the two then paid for in hold buffers.
+#. Each SRAM clock pin gets a clock buffer of its own beside its macro
+   (``flow/sram_clock.tcl``). The buffer's input joins a net of the pin's
+   own tree, gated or not, that a tree buffer drives (never a clock gate's
+   own output, whose branch a long extra wire slowed by about 240 ps in
+   r05), and whose arrival plus an estimate of the wire and the
+   buffer comes closest to the mean arrival at the flops, with a cost of
+   0.1 ps a micron against long wires. The pins are then timed, and up to
+   three rounds correct each pin's estimate by its error. Hanging the pins
+   on the nearest leaf instead left the candidate builder's SRAMs up to
+   119 um from their leaf and 280 ps late (r03); on the same tree the buffer
+   puts all 23 pins within 36 ps of the mean (SS, placement parasitics).
 #. The functional constraints are read again with ``clock_tree_built`` set,
    so that the port delays count from the built tree, and slew, setup and
    hold are repaired at both corners with a hold margin of 20 ps.

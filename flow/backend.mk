@@ -11,8 +11,8 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export SKIP_REPORT_METRICS = 1
 
 # Global routing
-# Timing is repaired once, after the tree, so the router's own repair is left out to keep the run short
-export SKIP_INCREMENTAL_REPAIR = 1
+# The router's own repair runs with global-route parasitics: without it, the routed r04 layout
+# missed Liberty's 320 ps slew limit at 224 pins and setup by 81 ps at SS (sign-off, r05a).
 
 # Detailed routing
 export DETAILED_ROUTE_END_ITERATION = 64

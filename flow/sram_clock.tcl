@@ -7,12 +7,12 @@
 # rounds of measurement correct each pin's estimate.
 # Needs the SDC with the built tree and mean_arrival from cts_post.tcl; sets ::sram_clock_report.
 
-set sram_clock_cell BUFx12f_ASAP7_75t_SL
-set sram_clock_ps_per_um 0.25
-set sram_clock_buffer_ps 25.0
-set sram_clock_tolerance_ps 15.0
+set ::sram_clock_cell BUFx12f_ASAP7_75t_SL
+set ::sram_clock_ps_per_um 0.25
+set ::sram_clock_buffer_ps 25.0
+set ::sram_clock_tolerance_ps 15.0
 
-# Nets of the tree below a clock net, through buffers and delay cells, with each net's driver
+# Nets of the tree below a clock net, through buffers and delay cells, with each net's driver buffer
 proc tree_nets {net} {
   set nets {}
   set pending [list $net]
@@ -32,7 +32,9 @@ proc tree_nets {net} {
         }
       }
     }
-    if {$driver ne "NULL"} {
+    # Only nets that a tree buffer drives: a clock gate's own output, loaded with a long wire,
+    # slowed its whole branch by about 240 ps (r05, u_mvp/u_gate)
+    if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       lappend nets [list $current $driver]
     }
   }
@@ -69,7 +71,6 @@ proc iterm_xy {iterm} {
 
 # The candidate net whose estimated arrival at xy lies nearest the target
 proc best_net {candidates xy target correction} {
-  global sram_clock_ps_per_um sram_clock_buffer_ps
   lassign $xy px py
   set best {}
   set best_cost 1e12
@@ -77,7 +78,7 @@ proc best_net {candidates xy target correction} {
     lassign $candidate net driver arrival
     lassign [iterm_xy $driver] x y
     set um [ord::dbu_to_microns [expr {abs($x - $px) + abs($y - $py)}]]
-    set estimate [expr {$arrival + $sram_clock_ps_per_um * $um + $sram_clock_buffer_ps + $correction}]
+    set estimate [expr {$arrival + $::sram_clock_ps_per_um * $um + $::sram_clock_buffer_ps + $correction}]
     # Among equal estimates, the shorter wire
     set cost [expr {abs($estimate - $target) + 0.1 * $um}]
     if {$cost < $best_cost} {
@@ -89,9 +90,9 @@ proc best_net {candidates xy target correction} {
 }
 
 set block [ord::get_db_block]
-set master [[ord::get_db] findMaster $sram_clock_cell]
+set master [[ord::get_db] findMaster $::sram_clock_cell]
 if {$master eq "NULL"} {
-  utl::error FLW 932 "no $sram_clock_cell in the kit"
+  utl::error FLW 932 "no $::sram_clock_cell in the kit"
 }
 estimate_parasitics -placement
 report_worst_slack -max > /dev/null
@@ -173,7 +174,7 @@ for {set round 0} {$round < 4} {incr round} {
     }
     set error [expr {$measured - [dict get $hang estimate]}]
     dict set sram_hang $name measured $measured
-    if {abs($measured - [dict get $sram_targets [dict get $hang clock]]) > $sram_clock_tolerance_ps} {
+    if {abs($measured - [dict get $sram_targets [dict get $hang clock]]) > $::sram_clock_tolerance_ps} {
       dict set sram_hang $name correction [expr {[dict get $hang correction] + $error}]
     }
   }

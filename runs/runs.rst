@@ -54,7 +54,18 @@ Runs
      - 0 router violations
      - not measured
      - not counted
+   * - r05a
+     - sign-off of the r04 layout (before the freeze)
+     - -81.3 (SS, extracted)
+     - -12,120 (all clocks)
+     - not reported apart
+     - -59.8 (SS), -87.2 (FF)
+     - 0
+     - 0 (kit deck), LVS passed
+     - 18,332 standard cells
+     - 138,402 placed
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
-placement parasitics, from ``scripts/stage_timing.tcl``.
+placement parasitics, from ``scripts/stage_timing.tcl``. Those of r05a are
+sign-off's, on the extracted layout (``runs/r05a_signoff_rehearsal.rst``).
