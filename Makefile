@@ -161,10 +161,12 @@ feed-points: $(STAMPS)/floorplan.done
 SPEF := $(RESULTS)/6_final.spef
 .PHONY: signoff own-checks check-clocks check-size check-scan check-reset
 check-clocks:
+	status=0; \
 	for corner in SS TT FF; do \
 	  $(ORFS_ENV) ODB=$(RESULTS)/6_final.odb SPEF=$(SPEF) SDC=constraints/ipe_func.sdc CORNER=$$corner \
-	    $(OPENROAD) -no_init -threads 4 -exit scripts/check_clocks.tcl | tee $(REPORTS)/check_clocks_$$corner.txt || exit 1; \
-	done
+	    $(OPENROAD) -no_init -threads 4 -exit scripts/check_clocks.tcl | tee $(REPORTS)/check_clocks_$$corner.txt || status=1; \
+	done; \
+	exit $$status
 
 check-size:
 	$(PYTHON) scripts/check_size.py $(RESULTS)/1_2_yosys.v
@@ -177,10 +179,13 @@ check-reset:
 
 own-checks: check-floorplan check-clocks check-size check-scan check-reset trial-eco
 
-# Sign-off of the final design, then the own checks; every part runs, and any miss fails the target
+# Sign-off of the final design, then the own checks; every part runs, and any miss fails the target.
+# RECORD=1 writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
 signoff: $(STAMPS)/finish.done
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/ipe.toml --out build/signoff/ipe 2>&1 | tee build/signoff/ipe.log || status=1; \
+	signoff run signoff/ipe.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out build/signoff/ipe 2>&1 \
+	  | tee build/signoff/ipe.log || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status

@@ -67,7 +67,9 @@ verification plan) or the flow run in ``runs/`` that covers it.
      - serious
      - No SLVT flops or clock gates. The kit derivation script is written
        early and every closure run is also timed as a trial ECO.
-     - ``make trial-eco`` (r03, after the tree), the ``ipe_eco`` sign-off
+     - ``make trial-eco`` (r03, after the tree; r05a, on the routed layout
+       before the freeze: -7.2 ps setup WNS, -13.8 ps on the window read
+       path), the ``ipe_eco`` sign-off
    * - DR-7
      - A registered ``ctrl_clken`` asserted one cycle ahead put
        ``clk_ctrl`` a core cycle late, and an unregistered one made the gate
@@ -83,8 +85,9 @@ verification plan) or the flow run in ``runs/`` that covers it.
      - minor
      - Budget restated at about 765 ps, with aligners at the centre of
        their reference's bank pairs.
-     - Slack of the window read path after placement (r01) and after the
-       tree (r03)
+     - Slack of the window read path after placement (r01), after the
+       tree (r03) and routed (r05a: -38.9 ps at SS, +148.4 at TT, +241.9
+       at FF, on the layout before the freeze)
    * - R2-1
      - In a frame wider than one superblock, the read-back of rows two and
        three above could return an older frame's vectors, because AXI4 does

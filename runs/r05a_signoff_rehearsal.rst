@@ -98,3 +98,64 @@ Figures
      - 99.65% / 99.41%
    * - Mutants (all / control)
      - 93.3% / 100%
+
+Own checks on the r04 layout
+----------------------------
+
+The project's checks were run on the same routed design (``make
+BUILD=<r04 build> check-clocks check-scan check-reset trial-eco``):
+
+- Scan shift (``make check-scan``) on the final netlist: all 16 chains
+  shift with their mapped lengths, 15 of 830 or 831 flops and one of 701,
+  in 370 s::
+
+      gate_scan_shift: PASS: 16 chains shift with their mapped lengths (370 s)
+
+- Four-state reset (``make check-reset``) on the final netlist: PASS, the
+  14 control outputs known from reset and at their reset values.
+- Insertion and skew at every sink, SRAM pins included, with the extracted
+  parasitics (``make check-clocks``): FAIL at every corner.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Corner
+       - ``clk_core`` insertion (ps)
+       - ``clk_core`` skew (ps)
+       - ``clk_ctrl`` insertion (ps)
+       - ``clk_ctrl`` skew (ps)
+     * - SS
+       - 490.8 to 709.1
+       - 218.3
+       - 582.5 to 596.8
+       - 14.3
+     * - TT
+       - 370.1 to 581.1
+       - 211.0
+       - 455.2 to 468.8
+       - 13.6
+     * - FF
+       - 307.9 to 515.2
+       - 207.3
+       - 389.2 to 402.7
+       - 13.5
+
+  The latest ``clk_core`` sink is ``u_mvp/gen_row[1].u_sram/u_mem/clk``,
+  hung on a leaf 119 um away. ``make check-clocks`` stopped after the
+  first failing corner; it now runs all three and fails at the end.
+
+- Trial ECO under the derived kit (DR-6), with extraction by the platform's
+  rules and then by the derived rules: no banned instance in the design
+  (0 SLVT flops, 0 weakest buffers or inverters, 0 four-input AOI or OAI).
+  Against the platform kit the update costs 7.2 ps of setup WNS at SS
+  (-81.3 to -88.5 ps) and 6,169 ps of TNS on ``clk_core``, 5.9 ps on
+  ``clk_ctrl``, and 13.8 ps on the window read path (-38.9 to -52.7 ps).
+  Hold moves by 1.3 ps (-59.8 to -58.5 ps).
+
+  The report's first column (the platform kit before any swap) reads a
+  ``clk_core`` hold of -125.0 ps and a ``clk_ctrl`` setup of +17.1 ps,
+  against -59.8 and +168.9 ps once the second corner has its parasitics,
+  though no cell was swapped. The first timing runs while the ``update``
+  corner has no parasitics yet, and the generated clock's latency then
+  mixes the two corners. The costs above are read against the second
+  column; the script should time each kit in a session of its own.

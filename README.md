@@ -4,7 +4,7 @@ Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder 
 
 ![Design after the clock tree, run r03](runs/cts.png)
 
-The design is **not signed off**. Its first full pass is routed: scan chains are stitched, the clock tree is built, global routing has no overflow and detailed routing ends with no violation (runs r03 and r04). The final report, the GDS and the full sign-off of both modes have not been run yet.
+The design is **not signed off**. The first full pass, built from the RTL before the freeze, was routed with no violation (r04) and taken through the final report, the GDS and the whole sign-off in both modes (r05a): 23 checks pass, among them DRC, LVS, equivalence, the RTL match, gate-level simulation, crossings, power and the routing rules; slack, slew, clock-pin slew and the drop on VSS miss, and each miss is listed in `signoff/pending` with its figure. The frozen RTL has been placed and given its clock tree (r05); its placement misses setup by 580 ps at the window read multiplexers, so it was not routed, and `make signoff` has not yet run on the frozen design.
 
 ## RTL freeze
 
@@ -16,25 +16,35 @@ The RTL is frozen at commit `b51fd86`, which takes the candidate builder's clock
 | --- | --- | --- | --- |
 | Throughput, design mix | 747 pixels per 1,000 cycles | 934 | bench `+test=workload` |
 | Fetch-bound rate (8x8 compound) | reported | 492 | bench `+test=fetch_bound` |
-| Bench on RTL | all runs pass | 12 of 12 | `signoff --only bench` |
+| Bench on RTL | all runs pass | 15 of 15 items | r05a |
+| Scan shift through every chain, routed netlist | every chain returns its pattern | 16 of 16 (15 of 830 or 831 flops, one of 701) | r05a |
+| Four-state reset, routed netlist | no control output unknown | pass, 14 outputs | r05a |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 20 of 20 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | 99.65% lines, 99.41% branches | `signoff --only coverage` |
 | Size against 1.5 times the locked ceiling | at most 150,000 logic cells | pass, 122,727 cells | `signoff --only size` |
 | Planned size | about 50,000 cells | 113,823 without buffers and ties (2.28 times), fails `make check-size` | r02 |
-| Core clock, setup at SS after the tree | 0 ps | -12.4 ps WNS (placement parasitics) | r03 |
-| Hold after the tree | 0 ps | -226.6 ps WNS, misses at the `u_mvp` SRAM inputs | r03 |
-| Insertion delay, `clk_core` | at most 350 ps | 534 to 815 ps at SS, 331 to 600 ps at FF | r03 |
-| Insertion delay, `clk_ctrl` | at most 420 ps | 625 to 634 ps at SS, 417 to 424 ps at FF | r03 |
-| Skew | at most 80 ps | 281 ps (`clk_core`), 9 ps (`clk_ctrl`) | r03 |
+| Setup WNS at SS / TT / FF, func, sign-off on the extracted layout | 0 ps | -81.3 / +86.9 / +145.0 ps (609 endpoints, -12.12 ns at SS) | r05a |
+| Hold WNS at SS / TT / FF, func (shift the same) | 0 ps | -59.8 / -74.9 / -87.2 ps | r05a |
+| Setup WNS at SS, shift | 0 ps | +982.3 ps | r05a |
+| Slew (Liberty, 320 ps) | no pin over | 224 pins over at SS, worst 508 ps | r05a |
+| Clock-pin slew at TT | at most 60 ps | 227 ps at 28 flops | r05a |
+| Insertion delay, `clk_core` | at most 350 ps | 490.8 to 709.1 ps at SS, 370.1 to 581.1 at TT, 307.9 to 515.2 at FF (`make check-clocks`, extracted) | r05a |
+| Insertion delay, `clk_ctrl` | at most 420 ps | 582.5 to 596.8 ps at SS, 455.2 to 468.8 at TT, 389.2 to 402.7 at FF | r05a |
+| Skew | at most 80 ps | `clk_core` 218.3 / 211.0 / 207.3 ps at SS / TT / FF at every sink, SRAM pins included; `clk_ctrl` 14.3 / 13.6 / 13.5 ps | r05a |
+| SRAM clock pins against the flops' mean arrival | near the mean | within 42 ps on the frozen design's tree (SS, placement parasitics); hung on the nearest leaf they gave 281 ps of skew (r03) | r05, r03 |
+| IR drop | at most 3% per rail | VSS 3.69% (25.8 mV) at the northwest SRAM; VDD within 3% | r05a |
+| Power, workload at TT | reported | 162.1 mW (SRAMs 130.6, clock 12.7, leakage 3.3) | r05a |
+| DRC (kit deck) / LVS | clean | 0 violations / pass | r05a |
 | Early sign-off after the tree (lock, taps, sdc, constrained, exceptions) | pass, both modes | pass | r03 |
-| Trial ECO under the derived kit, after the tree (DR-6) | recorded | -7.4 ps setup WNS, -17.6 ps on the window read path | r03 |
-| Window read path after the tree, SS (DR-8) | positive | -0.3 ps, 127 ps of it from the late SRAM clock | r03 |
+| Trial ECO under the derived kit (DR-6) | recorded | routed: -7.2 ps setup WNS, -13.8 ps on the window read path (r05a); after the tree: -7.4 and -17.6 ps (r03) | r05a, r03 |
+| Window read path, routed, SS / TT / FF (DR-8) | positive | -38.9 / +148.4 / +241.9 ps | r05a |
 | Global routing overflow | 0 | 0 | r04 |
 | Detailed routing violations | 0 | 0, 898,551 um of wire, 1,385,982 vias | r04 |
-| Outline | 2:1 rectangle | 342.7 x 171.7 um core | r02 |
-| Starting utilization | 53% | 53.0% | r02 |
+| Outline | 2:1 rectangle | 342.7 x 171.7 um core, die 347.0 x 176.0 um | r02 |
+| Starting utilization | 53% | 53.0% (57.2% after routing) | r02, r05a |
 | SLVT share | at most 28% | 13.3% after placement | r02 |
-| Routed timing, trial ECO on the routed design, IR drop, DRC, LVS, power | see the specification | not run | |
+
+The r05a figures come from the layout built before the RTL freeze.
 
 Because `ipe` is one flat level, flat timing across a hierarchy does not apply.
 
@@ -50,7 +60,7 @@ It runs `signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage`
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make cts-resume`, `make route`, `make finish`, `make placed-timing`, `make check-selftest`, `make kit-update`, `make trial-eco`. Results go to `build/ipe`; `build/` should be a link to a cache folder. `python3 tests/gen_cases.py` regenerates the bench cases in `tests/cases/`.
 
-`make signoff` runs `signoff run signoff/ipe.toml` on the final design, then the project's own checks, each of which is seen to fail on a bad input by its self-test:
+`make signoff` runs `signoff run signoff/ipe.toml` on the final design, then the project's own checks; `RECORD=1` also writes the run's figures to `runs/signoff.csv`, and `SIGNOFF_JOBS` sets its cores (8). Another build is judged with `signoff run signoff/ipe.toml -D results=FOLDER`. Open sign-off items stand in `signoff/pending` with their figures. The own checks are each seen to fail on a bad input by their self-tests:
 
 | Check | Target | Self-test |
 | --- | --- | --- |
@@ -74,7 +84,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 
 ## Open
 
-- The final report, the GDS and the full sign-off of both modes (`make signoff`), with every miss listed in `signoff/pending`. The routed design is built from the RTL before the freeze, so the next pass starts again from synthesis.
-- Clock tree: insertion and skew miss their targets (r03). The planned trunk on M5 and M6 is not built, and the SRAM clock pins of `u_mvp` hang on leaves up to 119 um away, which also costs hold at their inputs.
+- `make signoff` on the frozen design. Its placement (r05) misses setup by 580 ps before the tree: the global placer's routability loop spread the window read multiplexers to the west edge of the core, about 200 um from the SRAMs and the align registers. Placement runs again with `GPL_ROUTABILITY_DRIVEN = 0` (r06). The misses in `signoff/pending` carry the figures of r05a, the sign-off of the layout from before the freeze.
+- Hold after the tree on the frozen design stops at -158 ps on a scan path of the control clock's chain (`u_regs/y_base[0][109]/SI`), after 8,972 hold buffers (r05).
+- Clock tree: insertion and skew miss their targets. The planned trunk on M5 and M6 is not built, and the builder's delay chain ahead of the control gate is trimmed by a script.
+- IR drop on VSS (3.69%) at the northwest SRAM, beyond the last row of feed points; the grid over the corner macros needs a floorplan run.
 - Cell count 2.28 times the plan. The window unit alone is about 58,000 cells; the fetcher 23,000, the scaling unit 14,000 and the candidate builder 11,000.
-- The trial ECO under the derived kit has run after the tree only (DR-6), and the window read path has no routed slack yet (DR-8).
+- `runs/signoff.csv` is not written yet, so sign-off's `record` check fails until `make signoff RECORD=1` runs on the frozen design.
