@@ -59,7 +59,9 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# The routability loop spread the window read multiplexers to the west edge: placed setup at SS
+# was -579.9 ps with it and -44.6 ps without it, on the same floorplan (runs r05 and r06)
+export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
