@@ -5,7 +5,8 @@
 # whose arrival, plus the wire to the macro and the buffer, comes closest to the mean arrival
 # at the flops of the pin's clock, with 0.1 ps a micron against long wires. Up to three
 # rounds of measurement correct each pin's estimate.
-# Needs the SDC with the built tree and mean_arrival from cts_post.tcl; sets ::sram_clock_report.
+# Needs the SDC with the built tree, and mean_arrival, iterm_arrival and iterm_xy from
+# cts_post.tcl; sets ::sram_clock_report.
 
 set ::sram_clock_cell BUFx12f_ASAP7_75t_SL
 set ::sram_clock_ps_per_um 0.25
@@ -53,20 +54,6 @@ proc net_clock {net} {
     }
   }
   return ""
-}
-
-proc iterm_arrival {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set arrival [get_property [get_pins $name] arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    return ""
-  }
-  return $arrival
-}
-
-proc iterm_xy {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # The candidate net whose estimated arrival at xy lies nearest the target
