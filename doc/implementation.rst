@@ -283,6 +283,17 @@ tree builder are in ``flow/cts_pre.tcl`` and ``flow/cts_post.tcl``:
    ``clk_core``. The builder balances that branch against its own estimate
    and left ``clk_ctrl`` about 430 ps behind ``clk_core``, which every
    crossing between the two then paid for in hold buffers.
+#. Delay buffers above late branches are taken out, and clock gates whose
+   branch comes early get buffers ahead of their clock pin. The builder
+   pads each gated branch against its own estimate, and in r07 it left the
+   lane setup registers about 150 ps after the lane work registers that
+   they feed, which cost the horizontal filter's inputs that much setup. A
+   delay buffer goes when every sink below it would still arrive within
+   5 ps of the ``clk_core`` mean without it, one buffer of a chain a round.
+   A gate gets one more ``BUFx12f_ASAP7_75t_SL`` a round while that brings
+   the mean of its sinks nearer the core mean and keeps its latest sink
+   within 20 ps after it. The constraints are then read again, so that the
+   port delays count from the changed tree.
 #. Each SRAM clock pin gets a clock buffer of its own beside its macro
    (``flow/sram_clock.tcl``). The buffer's input joins a net of the pin's
    own tree, gated or not, that a tree buffer drives (never a clock gate's
@@ -296,7 +307,9 @@ tree builder are in ``flow/cts_pre.tcl`` and ``flow/cts_post.tcl``:
    puts all 23 pins within 36 ps of the mean (SS, placement parasitics).
 #. The functional constraints are read again with ``clock_tree_built`` set,
    so that the port delays count from the built tree, and slew, setup and
-   hold are repaired at both corners with a hold margin of 20 ps.
+   hold are repaired at both corners with a hold margin of 20 ps. Setup
+   repair works on the worst tenth of the violating endpoints, since over
+   all of them it ran 50 minutes in r07 without moving the worst slack.
 
 The tree is saved as ``4_1_cts_tree.odb`` before these last steps, and
 ``make cts-resume`` runs them again from it without building the tree anew.
@@ -454,13 +467,18 @@ Signals route on M2 to M7 and clocks on M4 to M7. Placement sees a uniform
 capacity reduction of 25% on every layer. Global routing, set in
 ``flow/global_route.tcl``, reduces M2 by 50%, M3 by 30% and M4 to M7 by 20%,
 since the rails, the cell pins and the SRAM pin escapes crowd the lower
-layers.
+layers. The router's own repair after global routing is skipped
+(``SKIP_INCREMENTAL_REPAIR``): slews are repaired once the tree is built,
+and its repair of setup and hold would add about an hour to the run.
 
 Placement
 ---------
 
-Global placement is timing driven and routability driven, at a target
-density of 0.60. The cells fill about 28% of the area left by the macros, so
+Global placement is timing driven, at a target density of 0.60. It is not
+routability driven: on the frozen floorplan the routability loop spread the
+window read multiplexers to the west edge of the core, about 200 um from the
+SRAMs and the align registers, and placed setup at SS was -579.9 ps with it
+against -44.6 ps without it (r05, r06). The cells fill about 28% of the area left by the macros, so
 the target density, not the core, sets how far they spread. The flow
 repairs both corners with a hold margin of 20 ps. The flow connects supplies
 only at its final report, so ``flow/connect_supplies.tcl`` runs

@@ -64,8 +64,40 @@ Runs
      - 0 (kit deck), LVS passed
      - 18,332 standard cells
      - 138,402 placed
+   * - r05
+     - clock tree and repair of the frozen RTL
+     - -105.7
+     - not recorded
+     - not recorded
+     - -157.8 (flow, both corners)
+     - not routed
+     - not run
+     - not counted
+     - not counted
+   * - r06
+     - detailed placement without the routability loop
+     - -44.6
+     - -775
+     - +447.6
+     - +20.1 (SS)
+     - not routed
+     - not run
+     - 31,715 with macros
+     - 127,747
+   * - r07
+     - clock tree and repair, with late branches trimmed and early gates padded
+     - -29.8 (flow, both corners)
+     - not recorded
+     - not reported apart
+     - -125.8 (flow, both corners), -47.0 (FF alone)
+     - 0 (global route)
+     - not run
+     - 33,279 with macros
+     - 141,080
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
-placement parasitics, from ``scripts/stage_timing.tcl``. Those of r05a are
+placement parasitics, from ``scripts/stage_timing.tcl``. Those of r05 and
+r07 are the flow's own at the end of the tree stage, with placement
+parasitics; r06's is from ``make placed-timing``. Those of r05a are
 sign-off's, on the extracted layout (``runs/r05a_signoff_rehearsal.rst``).

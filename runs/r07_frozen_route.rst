@@ -1,0 +1,94 @@
+r07: the frozen RTL through the tree, routing and sign-off
+==========================================================
+
+The r06 placement (``GPL_ROUTABILITY_DRIVEN = 0``, now in
+``flow/config.mk``) was taken through the clock tree, routing, the final
+report and the whole sign-off. Synthesis and the floorplan are those of
+r05, whose inputs did not change; the placement databases are r06's, from
+the same inputs at 8 threads.
+
+Clock tree, first pass (stopped)
+--------------------------------
+
+The builder inserted 71 delay buffers, and the trim ahead of the control
+gate took all 27 of that chain out::
+
+    cts_post: clk_ctrl 400.5 ps behind clk_core, 27 of 27 delay buffers ahead of its gate removed
+    cts_post: clk_ctrl now 39.6 ps from clk_core
+
+The 23 SRAM clock pins landed within 27 ps of the 397.7 ps mean. Setup at
+SS with the built tree was -195.7 ps over 610 endpoints, against -44.6 ps
+with ideal clocks. Repair reached -65.6 ps within 600 moves and then held
+there for 1,500 more, 50 minutes in all, so the run was stopped.
+
+All of the worst paths end in a lane's horizontal filter and start at the
+lane's tap offset (SS, placement parasitics, on the tree as built)::
+
+    Startpoint: u_win/gen_lane[2].u_lane/gen_ref[0].u_pipe/tap_offset[1]$_DFF_P_
+    Endpoint: u_win/gen_lane[2].u_lane/gen_ref[0].u_pipe/u_horizontal/gen_pair[2].held[13]$_DFF_P_
+      559.2 ^ u_win/gen_lane[2].u_lane/gen_ref[0].u_pipe/tap_offset[1]$_DFF_P_/CLK (SDFHx3_ASAP7_75t_R)
+     1405.0 ^ u_win/gen_lane[2].u_lane/gen_ref[0].u_pipe/u_horizontal/gen_pair[2].held[13]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     -197.3   slack (VIOLATED)
+
+The tap offset sits behind the pipe's setup clock gate, whose branch got
+six delay buffers and arrives at 559 ps; the filter registers sit behind
+the work clock gate and arrive at 405 ps. The builder balanced each gated
+branch against its own estimate, and these two came out 154 ps apart, with
+the mean of all ``clk_core`` flops at 470 ps (SS, platform clock wire
+estimate).
+
+Clock tree, second pass
+-----------------------
+
+``flow/cts_post.tcl`` now takes a delay buffer out when every sink below
+it would still arrive within 5 ps of the mean, and pads a clock gate
+whose branch comes early with one ``BUFx12f_ASAP7_75t_SL`` a round. The
+post-tree steps ran again from the saved tree (``make cts-resume``)::
+
+    cts_post: 9 delay buffers trimmed, 25 pad buffers added, clk_core mean arrival 400.4 ps
+
+Setup repair now works on the worst tenth of the violating endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree (flow, both corners, placement parasitics)
+     - First pass
+     - Second pass
+   * - Setup WNS before repair
+     - -195.7 ps (610 endpoints)
+     - -142.4 ps (599 endpoints)
+   * - Setup WNS after setup repair
+     - -65.6 ps, stopped
+     - -22.2 ps
+   * - Hold buffers
+     - not reached
+     - 8,862 (2,146 s of repair)
+   * - Setup / hold WNS at the end of the stage
+     - not reached
+     - -29.8 / -125.8 ps
+   * - SRAM clock pins against the mean
+     - -27.0 to +25.2 ps
+     - -29.0 to +66.7 ps
+
+Padding the u_mvp clock gate made its branch later, and four of the seven
+u_mvp SRAMs, 80 to 141 um from that branch, now land 53 to 67 ps after
+the mean. Hold repair stopped at -125.8 ps on
+``u_regs/u_axil/s_axil_rdata[19]/SI``, a scan input in the control
+clock's chain. With both corners loaded, the flow gives the generated
+``clk_ctrl`` the slow corner's latency up to its gate at the fast corner
+too, so part of that miss may not exist at sign-off, which times one
+corner at a time. Timed at FF alone (placement parasitics, clock wires
+on M5), that pin does not show, and hold is -47.0 ps (TNS -3.92 ns),
+led by scan inputs of ``u_scale`` that follow fetcher flops in their
+chain; setup at FF is +152.4 ps::
+
+    H -47.016750 u_scale/piece[13]$_DFFE_PP_/SI from u_fetch/queue[7][67]$_DFFE_PP_/QN
+    H -37.245625 u_mvp/half_busy[0]$_DFF_P_/SI from u_fetch/g_geometry[1].u_geometry/stride[5]$_DFFE_PP_/QN
+
+Routing
+-------
+
+Global routing had no overflow, with 1,103,365 um of wire. The router's
+own repair was skipped (``SKIP_INCREMENTAL_REPAIR``) to save about an
+hour.

@@ -4,7 +4,7 @@ Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder 
 
 ![Design after the clock tree, run r03](runs/cts.png)
 
-The design is **not signed off**. The first full pass, built from the RTL before the freeze, was routed with no violation (r04) and taken through the final report, the GDS and the whole sign-off in both modes (r05a): 23 checks pass, among them DRC, LVS, equivalence, the RTL match, gate-level simulation, crossings, power and the routing rules; slack, slew, clock-pin slew and the drop on VSS miss, and each miss is listed in `signoff/pending` with its figure. The frozen RTL has been placed and given its clock tree (r05); its placement misses setup by 580 ps at the window read multiplexers, so it was not routed, and `make signoff` has not yet run on the frozen design.
+The design is **not signed off**. The first full pass, built from the RTL before the freeze, was routed with no violation (r04) and taken through the final report, the GDS and the whole sign-off in both modes (r05a): 23 checks pass, among them DRC, LVS, equivalence, the RTL match, gate-level simulation, crossings, power and the routing rules; slack, slew, clock-pin slew and the drop on VSS miss, and each miss is listed in `signoff/pending` with its figure. The frozen RTL is placed without the routability loop (r06) and has its clock tree, with late branches trimmed and early clock gates padded after the builder (r07): setup after the tree is -29.8 ps and global routing has no overflow. Its detailed routing, final report and `make signoff` are in progress (r07).
 
 ## RTL freeze
 
@@ -84,8 +84,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 
 ## Open
 
-- `make signoff` on the frozen design. Its placement (r05) misses setup by 580 ps before the tree: the global placer's routability loop spread the window read multiplexers to the west edge of the core, about 200 um from the SRAMs and the align registers. Placement runs again with `GPL_ROUTABILITY_DRIVEN = 0` (r06). The misses in `signoff/pending` carry the figures of r05a, the sign-off of the layout from before the freeze.
-- Hold after the tree on the frozen design stops at -158 ps on a scan path of the control clock's chain (`u_regs/y_base[0][109]/SI`), after 8,972 hold buffers (r05).
+- `make signoff` on the frozen design (r07). Until it has run, the misses in `signoff/pending` carry the figures of r05a, the sign-off of the layout from before the freeze.
+- Hold after the tree on the frozen design. Timed at FF alone it is -47.0 ps (TNS -3.92 ns), at scan inputs of `u_scale` and `u_mvp` that follow fetcher flops in their chains; the flow, with both corners loaded, reports -125.8 ps at a `clk_ctrl` scan input that FF alone does not show (r07). A scripted hold ECO on the routed database is the planned fix.
+- Four of the seven `u_mvp` SRAM clock pins arrive 53 to 67 ps after the flops' mean, since the padding of the unit's clock gate made its branch later (r07).
 - Clock tree: insertion and skew miss their targets. The planned trunk on M5 and M6 is not built, and the builder's delay chain ahead of the control gate is trimmed by a script.
 - IR drop on VSS (3.69%) at the northwest SRAM, beyond the last row of feed points; the grid over the corner macros needs a floorplan run.
 - Cell count 2.28 times the plan. The window unit alone is about 58,000 cells; the fetcher 23,000, the scaling unit 14,000 and the candidate builder 11,000.
