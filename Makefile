@@ -179,13 +179,15 @@ check-reset:
 
 own-checks: check-floorplan check-clocks check-size check-scan check-reset trial-eco
 
-# Sign-off of the final design, then the own checks; every part runs, and any miss fails the target.
-# RECORD=1 writes the run's figures to runs/signoff.csv.
+# Sign-off of the final design, with the own checks beside it; every part runs, and any miss fails
+# the target. RECORD=1 writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 signoff: $(STAMPS)/finish.done
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/ipe.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out build/signoff/ipe 2>&1 \
-	  | tee build/signoff/ipe.log || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	signoff run signoff/ipe.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out build/signoff/ipe \
+	  > build/signoff/ipe.log 2>&1 & command=$$!; \
+	$(MAKE) -k own-checks > build/signoff/own_checks.log 2>&1 || status=1; \
+	wait $$command || status=1; \
+	cat build/signoff/ipe.log build/signoff/own_checks.log; \
 	exit $$status
