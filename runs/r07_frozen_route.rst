@@ -89,6 +89,14 @@ chain; setup at FF is +152.4 ps::
 Routing
 -------
 
-Global routing had no overflow, with 1,103,365 um of wire. The router's
-own repair was skipped (``SKIP_INCREMENTAL_REPAIR``) to save about an
-hour.
+Global routing had no overflow, with 1,103,365 um of wire, and took 11
+minutes. The router's own repair was skipped (``SKIP_INCREMENTAL_REPAIR``)
+to save about an hour. Detailed routing on 14 threads took 2 hours 7
+minutes (peak 47.5 GB) and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 33702.    (first pass)
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 880332 um.
+    Total number of vias = 1353325.
+
+against 898,552 um and 1,385,982 vias for the r04 layout.

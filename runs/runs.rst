@@ -85,13 +85,13 @@ Runs
      - 31,715 with macros
      - 127,747
    * - r07
-     - clock tree and repair, with late branches trimmed and early gates padded
+     - detailed routing, with late clock branches trimmed and early gates padded
      - -29.8 (flow, both corners)
      - not recorded
      - not reported apart
      - -125.8 (flow, both corners), -47.0 (FF alone)
-     - 0 (global route)
-     - not run
+     - 0
+     - 0 router violations
      - 33,279 with macros
      - 141,080
 
