@@ -100,3 +100,8 @@ minutes (peak 47.5 GB) and ended clean::
     Total number of vias = 1353325.
 
 against 898,552 um and 1,385,982 vias for the r04 layout.
+
+The final report, fill and the GDS took 17 minutes. The picture
+``runs/route.png`` is the flow's own ``final_all`` image of the routed
+design, scaled to 900 pixels with ImageMagick (``convert -resize 900x
+-colors 128``); the grid's M5 to M9 straps cover most of it.

@@ -2,7 +2,7 @@
 
 Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder SoC, sized for 4K60 Profile 0 (8-bit 4:2:0) and implemented flat on ASAP7 at 1.0 GHz with 23 SRAM macros. It builds each block's motion vectors from its neighbours and the previous frame, fetches reference windows over AXI4 with edge replication, filters them with the VP9 eight-tap filters in four lanes of two pipes each, and sends predicted pixels to reconstruction.
 
-![Design after the clock tree, run r03](runs/cts.png)
+![Routed design, run r07](runs/route.png)
 
 The design is **not signed off**. The first full pass, built from the RTL before the freeze, was routed with no violation (r04) and taken through the final report, the GDS and the whole sign-off in both modes (r05a): 23 checks pass, among them DRC, LVS, equivalence, the RTL match, gate-level simulation, crossings, power and the routing rules; slack, slew, clock-pin slew and the drop on VSS miss, and each miss is listed in `signoff/pending` with its figure. The frozen RTL is placed without the routability loop (r06) and has its clock tree, with late branches trimmed and early clock gates padded after the builder (r07): setup after the tree is -29.8 ps, global routing has no overflow, and detailed routing ends with no violation (880,332 um of wire). Its final report and `make signoff` are in progress (r07).
 
