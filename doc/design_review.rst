@@ -69,7 +69,8 @@ verification plan) or the flow run in ``runs/`` that covers it.
        early and every closure run is also timed as a trial ECO.
      - ``make trial-eco`` (r03, after the tree; r05a, on the routed layout
        before the freeze: -7.2 ps setup WNS, -13.8 ps on the window read
-       path), the ``ipe_eco`` sign-off
+       path; r07, on the routed frozen design: -7.0 ps and -12.2 ps), the
+       ``ipe_eco`` sign-off
    * - DR-7
      - A registered ``ctrl_clken`` asserted one cycle ahead put
        ``clk_ctrl`` a core cycle late, and an unregistered one made the gate
@@ -87,7 +88,8 @@ verification plan) or the flow run in ``runs/`` that covers it.
        their reference's bank pairs.
      - Slack of the window read path after placement (r01), after the
        tree (r03) and routed (r05a: -38.9 ps at SS, +148.4 at TT, +241.9
-       at FF, on the layout before the freeze)
+       at FF, on the layout before the freeze; r07: +36.7 ps at SS from
+       ``make trial-eco``, on the frozen design)
    * - R2-1
      - In a frame wider than one superblock, the read-back of rows two and
        three above could return an older frame's vectors, because AXI4 does

@@ -105,3 +105,102 @@ The final report, fill and the GDS took 17 minutes. The picture
 ``runs/route.png`` is the flow's own ``final_all`` image of the routed
 design, scaled to 900 pixels with ImageMagick (``convert -resize 900x
 -colors 128``); the grid's M5 to M9 straps cover most of it.
+
+Sign-off
+--------
+
+``make signoff RECORD=1 SIGNOFF_JOBS=12`` ran from 21:22 to 22:18 (56
+minutes, the own checks beside it)::
+
+    SIGNOFF FAIL ipe (not signed off): 24 passed; failed: record; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` failed only because ``signoff/pending`` still held a row for
+it, with nothing under it failing; the row is removed, and the other four
+misses carry the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - r05a (r04 layout, before the freeze)
+     - r07 (frozen design)
+   * - Setup WNS, func, SS / TT / FF
+     - -81.3 / +86.9 / +145.0 ps
+     - -54.6 / +63.5 / +128.0 ps
+   * - Setup at SS, endpoints and TNS
+     - 609, -12.12 ns
+     - 333, -6.24 ns
+   * - Hold WNS, SS / TT / FF (shift the same)
+     - -59.8 / -74.9 / -87.2 ps
+     - -17.6 / -36.9 / -48.6 ps
+   * - Hold TNS, func, SS / TT / FF
+     - -2.92 / -7.52 / -15.05 ns
+     - -0.09 / -1.27 / -3.93 ns
+   * - Slew over 320 ps, SS / TT / FF
+     - 224 / 225 / 263 pins, worst 552 ps
+     - 127 / 126 / 185 pins, worst 395 ps
+   * - Clock-pin slew at TT
+     - 227 ps at 28 flops
+     - 61.7 ps at 2 flops
+   * - VSS drop (VDD within 3%)
+     - 3.69%
+     - 3.70%
+   * - Power, workload at TT
+     - 162.1 mW
+     - 161.9 mW
+   * - Utilization after routing
+     - 57.2%
+     - 56.6%
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+
+The worst setup paths at SS start at the ``bp_valid`` and ``m_axi_wready``
+ports. The worst hold paths are scan inputs of ``u_scale`` that follow
+fetcher flops in their chain::
+
+    hold/func/FF: -0.04856 ns, u_fetch/g_geometry[0].u_geometry/select_pitch[0]$_DFFE_PP_/QN to u_scale/piece[20]$_DFFE_PP_/SI; 294 of 28047 endpoints miss
+
+The own checks, from the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-clocks``, ``clk_core`` insertion and skew
+     - SS 328.6 to 416.7 ps, skew 88.1 ps (fails); TT 265.6 to 338.1, skew
+       72.5; FF 227.5 to 301.4, skew 73.9
+   * - ``make check-clocks``, ``clk_ctrl``
+     - SS 405.9 to 419.9 ps, TT 318.0 to 331.3, FF 272.1 to 285.6, skew 13
+       to 14 ps
+   * - ``make check-floorplan``
+     - pass, 13,156 scan flops, 11.1% SLVT
+   * - ``make check-size``
+     - fails, 113,651 cells without buffers and ties, 2.27 times the plan
+   * - ``make check-scan``
+     - pass, 16 chains (15 of 830 or 831 flops, one of 701), 482 s
+   * - ``make check-reset``
+     - pass, 14 control outputs known from reset
+   * - ``make trial-eco`` (DR-6, DR-8)
+     - setup WNS -56.0 ps in the platform kit, -63.0 ps in the update
+       (-7.0 ps, TNS -2.94 ns); window read path +36.7 ps, +24.5 ps in the
+       update
+
+The trial ECO's platform column still mixes in a hold figure that its
+swapped column does not reproduce (-36.4 against -17.6 ps with no cell
+swapped), as noted in r05a; its setup figures agree with sign-off's
+within 1.4 ps.
+
+Against the r04 layout the tree trim and pads took the ``clk_core`` skew
+from 218 to 88 ps at SS, and its latest sink from 709 to 417 ps.
+
+Time of a full run
+------------------
+
+Summed from the stage logs of this build (the stages did not run in one
+chain): synthesis and floorplan about 12 minutes (r05), placement 50
+minutes on 8 threads (r06), the tree stage 63 minutes from the saved tree
+plus about 4 for the tree itself, global routing 11 and detailed routing
+127 minutes on 14 threads, the final stage 17 minutes and sign-off 56
+minutes: about 5 hours 40 minutes.

@@ -94,10 +94,21 @@ Runs
      - 0 router violations
      - 33,279 with macros
      - 141,080
+   * - r07 sign-off
+     - make signoff on the routed frozen design
+     - -54.6 (SS, extracted)
+     - -6,244 (all clocks)
+     - not reported apart
+     - -17.6 (SS), -48.6 (FF)
+     - 0
+     - 0 (kit deck), LVS passed
+     - 17,954 standard cells
+     - 134,296 placed
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
 placement parasitics, from ``scripts/stage_timing.tcl``. Those of r05 and
 r07 are the flow's own at the end of the tree stage, with placement
-parasitics; r06's is from ``make placed-timing``. Those of r05a are
-sign-off's, on the extracted layout (``runs/r05a_signoff_rehearsal.rst``).
+parasitics; r06's is from ``make placed-timing``. Those of r05a and of the
+r07 sign-off are sign-off's, on the extracted layout
+(``runs/r05a_signoff_rehearsal.rst``, ``runs/r07_frozen_route.rst``).

@@ -4,7 +4,7 @@ Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder 
 
 ![Routed design, run r07](runs/route.png)
 
-The design is **not signed off**. The first full pass, built from the RTL before the freeze, was routed with no violation (r04) and taken through the final report, the GDS and the whole sign-off in both modes (r05a): 23 checks pass, among them DRC, LVS, equivalence, the RTL match, gate-level simulation, crossings, power and the routing rules; slack, slew, clock-pin slew and the drop on VSS miss, and each miss is listed in `signoff/pending` with its figure. The frozen RTL is placed without the routability loop (r06) and has its clock tree, with late branches trimmed and early clock gates padded after the builder (r07): setup after the tree is -29.8 ps, global routing has no overflow, and detailed routing ends with no violation (880,332 um of wire). Its final report and `make signoff` are in progress (r07).
+The design is **not signed off**. The frozen RTL was placed without the routability loop, given its clock tree with late branches trimmed and early clock gates padded, routed with no violation and taken through the final report, the GDS and `make signoff RECORD=1` in both modes (r07): 24 checks pass, among them DRC (0), LVS, equivalence, the RTL match, gate-level simulation, crossings, power, routing and the record; setup at SS (-54.6 ps), hold (-48.6 ps at FF), slew, clock-pin slew (61.7 ps against 60) and the drop on VSS (3.70%) stay open, each in `signoff/pending` with its figure. Of the own checks, insertion and skew at SS and the cell count fail.
 
 ## RTL freeze
 
@@ -16,35 +16,35 @@ The RTL is frozen at commit `b51fd86`, which takes the candidate builder's clock
 | --- | --- | --- | --- |
 | Throughput, design mix | 747 pixels per 1,000 cycles | 934 | bench `+test=workload` |
 | Fetch-bound rate (8x8 compound) | reported | 492 | bench `+test=fetch_bound` |
-| Bench on RTL | all runs pass | 15 of 15 items | r05a |
-| Scan shift through every chain, routed netlist | every chain returns its pattern | 16 of 16 (15 of 830 or 831 flops, one of 701) | r05a |
-| Four-state reset, routed netlist | no control output unknown | pass, 14 outputs | r05a |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 20 of 20 | `signoff --only mutants` |
-| Coverage | 90% lines and branches | 99.65% lines, 99.41% branches | `signoff --only coverage` |
-| Size against 1.5 times the locked ceiling | at most 150,000 logic cells | pass, 122,727 cells | `signoff --only size` |
-| Planned size | about 50,000 cells | 113,823 without buffers and ties (2.28 times), fails `make check-size` | r02 |
-| Setup WNS at SS / TT / FF, func, sign-off on the extracted layout | 0 ps | -81.3 / +86.9 / +145.0 ps (609 endpoints, -12.12 ns at SS) | r05a |
-| Hold WNS at SS / TT / FF, func (shift the same) | 0 ps | -59.8 / -74.9 / -87.2 ps | r05a |
-| Setup WNS at SS, shift | 0 ps | +982.3 ps | r05a |
-| Slew (Liberty, 320 ps) | no pin over | 224 pins over at SS, worst 508 ps | r05a |
-| Clock-pin slew at TT | at most 60 ps | 227 ps at 28 flops | r05a |
-| Insertion delay, `clk_core` | at most 350 ps | 490.8 to 709.1 ps at SS, 370.1 to 581.1 at TT, 307.9 to 515.2 at FF (`make check-clocks`, extracted) | r05a |
-| Insertion delay, `clk_ctrl` | at most 420 ps | 582.5 to 596.8 ps at SS, 455.2 to 468.8 at TT, 389.2 to 402.7 at FF | r05a |
-| Skew | at most 80 ps | `clk_core` 218.3 / 211.0 / 207.3 ps at SS / TT / FF at every sink, SRAM pins included; `clk_ctrl` 14.3 / 13.6 / 13.5 ps | r05a |
-| SRAM clock pins against the flops' mean arrival | near the mean | within 42 ps on the frozen design's tree (SS, placement parasitics); hung on the nearest leaf they gave 281 ps of skew (r03) | r05, r03 |
-| IR drop | at most 3% per rail | VSS 3.69% (25.8 mV) at the northwest SRAM; VDD within 3% | r05a |
-| Power, workload at TT | reported | 162.1 mW (SRAMs 130.6, clock 12.7, leakage 3.3) | r05a |
-| DRC (kit deck) / LVS | clean | 0 violations / pass | r05a |
+| Bench on RTL | all runs pass | 15 of 15 items | r07 |
+| Scan shift through every chain, routed netlist | every chain returns its pattern | 16 of 16 (15 of 830 or 831 flops, one of 701) | r07 |
+| Four-state reset, routed netlist | no control output unknown | pass, 14 outputs | r07 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 20 of 20 | r07 |
+| Coverage | 90% lines and branches | 99.65% lines, 99.41% branches | r07 |
+| Size against 1.5 times the locked ceiling | at most 150,000 logic cells | pass, 122,557 cells | r07 |
+| Planned size | about 50,000 cells | 113,651 without buffers and ties (2.27 times), fails `make check-size` | r07 |
+| Setup WNS at SS / TT / FF, func, sign-off on the extracted layout | 0 ps | -54.6 / +63.5 / +128.0 ps (333 endpoints, -6.24 ns at SS) | r07 |
+| Hold WNS at SS / TT / FF, func (shift the same) | 0 ps | -17.6 / -36.9 / -48.6 ps (TNS -0.09 / -1.27 / -3.93 ns; shift -0.39 / -2.13 / -5.20 ns) | r07 |
+| Setup WNS at SS, shift | 0 ps | +982.1 ps | r07 |
+| Slew (Liberty, 320 ps) | no pin over | 127 / 126 / 185 pins over at SS / TT / FF, worst 395 ps | r07 |
+| Clock-pin slew at TT | at most 60 ps | 61.7 ps at 2 flops | r07 |
+| Insertion delay, `clk_core` | at most 350 ps | 328.6 to 416.7 ps at SS (fails), 265.6 to 338.1 at TT, 227.5 to 301.4 at FF (`make check-clocks`, flow's extraction) | r07 |
+| Insertion delay, `clk_ctrl` | at most 420 ps | 405.9 to 419.9 ps at SS, 318.0 to 331.3 at TT, 272.1 to 285.6 at FF | r07 |
+| Skew | at most 80 ps | `clk_core` 88.1 / 72.5 / 73.9 ps at SS / TT / FF at every sink, SRAM pins included (fails at SS); `clk_ctrl` 14.1 / 13.3 / 13.5 ps | r07 |
+| SRAM clock pins against the flops' mean arrival | near the mean | -29.0 to +66.7 ps after the branch trim and pads, the four late ones at u_mvp (flow, placement parasitics); within 42 ps on the builder's tree (r05); hung on the nearest leaf they gave 281 ps of skew (r03) | r07, r05, r03 |
+| IR drop | at most 3% per rail | VSS 3.70% (25.9 mV) at the northwest SRAM; VDD within 3% | r07 |
+| Power, workload at TT | reported | 161.9 mW (SRAMs 130.6, clock 12.8, leakage 3.3) | r07 |
+| DRC (kit deck) / LVS | clean | 0 violations / pass | r07 |
 | Early sign-off after the tree (lock, taps, sdc, constrained, exceptions) | pass, both modes | pass | r03 |
-| Trial ECO under the derived kit (DR-6) | recorded | routed: -7.2 ps setup WNS, -13.8 ps on the window read path (r05a); after the tree: -7.4 and -17.6 ps (r03) | r05a, r03 |
-| Window read path, routed, SS / TT / FF (DR-8) | positive | -38.9 / +148.4 / +241.9 ps | r05a |
-| Global routing overflow | 0 | 0 | r04 |
-| Detailed routing violations | 0 | 0, 898,551 um of wire, 1,385,982 vias | r04 |
-| Outline | 2:1 rectangle | 342.7 x 171.7 um core, die 347.0 x 176.0 um | r02 |
-| Starting utilization | 53% | 53.0% (57.2% after routing) | r02, r05a |
-| SLVT share | at most 28% | 13.3% after placement | r02 |
+| Trial ECO under the derived kit (DR-6) | recorded | routed: -7.0 ps setup WNS, -12.2 ps on the window read path (r07); -7.2 and -13.8 ps on the r04 layout (r05a) | r07, r05a |
+| Window read path, routed (DR-8) | positive | +36.7 ps at SS (`make trial-eco`, OpenRCX); -38.9 / +148.4 / +241.9 ps at SS / TT / FF on the r04 layout | r07, r05a |
+| Global routing overflow | 0 | 0 | r07 |
+| Detailed routing violations | 0 | 0, 880,332 um of wire, 1,353,325 vias | r07 |
+| Outline | 2:1 rectangle | 342.5 x 171.7 um core, die 346.8 x 176.0 um | r07 |
+| Starting utilization | 53% | 53.0% (56.6% after routing) | r02, r07 |
+| SLVT share | at most 28% | 11.1% on the final design (`make check-floorplan`) | r07 |
 
-The r05a figures come from the layout built before the RTL freeze.
+The r07 figures are those of the frozen design; the r05a figures come from the layout built before the RTL freeze.
 
 Because `ipe` is one flat level, flat timing across a hierarchy does not apply.
 
@@ -84,10 +84,10 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 
 ## Open
 
-- `make signoff` on the frozen design (r07). Until it has run, the misses in `signoff/pending` carry the figures of r05a, the sign-off of the layout from before the freeze.
-- Hold after the tree on the frozen design. Timed at FF alone it is -47.0 ps (TNS -3.92 ns), at scan inputs of `u_scale` and `u_mvp` that follow fetcher flops in their chains; the flow, with both corners loaded, reports -125.8 ps at a `clk_ctrl` scan input that FF alone does not show (r07). A scripted hold ECO on the routed database is the planned fix.
+- Setup at SS: -54.6 ps, 333 endpoints, the worst paths from the `bp_valid` and `m_axi_wready` ports into `u_bp_in` and the write-back unit (r07).
+- Hold: -17.6 / -36.9 / -48.6 ps at SS / TT / FF, at scan inputs of `u_scale` and `u_mvp` that follow fetcher flops in their chains. The flow, with both corners loaded, reported -125.8 ps at a `clk_ctrl` scan input instead, which sign-off does not show (r07). A scripted hold ECO on the routed database is the planned fix.
+- Slew: 126 to 185 pins over 320 ps, worst 395 ps (r07). The router's own repair, skipped for run time, is the likely fix.
 - Four of the seven `u_mvp` SRAM clock pins arrive 53 to 67 ps after the flops' mean, since the padding of the unit's clock gate made its branch later (r07).
-- Clock tree: insertion and skew miss their targets. The planned trunk on M5 and M6 is not built, and the builder's delay chain ahead of the control gate is trimmed by a script.
-- IR drop on VSS (3.69%) at the northwest SRAM, beyond the last row of feed points; the grid over the corner macros needs a floorplan run.
-- Cell count 2.28 times the plan. The window unit alone is about 58,000 cells; the fetcher 23,000, the scaling unit 14,000 and the candidate builder 11,000.
-- `runs/signoff.csv` is not written yet, so sign-off's `record` check fails until `make signoff RECORD=1` runs on the frozen design.
+- Clock tree: at SS `clk_core` insertion reaches 416.7 ps against 350 and skew 88.1 ps against 80; TT and FF meet both. The planned trunk on M5 and M6 is not built, and the builder's delay chains are trimmed and its early gates padded by a script.
+- IR drop on VSS (3.70%) at the northwest SRAM, beyond the last row of feed points; the grid over the corner macros needs a floorplan run.
+- Cell count 2.27 times the plan. The window unit alone is about 58,000 cells; the fetcher 23,000, the scaling unit 14,000 and the candidate builder 11,000.
