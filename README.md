@@ -4,7 +4,7 @@ Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder 
 
 ![Routed design, run r07](runs/route.png)
 
-The design is **not signed off**. The frozen RTL was placed without the routability loop, given its clock tree with late branches trimmed and early clock gates padded, routed with no violation and taken through the final report, the GDS and `make signoff RECORD=1` in both modes (r07): 24 checks pass, among them DRC (0), LVS, equivalence, the RTL match, gate-level simulation, crossings, power, routing and the record; setup at SS (-54.6 ps), hold (-48.6 ps at FF), slew, clock-pin slew (61.7 ps against 60) and the drop on VSS (3.70%) stay open, each in `signoff/pending` with its figure. Of the own checks, insertion and skew at SS and the cell count fail.
+The design is **not signed off**. The frozen RTL was placed without the routability loop, given its clock tree with late branches trimmed and early clock gates padded, routed with no violation and taken through the final report, the GDS and `make signoff RECORD=1` in both modes (r07): 24 checks pass, among them DRC (0), LVS, equivalence, the RTL match, gate-level simulation, crossings, power and routing; `record` failed only on a stale pending row for itself, since removed; setup at SS (-54.6 ps), hold (-48.6 ps at FF), slew, clock-pin slew (61.7 ps against 60) and the drop on VSS (3.70%) stay open, each in `signoff/pending` with its figure. Of the own checks, insertion and skew at SS and the cell count fail.
 
 ## RTL freeze
 
