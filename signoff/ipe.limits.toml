@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the planned 50,000 cells, as a ceiling on synthesis
+# Ceiling on synthesis: twice the statement of work's estimate of 50,000 cells
 cells = 100000
 
 [limits]
@@ -113,3 +113,8 @@ load_ff = 6
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 747
+
+# Outline fixed at RTL freeze: die 346.842 x 176.040 um, from 53% starting utilization on a 2:1 core
+[[goal]]
+figure = "die_area_um2"
+max = 61060
