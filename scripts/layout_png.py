@@ -22,23 +22,61 @@ options = db.LoadLayoutOptions()
 config = db.LEFDEFReaderConfiguration()
 config.lef_files = lefs
 config.macro_resolution_mode = 1
+
+# Keep the supply nets' special wiring on layers of its own, so that the straps can be hidden
+config.special_routing_suffix = ".SUPPLY"
+config.special_routing_datatype = 9
+config.produce_net_names = True
+config.net_property_name = "net"
 options.lefdef_config = config
 print("layout_png: reading", def_path)
 layout = db.Layout()
 layout.read(def_path, options)
 
-# Draw every layer and save the picture
+# Draw the layers in colours of their own, with the supply straps above M4 and the cells' blockages hidden,
+# so that the macro rows, the logic band, the pins and the clock wiring show
+colours = {"M1": 0xd0d0d0, "M4": 0xf4b6b6, "M5": 0xc9b8e0, "M6": 0xffd0a0, "M7": 0xa8e4ea,
+           "MACRO": 0x000000, "CLOCK": 0x000000}
+
+# Outline the die and the macros on a layer of their own, since every cell has an outline too
+outline = layout.layer(db.LayerInfo(999, 0, "MACRO"))
+top = layout.top_cell()
+top.shapes(outline).insert(top.bbox())
+for instance in top.each_inst():
+    if instance.cell.name.startswith("fakeram"):
+        top.shapes(outline).insert(instance.bbox())
+
+# Copy the clock nets' wiring to a layer drawn on top
+clock = layout.layer(db.LayerInfo(998, 0, "CLOCK"))
+for index in layout.layer_indexes():
+    if index in (outline, clock):
+        continue
+    for shape in top.shapes(index).each():
+        net = shape.property("net")
+        if net is not None and (net == "clk" or str(net).startswith("clknet")):
+            top.shapes(clock).insert(shape)
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-index = view.load_layout(def_path, options, True)
+view.show_layout(layout, True)
 view.max_hier()
-view.add_missing_layers()
-lyp = os.path.join(platform, "KLayout", "asap7.lyp")
-if os.path.exists(lyp):
-    view.load_layer_props(lyp)
-    view.add_missing_layers()
+view.clear_layers()
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    name = info.name.split(";")[0]
+    base = name.split(".")[0]
+    if name.endswith(".SUPPLY") and base not in ("M1", "M2", "M3", "M4"):
+        continue
+    if base not in colours or name.endswith((".OBS", ".LABEL")):
+        continue
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"{info.layer}/{info.datatype}@1"
+    properties.fill_color = properties.frame_color = colours[base]
+    properties.dither_pattern = 1 if base == "MACRO" else 0
+    properties.width = 2 if base == "MACRO" else 0
+    properties.transparent = True
+    view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
 height = max(1, int(width * layout.top_cell().dbbox().height() / max(layout.top_cell().dbbox().width(), 1e-9)))
 view.save_image(png_path, width, height)

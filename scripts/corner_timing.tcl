@@ -1,0 +1,32 @@
+# Slack of a routed database at one corner
+
+source [file join [file dirname [info script]] lib.tcl]
+set corner $::env(CORNER)
+set mode $::env(MODE)
+load_corner $::env(ODB) $corner
+
+# Parasitics of the routed nets
+if {![file isfile $::env(SPEF)]} {
+  puts "corner_timing: FAIL, no parasitics at $::env(SPEF)"
+  exit 1
+}
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# Worst slack and total per check, over every path group
+set report [open $::env(REPORT) w]
+foreach check {setup hold} {
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  set worst [expr {[sta::worst_slack_cmd $delay] * 1e12}]
+  set total [expr {[sta::total_negative_slack_cmd $delay] * 1e9}]
+  set failing [sta::endpoint_violation_count $delay]
+  set line [format "%s %s %s wns_ps %.1f tns_ns %.3f failing %d" $mode $corner $check $worst $total $failing]
+  puts "corner_timing: $line"
+  puts $report $line
+}
+
+# Worst hold paths, for the repair that follows
+report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORT).hold_paths
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORT).setup_paths
+close $report
