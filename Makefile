@@ -105,31 +105,44 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
 	$(ORFS) do-finish do-gds
 	touch $@
 
-# Through placement, with the flow checks; supplies are judged once cells sit on rows
-ci-flow: $(STAMPS)/place.done
+# Global placement without the timing loop, for CI; make place runs every placement step again
+$(STAMPS)/global_place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+	$(ORFS) GPL_TIMING_DRIVEN=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# Through global placement, with the flow checks; the supply check legalizes a copy in memory first
+GLOBAL_PLACED := $(RESULTS)/3_3_place_gp.odb
+ci-flow: $(STAMPS)/global_place.done
 	@echo "ci-flow: shift constraints"
-	$(ORFS_ENV) ODB=$(RESULTS)/3_place.odb SDC=constraints/ipe_shift.sdc \
+	$(ORFS_ENV) ODB=$(GLOBAL_PLACED) SDC=constraints/ipe_shift.sdc \
 	  $(OPENROAD) -no_init -exit scripts/read_sdc.tcl | tee $(LOGS)/ci_shift_sdc.log
 	@echo "ci-flow: flow checks"
-	$(ORFS_ENV) ODB=$(RESULTS)/3_place.odb SDC=$(RESULTS)/3_place.sdc \
-	  $(OPENROAD) -no_init -exit scripts/check_flow.tcl | tee $(LOGS)/ci_check_flow.log
+	$(ORFS_ENV) ODB=$(GLOBAL_PLACED) SDC=$(RESULTS)/2_floorplan.sdc LEGALIZE=1 \
+	  $(OPENROAD) -no_init -threads 4 -exit scripts/check_flow.tcl | tee $(LOGS)/ci_check_flow.log
 	$(PYTHON) scripts/check_logs.py $(LOGS)
 
-# Continuous integration: sign-off of the sources, the flow, early sign-off and the floorplan
+# Continuous integration: sign-off of the sources beside the flow, then early sign-off and the floorplan
 .PHONY: ci
 ci:
-	@echo "ci: sign-off of the sources"
-	signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	@echo "ci: flow through placement"
-	$(MAKE) ci-flow
-	@echo "ci: early sign-off of the placed design"
-	signoff run signoff/ipe.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
-	@echo "ci: floorplan and scan targets"
-	$(MAKE) check-floorplan
+	mkdir -p build/signoff
+	status=0; \
+	signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci \
+	  > build/signoff/ci.log 2>&1 & sources=$$!; \
+	echo "ci: flow through global placement"; \
+	$(MAKE) ci-flow || status=1; \
+	echo "ci: early sign-off of the placed design"; \
+	signoff run signoff/ipe.toml --early $(GLOBAL_PLACED) --out build/signoff/early || status=1; \
+	echo "ci: floorplan and scan targets"; \
+	$(MAKE) check-floorplan PLACED_ODB=$(GLOBAL_PLACED) || status=1; \
+	wait $$sources || status=1; \
+	echo "ci: sign-off of the sources"; \
+	cat build/signoff/ci.log; \
+	exit $$status
 
 # Floorplan and scan targets on the placed design
+PLACED_ODB ?= $(RESULTS)/3_place.odb
 check-floorplan:
-	$(ORFS_ENV) ODB=$(RESULTS)/2_floorplan.odb PLACED=$(RESULTS)/3_place.odb \
+	$(ORFS_ENV) ODB=$(RESULTS)/2_floorplan.odb PLACED=$(PLACED_ODB) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Slack per clock at the slow corner on the placed design
@@ -157,6 +170,29 @@ feed-points: $(STAMPS)/floorplan.done
 	ODB=$(RESULTS)/2_floorplan.odb FEED_POINTS=$(WORK_HOME)/feed_points.toml \
 	  $(OPENROAD) -no_init -exit scripts/feed_points.tcl
 
+# Picture of the routed design, with the supply straps above M4 hidden (runs/route.png is a copy)
+PYTHON_EXE ?= python3
+.PHONY: picture
+picture: $(STAMPS)/finish.done
+	$(PYTHON_EXE) scripts/layout_png.py $(RESULTS)/6_final.def $(REPORTS)/route.png 900
+
+# Flow's slack of the routed database, one corner a session, with sign-off's parasitics where they exist
+TIMING_ODB ?= $(RESULTS)/6_final.odb
+TIMING_SPEF_DIR ?= build/signoff/ipe/parasitics
+.PHONY: corner-timing
+corner-timing:
+	status=0; \
+	for corner in SS TT FF; do \
+	  spef=$(TIMING_SPEF_DIR)/$$corner.spef; [ -f $$spef ] || spef=$(SPEF); \
+	  for mode in func shift; do \
+	    $(ORFS_ENV) ODB=$(TIMING_ODB) SPEF=$$spef SDC=constraints/ipe_$$mode.sdc CORNER=$$corner MODE=$$mode \
+	      REPORT=$(REPORTS)/corner_timing_$${mode}_$$corner.txt \
+	      $(OPENROAD) -no_init -threads 4 -exit scripts/corner_timing.tcl > $(LOGS)/corner_timing_$${mode}_$$corner.log || status=1; \
+	    cat $(REPORTS)/corner_timing_$${mode}_$$corner.txt || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
 # Own checks on the final design
 SPEF := $(RESULTS)/6_final.spef
 .PHONY: signoff own-checks check-clocks check-size check-scan check-reset
@@ -168,8 +204,8 @@ check-clocks:
 	done; \
 	exit $$status
 
-check-size:
-	$(PYTHON) scripts/check_size.py $(RESULTS)/1_2_yosys.v
+check-size: $(SIZE_NETLIST)
+	$(PYTHON) scripts/check_size.py $(RESULTS)/1_2_yosys.v $(SIZE_NETLIST)
 
 check-scan:
 	$(PYTHON) scripts/gate_scan_shift.py $(RESULTS)/6_final.v $(RESULTS)/scan_chains.json

@@ -82,6 +82,12 @@ proc unconnected_supplies {} {
 }
 
 puts "check_flow: [file tail $::env(ODB)] with [file tail $::env(SDC)]"
+
+# Legalize a globally placed database in memory, since the grid check needs cells on their rows
+if {[info exists ::env(LEGALIZE)] && $::env(LEGALIZE)} {
+  puts "check_flow: legalizing in memory for the supply check"
+  detailed_placement
+}
 set failures 0
 incr failures [report_check "unconstrained endpoints" [unconstrained_endpoints]]
 incr failures [report_check "macro placement" [illegal_macros]]

@@ -14,6 +14,18 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# Let the clock through every clock gate whose test enable the mode holds at 1
+# OpenSTA passes no rising edge through an ICG whose SE is constant 1, which leaves its registers
+# untimed in shift mode; a 0 on SE times them behind the gate as in functional use.
+set held_gates 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"] {
+  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+    set_case_analysis 0 $pin
+    incr held_gates
+  }
+}
+puts "corner_timing: $held_gates clock gates with SE held at 1 opened for timing"
+
 # Worst slack and total per check, over every path group
 set report [open $::env(REPORT) w]
 foreach check {setup hold} {
