@@ -104,6 +104,16 @@ Runs
      - 0 (kit deck), LVS passed
      - 17,954 standard cells
      - 134,296 placed
+   * - r07t
+     - flow timing of the r07 routed database, one corner a session
+     - -54.6 (SS, flow, sign-off's SPEF)
+     - -6,244 (all clocks)
+     - not reported apart
+     - -17.6 (SS), -36.9 (TT), -48.6 (FF)
+     - 0
+     - not run
+     - as r07
+     - as r07
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
@@ -112,3 +122,5 @@ r07 are the flow's own at the end of the tree stage, with placement
 parasitics; r06's is from ``make placed-timing``. Those of r05a and of the
 r07 sign-off are sign-off's, on the extracted layout
 (``runs/r05a_signoff_rehearsal.rst``, ``runs/r07_frozen_route.rst``).
+Those of r07t are the flow's, one corner a session, on r07's extracted
+layout (``runs/r07t_timing_correlation.rst``).
