@@ -12,6 +12,7 @@ OPENROAD ?= openroad
 include flow/dont_use.mk
 include flow/backend.mk
 include flow/kit_update.mk
+include flow/size.mk
 
 WORK_HOME := $(abspath $(BUILD))
 RESULTS := $(WORK_HOME)/results/asap7/ipe/base

@@ -550,3 +550,52 @@ are compound, every vector is sub-pel in both directions, one superblock in
 eight uses a reference at 2:1, the entropy decoder answers the
 high-precision flags in 4 cycles, and the AXI4 slave has 80 core cycles of
 read latency and accepts 32 reads outstanding.
+
+Size
+----
+
+The design is planned at the size that its frozen RTL synthesizes to, unit
+by unit. A count is the number of standard cells after synthesis with the
+flow's library, settings and excluded cells, leaving out buffers and tie
+cells, since later stages add and remove them freely. Each macro counts as
+one cell. A unit is an instance of the top level, counted in a synthesis
+that keeps the boundary of every unit and flattens everything below it, as
+the flow does for the whole design. The flat count is that of the flow's
+own netlist. Planned counts are rounded to the hundred above 1,000 cells.
+
+.. csv-table:: Planned size
+   :file: ../scripts/unit_size.csv
+   :header-rows: 1
+   :widths: 12 12 12 12 52
+
+Synthesized apart, the units add up to more than the flat netlist, since
+flat synthesis removes logic whose results the next unit never uses and
+merges logic that units compute alike. You should therefore not expect the
+rows to sum to the flat count.
+
+``make check-size`` holds every unit and the flat netlist to its planned
+count plus the tolerance in the table. It fails when a count is over its
+limit, when a unit of the table is missing from the unit netlist or a module
+there belongs to no unit, and when either netlist or the table cannot be
+read. The unit synthesis (``make unit-size``) runs first whenever the RTL,
+the constraints, the synthesis settings or the table have changed. It takes
+one core for about as long as the flow's own synthesis, 10 to 13 minutes on
+a loaded machine.
+
+The tolerance covers the spread between syntheses and the changes expected
+at the boundary registers. Repeated flat syntheses of the frozen RTL give
+the same netlist, and the flat totals of the first runs and of the frozen
+design differ by 0.12%. The count of a unit whose RTL is unchanged moves by
+up to 2.6% when the rest of the design or the kept boundaries change. The
+boundary registers of the block-parameter input and of the fetcher's
+write-back, with the interface changes around them, moved every unit by
+less than 5% and the flat count by less than 1%. The clock and reset unit
+and the top level are held to a fixed ten cells instead, because a tenth of
+either is at most one cell.
+
+The statement of work estimated about 50,000 cells, and that estimate stays
+beside the plan for reference. The first synthesis gave 122,709 cells (run
+record "r01: first synthesis and placement"). LANES stays at 4, because the
+output beat is a 4x2 patch taken straight from a strip of four lanes and
+three lanes would still leave the design near 110,000 cells, so the planned
+size was corrected to the synthesized one and the function kept.
