@@ -551,6 +551,56 @@ eight uses a reference at 2:1, the entropy decoder answers the
 high-precision flags in 4 cycles, and the AXI4 slave has 80 core cycles of
 read latency and accepts 32 reads outstanding.
 
+Supply connection
+-----------------
+
+The block is fed from above. The SoC covers it with its flip-chip bump
+array, and every bump that falls on the die carries VDD or VSS, since the
+block's signals all go to neighbouring blocks. There are no supply pins at
+the die edge. VDD is 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Bump pitch
+     - 40 um in x and in y
+   * - Pad
+     - Round, 20 um across, on the pad layer above M9
+   * - Array origin
+     - Centred on the die: the first column lies
+       ``(width - (columns - 1) * 40) / 2`` from the west edge, with
+       ``columns = floor(width / 40) + 1``, and rows likewise from the
+       south edge
+   * - Nets
+     - Checkerboard: counting columns and rows from 0 at the south-west
+       bump, the bump in column ``i`` and row ``j`` is VDD when ``i + j``
+       is even and VSS when it is odd
+   * - Contact
+     - Each pad's vias land on every M9 strap of its own net whose centre
+       line runs under the pad
+
+On the 346.842 x 176.040 um die this gives 9 columns from x = 13.421 um
+and 5 rows from y = 8.020 um, so no edge lies more than half a pitch from
+a row or column of bumps, as anywhere else under the array. Of the 45
+bumps, 23 are VDD (the four corner bumps among them) and 22 are VSS. Each
+net's bumps are 56.6 um apart on the diagonals and 80 um apart along a row
+or column.
+
+Because a pad must land on its net wherever it falls, the M9 straps of
+each net must lie less than 20 um apart. Pads that overhang the die edge
+feed the block only through the straps under them.
+
+The static drop must stay within 3% of the supply on each net, at the
+workload's power. For this analysis each ``fakeram_256x64`` is given
+3 mW and each ``fakeram7_128x64`` 2 mW (66 mW for the 23 SRAMs). Note that
+sign-off adds these figures to the SRAMs' own Liberty power, which is
+about as large, so the SRAM current is counted about twice (130.6 mW of
+SRAM power against the 66 mW stated) and the reported drop is
+conservative.
+
 Size
 ----
 

@@ -1,50 +1,85 @@
 # Supply feed points for static drop
 
-# The SoC puts a bump row every 40 um and alternates VDD and VSS bumps 21.6 um apart along it.
-# Each bump lands on the nearest M9 strap of its own net, at the strap's centre line.
-set bump_row_pitch 40.0
-set bump_pitch 21.6
+# Bump array over the block
+set bump_pitch 40.0
+set pad_diameter 20.0
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set left [ord::dbu_to_microns [$core xMin]]
-set right [ord::dbu_to_microns [$core xMax]]
-set bottom [ord::dbu_to_microns [$core yMin]]
-set top [ord::dbu_to_microns [$core yMax]]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die dx]]
+set height [ord::dbu_to_microns [$die dy]]
 
-# Collect the M9 strap centres of each net
-proc strap_centres {net} {
-  set centres {}
-  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+# Centre the array on the die
+set columns [expr {int($width / $bump_pitch) + 1}]
+set rows [expr {int($height / $bump_pitch) + 1}]
+set first_x [expr {[ord::dbu_to_microns [$die xMin]] + ($width - ($columns - 1) * $bump_pitch) / 2}]
+set first_y [expr {[ord::dbu_to_microns [$die yMin]] + ($height - ($rows - 1) * $bump_pitch) / 2}]
+puts "feed_points: $columns x $rows bumps from ([format %.3f $first_x], [format %.3f $first_y]) um"
+
+# Collect the M9 straps of a net as {centre width bottom top}
+proc straps {net} {
+  set supply [[ord::get_db_block] findNet $net]
+  if {$supply eq "NULL"} {
+    error "feed_points: the database has no net $net"
+  }
+  set found {}
+  foreach swire [$supply getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-        lappend centres [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
+        continue
       }
+      if {[$wire getDX] >= [$wire getDY]} {
+        error "feed_points: $net has an M9 wire that is not a vertical strap at ([ord::dbu_to_microns [$wire xMin]], [ord::dbu_to_microns [$wire yMin]])"
+      }
+      lappend found [list [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]] \
+        [ord::dbu_to_microns [$wire getDX]] [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]]
     }
   }
-  return [lsort -real -unique $centres]
+  if {$found eq {}} {
+    error "feed_points: $net has no M9 strap"
+  }
+  return $found
 }
 
-# Snap each bump to the nearest strap of its net
+# Tile each strap of the bump's net under its round pad with source points
+# The pad's vias reach every strap of its own net whose centre line runs under it.
+set radius [expr {$pad_diameter / 2}]
 set lines {}
-foreach net {VDD VSS} {
-  set straps [strap_centres $net]
+foreach net {VDD VSS} parity {0 1} {
+  set net_straps [straps $net]
   set points {}
-  set offset [expr {$net eq "VDD" ? 0.0 : $bump_pitch / 2}]
-  for {set y [expr {$bottom + $bump_row_pitch / 2}]} {$y < $top} {set y [expr {$y + $bump_row_pitch}]} {
-    for {set x [expr {$left + $bump_pitch / 2 + $offset}]} {$x < $right} {set x [expr {$x + 2 * $bump_pitch}]} {
-      set best [lindex $straps 0]
-      foreach strap $straps {
-        if {abs($strap - $x) < abs($best - $x)} {
-          set best $strap
+  set bumps 0
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      if {($row + $column) % 2 != $parity} {
+        continue
+      }
+      set x [expr {$first_x + $column * $bump_pitch}]
+      set y [expr {$first_y + $row * $bump_pitch}]
+      set reached 0
+      foreach strap $net_straps {
+        lassign $strap centre strap_width bottom top
+        set offset [expr {abs($centre - $x)}]
+        if {$offset >= $radius} {
+          continue
+        }
+        set chord [expr {sqrt($radius * $radius - $offset * $offset)}]
+        set low [expr {max($y - $chord, $bottom) + $strap_width / 2}]
+        set high [expr {min($y + $chord, $top) - $strap_width / 2}]
+        for {set point $low} {$point <= $high + 1e-6} {set point [expr {$point + $strap_width}]} {
+          lappend points [format {["M9", %.3f, %.3f]} $centre $point]
+          set reached 1
         }
       }
-      lappend points [format {["M9", %.3f, %.3f]} $best $y]
+      if {!$reached} {
+        error "feed_points: the $net bump at ([format %.3f $x], [format %.3f $y]) um reaches no M9 strap of its net"
+      }
+      incr bumps
     }
   }
-  puts "feed_points: $net [llength $points] points on [llength $straps] straps"
-  lappend lines "sources.$net = \[[join [lsort -unique $points] {, }]\]"
+  puts "feed_points: $net $bumps bumps, [llength $points] points on [llength $net_straps] straps"
+  lappend lines "sources.$net = \[[join $points {, }]\]"
 }
 
 set stream [open $::env(FEED_POINTS) w]
