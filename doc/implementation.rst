@@ -419,7 +419,7 @@ M1 to M7.
    * - M5
      - vertical
      - 0.12
-     - 5.4
+     - 5.4 (2.7 over the SRAMs)
      - Rails to M6, and the SRAM grid over the macros
    * - M6
      - horizontal
@@ -434,12 +434,12 @@ M1 to M7.
    * - M8
      - horizontal
      - 1.6
-     - 10.8
+     - 5.4
      - Mesh
    * - M9
      - vertical
      - 1.6
-     - 10.8
+     - 5.4
      - Mesh and supply pins
 
 Pitches are for one net, VDD and VSS alternating at half of it. The straps
@@ -450,11 +450,15 @@ from M8 to M9 use a cut pitch of 0.078 and 0.114 um, because the default
 arrays break the cut spacing rules.
 
 The static drop is allowed 3% of the supply on each net, with 3 mW in each
-``fakeram_256x64`` and 2 mW in each ``fakeram7_128x64`` (65 mW in all). The
-block is fed where the SoC puts its bumps: rows of bumps every 40 um, and
-along each row VDD and VSS bumps alternating every 21.6 um, that is 43.2 um
-apart for one net. Each bump is taken as a feed point on the nearest M9 strap
-of its net. ``make feed-points`` writes these points for sign-off.
+``fakeram_256x64`` and 2 mW in each ``fakeram7_128x64`` (66 mW in all). The
+block is fed through the SoC's bumps as the specification's supply
+connection states them. Each pad feeds every M9 strap of its net that runs
+under it, at points one strap width apart along the strap, and
+``make feed-points`` writes these points for sign-off. M8 and M9 carry no
+signals, so their straps are twice as dense as M7's, which keeps each net's
+M9 straps well within the 20 um that a pad must always reach. The SRAM grid
+has M5 straps at half the core's pitch, because the current of a small
+``fakeram7_128x64`` otherwise crowds a dozen V5 cuts.
 
 Note that the platform gives M8 and M9 no resistance. Any drop analysis
 inside the flow must set them first (``set_layer_rc`` with 8.4e-3 and
