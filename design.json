@@ -70,7 +70,7 @@
     "plusargs": [
       "+test=workload",
       "+test=fetch_bound",
-      "+test=blocks",
+      "+test=blocks +then=sizes",
       "+test=scaling",
       "+test=context",
       "+test=precision",

@@ -25,7 +25,9 @@ verification plan) or the flow run in ``runs/`` that covers it.
      - serious
      - Window halves hold batches of pieces, each with its own ready flag.
        The fetcher keeps 32 reads outstanding and works a batch ahead.
-     - ``workload`` (prints ``pixels_per_kcycle``), ``fetch_bound``
+     - ``+test=workload``, whose ``pixels_per_kcycle`` the sign-off holds
+       at 747 or more; ``+test=fetch_bound`` reports the rate of 8x8
+       compound blocks
    * - DR-2
      - One word a column for each of two rows above could not hold the -3
        row and column candidates of 16x16 and larger blocks, nor the bottom
@@ -35,7 +37,11 @@ verification plan) or the flow run in ``runs/`` that covers it.
      - The motion rows hold the row directly above at two words a column.
        Rows two and three above are read back from the written vectors.
        Left and in-superblock context are three columns deep.
-     - ``context``, ``sizes``
+     - ``+test=context`` (the -2 and -3 rows read back, left context in the
+       previous superblock's half); ``+test=blocks +then=sizes``, whose
+       ``sizes`` frames place blocks smaller than 8x8 on both sides of a
+       superblock row boundary. It is the only run that fails when the
+       sub-block 2 words of the motion rows are lost
    * - DR-3
      - The entropy decoder cannot parse a NEWMV delta without knowing
        whether the best candidate is under 8 pixels, and the link was one
@@ -43,14 +49,19 @@ verification plan) or the flow run in ``runs/`` that covers it.
      - serious
      - Header beat first, flags returned on ``bp_hp_valid`` and ``bp_hp``
        within a stated latency, then the delta beat, per sub-block.
-     - ``hp``
+     - ``+test=precision`` (vectors on both sides of the 8-pixel threshold,
+       allow_high_precision_mv on and off); flags and the flag bound of the
+       interface page are checked in every run
    * - DR-4
      - A lane alternating references took 184 cycles for a 16x16 compound
        block with 4 lanes, twice the stated rate.
      - serious
      - Two filter pipes per lane, both references read and aligned in the
        same cycle, the second pipe gated off for single-reference blocks.
-     - ``workload``, ``sizes``
+     - ``+test=workload`` and ``+test=blocks +then=sizes``, which time
+       every unscaled 64x64 luma piece against its strips. A lane taking
+       the references in turn fails both, while ``pixels_per_kcycle``
+       stays above 747
    * - DR-5
      - Resets acting only on clock edges left flops random behind a closed
        gate or a stopped ``ctrl_clken``. A reset asserting during a
@@ -59,8 +70,9 @@ verification plan) or the flow run in ``runs/`` that covers it.
      - Reset ORed into every functional clock-gate enable, ``ctrl_clken``
        kept toggling during resets, ready and valid outputs gated by the
        reset, synchronizer flops outside the scan chains.
-     - ``reset_core``, ``reset_ctrl``, ``reset_both``, gate-level runs of
-       the sign-off
+     - ``+test=reset_core`` (the last reset lands while block parameter
+       beats are taken), ``+test=reset_ctrl``, ``+test=reset_both``,
+       gate-level runs of the sign-off
    * - DR-6
      - A 25 ps frozen margin was smaller than the kit update's cost on one
        path (30 to 45 ps for a four-input AOI, 19 ps for an SLVT flop).
@@ -78,8 +90,9 @@ verification plan) or the flow run in ``runs/`` that covers it.
      - serious
      - ``ctrl_clken`` asserted two core cycles ahead and registered at the
        boundary; the register drives the gate enable.
-     - ``regs`` (AXI4-Lite master on its own 500 MHz clock), port skew in
-       the ``func`` sign-off
+     - Every run (AXI4-Lite master on its own 500 MHz clock, outputs
+       checked against its edges), with ``+test=registers`` using the port
+       most; port skew in the ``func`` sign-off
    * - DR-8
      - The window read budget left out the wire to a central aligner and
        underrated a five-level alignment.
@@ -100,7 +113,9 @@ verification plan) or the flow run in ``runs/`` that covers it.
      - At every width the read-back is issued only after every earlier
        write burst has its response, and it is requested only after the
        write-back of the superblock above. It reads columns -3 to +7 only.
-     - ``context`` (slow write responses, fast intra superblocks)
+     - ``+test=context`` (slow write responses, fast intra superblocks); the
+       memory model fails a vector read issued before an earlier write has
+       its response, in every run
    * - R2-2
      - An asynchronously asserted reset reached the data inputs of some
        flops before a clock edge and of others after it, so a control reset
@@ -110,4 +125,4 @@ verification plan) or the flow run in ``runs/`` that covers it.
      - The synchronized reset is retimed by one more flop, so assertion is
        synchronous too. Flops, clock-gate enables and port gates all use
        that reset, and its latency is in the minimum reset length.
-     - ``reset_ctrl``, ``reset_both``
+     - ``+test=reset_ctrl``, ``+test=reset_both``

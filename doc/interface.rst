@@ -185,15 +185,59 @@ high-precision bit is coded for each reference: ``bp_hp[0]`` for the first
 reference, ``bp_hp[1]`` for the second (0 for a single-reference block).
 ``bp_hp_valid`` is high for exactly one cycle for each delta beat that the
 engine expects. The entropy decoder must wait for that pulse before it
-sends the delta beat. When the engine has delivered every earlier block's
-prediction at the time a header is transferred, and the block is not the
-first of its superblock, the pulse comes at most 64 core cycles after the
-header, or the previous delta beat of the same block, was transferred.
-Otherwise the block also waits for room in the engine's job queue, which
-frees as prediction proceeds, and the first block of a superblock can
-wait for that superblock's context to be read over AXI4. A delta beat sent
-early is still accepted in order, but the entropy decoder cannot know the
-flag at that time.
+sends the delta beat. A delta beat sent early is still accepted in order,
+but the entropy decoder cannot know the flag at that time.
+
+The pulse for a block's first delta beat comes once the candidate builder
+has ranked the block's candidates, about 30 core cycles after it takes the
+header. The pulse for each further delta beat of a block smaller than 8x8
+follows a few cycles after the previous delta beat has been taken. The
+candidate builder takes a header only when it has finished every earlier
+block, and three things outside the link can hold it:
+
+* The job queue behind it holds two inter blocks ahead of prediction, so a
+  block can wait until the third inter block before it has been predicted.
+  This is what delays the flag when prediction, or ``pred_ready``, is
+  slower than the block parameter link.
+* The first block of a superblock that needs a candidate search waits for
+  the superblock's context, part of which is read over AXI4 only after
+  every earlier write burst has its response.
+* A block is finished only after the vectors of the block before it are
+  written, and a write-back half is written again only after its AXI4
+  write burst has its response.
+
+The engine meets the following bound, and the testbench checks it in every
+run. Count from the later of two transfers: the beat before the delta beat
+(the block's header or its previous delta beat), and the last prediction
+beat of the third inter block before the block, where there is one. Leave
+out every cycle in which the engine has an AXI4 burst outstanding. The
+pulse then comes within 384 counted core cycles. A read burst is
+outstanding from the cycle its address is offered until its last data beat
+is taken, and a write burst from the cycle its address or first data beat
+is offered until its response is taken.
+
+The bound covers the block and the two earlier blocks that can still be
+ahead of it, one in the candidate builder and one in the two-beat input
+buffer. The largest sum is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Work before the pulse
+     - Core cycles
+   * - Two earlier blocks smaller than 8x8, each with four sub-blocks that
+       need a candidate search
+     - 2 x 110
+   * - One superblock change: the vector writes of a 64x64 block, the
+       bottom-row copy and the handshakes
+     - 84
+   * - The block's own candidate search and flag registers
+     - 30
+   * - Total
+     - 334
+
+The bound of 384 cycles leaves about 15% above that sum.
 
 ``bp_ready`` is low while no frame is active (see Frame control), and from
 the last beat of a frame's last block (its header, or its last delta beat)

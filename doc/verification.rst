@@ -24,6 +24,8 @@ Structure
    * - Case generator (``tests/gen_cases.py``)
      - Random legal streams in decoding order, reference pictures, memory
        image and the expected results of each run
+   * - Sizes case (``tb/gen_sizes.py``)
+     - The ``sizes`` case, built with the generator's classes
    * - Testbench top (``tb/ipe_tb.sv``)
      - Clocks, resets, entropy decoder, prediction sink, AXI4-Lite master,
        frame control and the checks below
@@ -46,16 +48,19 @@ Running
 -------
 
 To regenerate the cases after a change to the model or the generator, run
-``python3 tests/gen_cases.py`` from the project root (or name single runs
-as arguments). Every file starts with a line saying that it is generated.
+``python3 tests/gen_cases.py`` and ``python3 tb/gen_sizes.py`` from the
+project root (the first also takes single case names as arguments). Every
+file starts with a line saying that it is generated and by which script.
 
 To run the testbench, build ``tb/ipe_tb_axi_mem.sv`` and ``tb/ipe_tb.sv``
 with the RTL using ``verilator --binary --timing`` (top ``ipe_tb``) and run
 the binary from the project root with ``+test=NAME +period_ns=1``. A run
-ends with ``BENCH PASS`` or with ``BENCH FAIL`` lines that name the
-check, the beat or address and the cycle. While it runs, the testbench
-prints the case, each frame's completion and, for the throughput runs, the
-figure.
+of frames can go on with the frames of another case, on the same engine and
+without a reset, when you add ``+then=NAME``. A run ends with ``BENCH
+PASS`` or with ``BENCH FAIL`` lines that name the check, the beat or
+address and the cycle. While it runs, the testbench prints the case, each
+frame's completion, the time of each 64x64 luma piece, the longest count
+toward the flag bound and, for the throughput runs, the figure.
 
 Every input of the engine changes 10% of a period after the clock edge that
 launches it. Verilator otherwise lets a flop on the gated control clock see
@@ -89,11 +94,15 @@ Checks
    * - Block parameters
      - No beat accepted before its frame starts; each ``bp_hp_valid`` pulse
        comes after its block's header and carries the flags of the delta
-       beat it precedes; one pulse per delta beat; in runs with the latency
-       option, a pulse within 64 cycles of the header or previous delta
+       beat it precedes; one pulse per delta beat; every pulse within the
+       flag bound of the interface page, counted in every run
    * - Prediction
      - Every beat and ``pred_last`` against the model, no beat beyond the
-       expected stream
+       expected stream. The luma piece of an unscaled 64x64 block, when
+       ``pred_ready`` stays high through it, within 1,420 cycles from its
+       first to its last beat: its 16 strips of 71 window rows take 1,136
+       cycles at the specification's rate, and lanes that took the two
+       references in turn would need twice that (DR-4)
    * - AXI4 reads
      - Read bursts inside one plane or vector buffer, no 4 KB crossing, the
        outstanding limit, and no read of the current vector buffer while an
@@ -147,12 +156,17 @@ Runs
        ``FIGURE fetch_bound_pixels_per_kcycle``
      - DR-1
      - 12,288
-   * - ``+test=blocks``
+   * - ``+test=blocks +then=sizes``
      - All 13 sizes, single and compound, four filters, sub-8x8 blocks next
        to sub-8x8 blocks, random back-pressure, random read latency 10 to
-       200, gaps on every channel
-     - 
-     - 29,760
+       200, gaps on every channel. Then the ``sizes`` case with no
+       back-pressure on the prediction link: 128x72 and 136x72 frames whose
+       blocks smaller than 8x8 sit on both sides of the superblock row
+       boundary, so sub-blocks take sub-block 2 of the block above from the
+       motion rows, and a 192x64 frame of three 64x64 blocks, the first and
+       last compound
+     - DR-2, DR-4
+     - 74,880
    * - ``+test=scaling``
      - References at 2:1 and 1:16; a 100x76 frame with ratios that differ
        per reference and direction; vectors far outside the frame
@@ -167,11 +181,12 @@ Runs
        are single NEWMV blocks; a 512x64 frame whose write data are
        accepted in one cycle in ten, with two single intra superblocks
        after each inter one; write responses delayed 150 to 400 cycles
-     - DR-2
+     - DR-2, R2-1
      - 94,752
    * - ``+test=precision``
      - allow_high_precision_mv on and off, best vectors on both sides of the
-       8-pixel threshold, odd deltas where allowed, flag latency checked
+       8-pixel threshold, odd deltas where allowed, each header sent only
+       once every earlier block is predicted, longest flag latency printed
      - DR-3
      - 23,424
    * - ``+test=registers``
@@ -186,7 +201,8 @@ Runs
    * - ``+test=reset_core``
      - Core reset at 0.3 and 1.6 core periods after a SoC edge with a
        handshake pending on every link and an AXI4-Lite read held across
-       it; the frame restarts and completes; a second frame follows
+       it; a third while block parameter beats are being taken; the frame
+       restarts and completes; a second frame follows
      - DR-5
      - 21,408
    * - ``+test=reset_ctrl``
@@ -194,12 +210,12 @@ Runs
        and the prediction link stalled; an access in the first control
        cycle after it; defaults read back; the frame in flight completes
        without DONE
-     - DR-5
+     - DR-5, R2-2
      - 21,216
    * - ``+test=reset_both``
      - Both resets at 0.8 and 1.4 periods with every link pending; the
        frame is programmed again and completes
-     - DR-5
+     - DR-5, R2-2
      - 21,888
    * - ``+test=prev_frames``
      - Three 136x72 frames with use_prev_frame_mvs: the first from a
@@ -241,9 +257,6 @@ Where the pages leave a point open, the model takes the reading below.
    * - Chroma clamping expression
      - ``((to_left * 2) >> s) - (4 + W) * 16`` and likewise for the other
        edges
-   * - Flag latency bound
-     - Checked only in runs without back-pressure and with fixed read
-       latency
    * - Frame completion with a pending START
      - The next frame's beats may be taken once the last prediction beat of
        the current frame has been delivered

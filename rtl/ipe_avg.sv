@@ -38,12 +38,10 @@ module ipe_avg
   logic [1:0]              fifo_flags [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]   count;
+  logic [DEPTH-1:0]        filled;
   logic                    push;
   logic                    pop;
 
-  logic                    out_valid;
-  logic                    out_frame;
   logic                    take;
 
   // Average the two references
@@ -81,14 +79,19 @@ module ipe_avg
     end
   end
 
-  assign take = out_valid & pred_ready;
-  assign pop = (count != 0) & (~out_valid | pred_ready);
+  // Send beats from the head of the queue. pred_ready only moves the read pointer and clears the
+  // head's flag, so it reaches no data register and no counter.
+  assign pred_valid = filled[read_pointer] & ~rst;
+  assign pred_data = fifo_data[read_pointer];
+  assign pred_last = fifo_flags[read_pointer][0];
+  assign take = pred_valid & pred_ready;
+  assign pop = take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
+      filled <= '0;
     end else begin
       if (push) begin
         write_pointer <= (32'(write_pointer) == DEPTH - 1) ? '0 : write_pointer + 1'b1;
@@ -96,28 +99,15 @@ module ipe_avg
       if (pop) begin
         read_pointer <= (32'(read_pointer) == DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push && 32'(write_pointer) == i) begin
+          filled[i] <= 1'b1;
+        end else if (pop && 32'(read_pointer) == i) begin
+          filled[i] <= 1'b0;
+        end
+      end
     end
   end
-
-  // Output register
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else if (~out_valid | pred_ready) begin
-      out_valid <= count != 0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      pred_data <= fifo_data[read_pointer];
-      pred_last <= fifo_flags[read_pointer][0];
-      out_frame <= fifo_flags[read_pointer][1];
-    end
-  end
-
-  assign pred_valid = out_valid & ~rst;
 
   // Events
   always_ff @(posedge clk) begin
@@ -126,10 +116,10 @@ module ipe_avg
       frame_out_done <= 1'b0;
     end else begin
       beat_free <= pop;
-      frame_out_done <= take & out_frame;
+      frame_out_done <= take & fifo_flags[read_pointer][1];
     end
   end
 
-  assign idle = ~upper_valid & (count == 0) & ~out_valid;
+  assign idle = ~upper_valid & (filled == '0);
 
 endmodule

@@ -19,9 +19,10 @@ module ipe_fetch_fifo #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
 
-  // Store entries
+  // Load the free entry at the write pointer every cycle, so that push only moves the pointer and
+  // the count. A push therefore needs a free entry even when the head leaves in the same cycle.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (count != COUNT_BITS'(DEPTH)) begin
       entries[write_pointer] <= push_data;
     end
   end
@@ -48,7 +49,7 @@ module ipe_fetch_fifo #(
   // Check occupancy
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(push && !pop && count == COUNT_BITS'(DEPTH)));
+      assert (!(push && count == COUNT_BITS'(DEPTH)));
       assert (!(pop && count == '0));
     end
   end

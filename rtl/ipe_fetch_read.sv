@@ -100,17 +100,16 @@ module ipe_fetch_read #(
   logic [31:0] push_address;
   logic [7:0] push_length;
 
-  logic request_valid;
-  logic [31:0] request_address;
-  logic [7:0] request_length;
-  logic skid_valid;
-  logic [31:0] skid_address;
-  logic [7:0] skid_length;
-  logic request_free;
+  logic [1:0] request_valid;
+  logic [31:0] request_address [2];
+  logic [7:0] request_length [2];
+  logic request_fill;
+  logic request_send;
+  logic request_taken;
 
   // Choose the next burst, context first
   always_comb begin
-    push = !skid_valid
+    push = !request_valid[request_fill]
         && outstanding < OUTSTANDING_BITS'(OUTSTANDING)
         && descriptor_count < DESCRIPTOR_COUNT_BITS'(DESCRIPTOR_DEPTH)
         && (context_valid || window_valid);
@@ -145,35 +144,37 @@ module ipe_fetch_read #(
     end
   end
 
-  // Hold a request behind the address register so arready is only a register enable
-  assign request_free = !request_valid || m_axi_arready;
+  // Queue two requests, so that m_axi_arready only moves the send pointer and clears a slot
+  assign request_taken = m_axi_arvalid && m_axi_arready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      request_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (request_free) begin
-      request_valid <= skid_valid || push;
-      skid_valid <= 1'b0;
-    end else if (push) begin
-      skid_valid <= 1'b1;
+      request_valid <= '0;
+      request_fill <= 1'b0;
+      request_send <= 1'b0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (push && request_fill == 1'(slot)) begin
+          request_valid[slot] <= 1'b1;
+        end else if (request_taken && request_send == 1'(slot)) begin
+          request_valid[slot] <= 1'b0;
+        end
+      end
+      request_fill <= request_fill ^ push;
+      request_send <= request_send ^ request_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_free) begin
-      request_address <= skid_valid ? skid_address : push_address;
-      request_length <= skid_valid ? skid_length : push_length;
-    end
-    if (!request_free && push) begin
-      skid_address <= push_address;
-      skid_length <= push_length;
+    if (push) begin
+      request_address[request_fill] <= push_address;
+      request_length[request_fill] <= push_length;
     end
   end
 
-  assign m_axi_araddr = request_address;
-  assign m_axi_arlen = request_length;
-  assign m_axi_arvalid = request_valid && !rst;
+  assign m_axi_araddr = request_address[request_send];
+  assign m_axi_arlen = request_length[request_send];
+  assign m_axi_arvalid = request_valid[request_send] && !rst;
 
   // Count bursts from request to last beat
   always_ff @(posedge clk) begin
@@ -210,7 +211,8 @@ module ipe_fetch_read #(
   logic beat_last;
   logic [BEAT_COUNT_BITS:0] beat_room;
 
-  // Capture read data straight into the beat buffer
+  // Read data lands straight in the beat buffer, whose free entry loads every cycle, so that
+  // m_axi_rvalid only moves its write pointer and count
   assign capture = m_axi_rvalid && ready;
 
   ipe_fetch_fifo #(
@@ -427,7 +429,7 @@ module ipe_fetch_read #(
     end
   end
 
-  assign active = request_valid || skid_valid || outstanding != '0 || returned || read_error
+  assign active = request_valid != '0 || outstanding != '0 || returned || read_error
                || descriptor_count != '0 || current_valid || beat_count != '0 || !ready
                || win_we != '0 || piece_written || prev_wr_valid || context_written;
 

@@ -40,7 +40,7 @@ module ipe_fetch_writeback
   output logic         active
 );
 
-  localparam int BEAT_DEPTH = 2;
+  localparam int BEAT_DEPTH = 3;
 
   logic [1:0] step;
   logic [5:0] row;
@@ -116,14 +116,16 @@ module ipe_fetch_writeback
   logic [2:0] credit;
   logic read_accept;
   logic beat_pop;
+  logic sent;
   logic [6:0] requested_next;
   logic [2:0] credit_next;
 
-  // Read words while the beat buffer has room for them
+  // Read words while the beat queue has room for them. A beat's two credits return in the cycle
+  // after it is sent, so that m_axi_wready stays off the read request.
   always_comb begin
     read_accept = read_valid && read_ready;
     requested_next = requested + 7'(read_accept);
-    credit_next = credit - 3'(read_accept) + (beat_pop ? 3'd2 : 3'd0);
+    credit_next = credit - 3'(read_accept) + (sent ? 3'd2 : 3'd0);
   end
 
   always_ff @(posedge clk) begin
@@ -186,30 +188,20 @@ module ipe_fetch_writeback
     .count(beat_count)
   );
 
-  logic data_valid;
-
-  // Register write data
-  assign beat_pop = beat_count != '0 && (!data_valid || m_axi_wready);
+  // Send beats from the head of the queue, so that m_axi_wready only moves its read pointer and count
+  assign m_axi_wvalid = beat_count != '0 && !rst;
+  assign m_axi_wdata = beat_entry[127:0];
+  assign m_axi_wlast = beat_entry[128];
+  assign beat_pop = m_axi_wvalid && m_axi_wready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      data_valid <= 1'b0;
-    end else if (beat_pop) begin
-      data_valid <= 1'b1;
-    end else if (m_axi_wready) begin
-      data_valid <= 1'b0;
+      sent <= 1'b0;
+    end else begin
+      sent <= beat_pop;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_pop) begin
-      m_axi_wdata <= beat_entry[127:0];
-      m_axi_wlast <= beat_entry[128];
-    end
-  end
-
-  assign m_axi_wvalid = data_valid && !rst;
-
-  assign active = busy || done || write_error || read_valid || data_valid || beat_count != '0 || odd;
+  assign active = busy || done || write_error || read_valid || beat_count != '0 || sent || odd;
 
 endmodule

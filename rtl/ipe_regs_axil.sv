@@ -41,7 +41,9 @@ module ipe_regs_axil (
   logic bvalid_q;
   logic rvalid_q;
   logic write_held;
-  logic write_arrives;
+  logic write_seen;
+  logic read_seen;
+  logic read_first;
   logic write_after_read;
   logic read;
 
@@ -53,21 +55,24 @@ module ipe_regs_axil (
   assign s_axil_rvalid = rvalid_q && !rst;
 
   // Execute requests in the order they were accepted. A write whose last half arrives in the
-  // same cycle as a read counts as the older one, so the read returns the new value.
+  // same cycle as a read counts as the older one, so the read returns the new value. The order
+  // is worked out from the held requests in the cycle after, so that no valid input reaches it.
   assign write_held = !awready_q && !wready_q;
-  assign write = write_held && (!bvalid_q || s_axil_bready) && !write_after_read;
-  assign read = !arready_q && (!rvalid_q || s_axil_rready) && (!write_held || write_after_read);
+  assign read_first = (write_held && !write_seen) ? read_seen && !arready_q : write_after_read;
 
-  // Note a write that completes behind a waiting read
-  assign write_arrives = !write_held && (!awready_q || s_axil_awvalid) && (!wready_q || s_axil_wvalid);
+  // A request waits for its response slot to empty, so that bready and rready only clear it
+  assign write = write_held && !bvalid_q && !read_first;
+  assign read = !arready_q && !rvalid_q && (!write_held || read_first);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      write_seen <= 1'b0;
+      read_seen <= 1'b0;
       write_after_read <= 1'b0;
-    end else if (write_arrives) begin
-      write_after_read <= !arready_q && !read;
-    end else if (read) begin
-      write_after_read <= 1'b0;
+    end else begin
+      write_seen <= write_held;
+      read_seen <= !arready_q;
+      write_after_read <= read_first && !read;
     end
   end
 
@@ -107,16 +112,16 @@ module ipe_regs_axil (
     end
   end
 
-  // Capture requests
+  // Capture each request while its channel is ready, so that the valid input enables no register
   always_ff @(posedge clk) begin
-    if (s_axil_awvalid && s_axil_awready) begin
+    if (awready_q) begin
       write_addr <= s_axil_awaddr[11:2];
     end
-    if (s_axil_wvalid && s_axil_wready) begin
+    if (wready_q) begin
       write_data <= s_axil_wdata;
       write_strb <= s_axil_wstrb;
     end
-    if (s_axil_arvalid && s_axil_arready) begin
+    if (arready_q) begin
       read_addr <= s_axil_araddr[11:2];
     end
   end

@@ -23,7 +23,12 @@ module ipe_tb;
   localparam int OPT_DRAIN = 8;
   localparam int OPT_EARLY_DELTA = 16;
 
-  localparam longint FLAG_LATENCY = 64;
+  // Flag bound of the interface page, counted in cycles with no AXI4 burst in flight
+  localparam int FLAG_WAIT_LIMIT = 384;
+
+  // An unscaled 64x64 luma piece is 16 strips of 71 window rows, 1,136 cycles at the stated rate.
+  // Lanes that alternated references would need twice that.
+  localparam longint WHOLE_PIECE_LIMIT = 1420;
   localparam longint IDLE_LIMIT = 40000;
   localparam longint CYCLE_LIMIT = 3000000;
 
@@ -44,6 +49,7 @@ module ipe_tb;
   localparam logic [1:0] SLVERR = 2'b10;
 
   string test;
+  string next_case;
   string case_dir;
   real period_ns;
 
@@ -84,7 +90,9 @@ module ipe_tb;
   int beat_frame [MAX_BP];
   int beat_delta [MAX_BP];
   int preds_before [MAX_BP];
-  logic beat_timed [MAX_BP];
+  int queue_before [MAX_BP];
+  int whole_first [MAX_BP];
+  int whole_count;
   int delta_total;
 
   // Clocks, resets and ports
@@ -274,7 +282,6 @@ module ipe_tb;
     return percent > 0 && int'($urandom_range(99, 0)) < percent;
   endfunction
 
-  // Load the case
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
@@ -283,7 +290,12 @@ module ipe_tb;
       period_ns = 1.0;
     end
     skew = period_ns * 0.1;
-    case_dir = {"tests/cases/", test};
+    load_case(test);
+  end
+
+  // Load a case and index its frames and delta beats
+  task automatic load_case(input string name);
+    case_dir = {"tests/cases/", name};
     for (int i = 0; i < CONFIG_WORDS; i++) begin
       config_words[i] = '0;
     end
@@ -339,36 +351,40 @@ module ipe_tb;
     end
     delta_first[frames] = delta_total;
 
-    // Prediction beats of the blocks ahead of each header, and the first block of each superblock
+    // Prediction beats before each header: every earlier inter block, all but the last two of
+    // them, and the first beat of each unscaled 64x64 block
     begin
-      int ends_seen;
       int inter_seen;
       int block_end [$];
-      logic [17:0] last_sb;
       for (int i = 0; i < pred_first[frames]; i++) begin
         if (pred_mem[i][64]) begin
           block_end.push_back(i + 1);
         end
       end
       inter_seen = 0;
-      last_sb = '1;
+      whole_count = 0;
       for (int i = 0; i < bp_first[frames]; i++) begin
         preds_before[i] = inter_seen == 0 ? 0 : block_end[inter_seen - 1];
-        if (bp_mem[i][1:0] == 2'd1) begin
-          beat_timed[i] = {bp_mem[i][16:11], bp_mem[i][25:20]} == last_sb[11:0] && i != bp_first[beat_frame[i]];
-          last_sb = {6'd0, bp_mem[i][16:11], bp_mem[i][25:20]};
-          if (bp_mem[i][2]) begin
-            inter_seen++;
+        queue_before[i] = inter_seen < 3 ? 0 : block_end[inter_seen - 3];
+        if (bp_mem[i][1:0] == 2'd1 && bp_mem[i][2]) begin
+          if (bp_mem[i][7:4] == 4'd12 && unscaled(beat_frame[i], bp_mem[i][27:26])
+              && (bp_mem[i][29:28] == 2'd0 || unscaled(beat_frame[i], bp_mem[i][29:28]))) begin
+            whole_first[whole_count++] = preds_before[i];
           end
+          inter_seen++;
         end
       end
     end
     $display("BENCH case %s: %0d frames, %0d block parameter beats, %0d prediction beats",
-             test, frames, bp_first[frames], pred_first[frames]);
-  end
+             name, frames, bp_first[frames], pred_first[frames]);
+  endtask
 
   function automatic logic [31:0] frame_word(input int frame, input int index);
     return config_words[32 * (frame + 1) + index];
+  endfunction
+
+  function automatic logic unscaled(input int frame, input logic [1:0] reference);
+    return frame_word(frame, 13 + 6 * (int'(reference) - 1)) == SCALE_DEFAULT;
   endfunction
 
   // Frame register offsets, in the order of a frame record
@@ -458,6 +474,22 @@ module ipe_tb;
     end
   end
 
+  // AXI4 bursts in flight, from the address or data offered to the last read beat or the response
+  int reads_open = 0;
+  logic bursts_open;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      reads_open <= 0;
+    end else begin
+      reads_open <= reads_open + int'(m_axi_arvalid && m_axi_arready)
+                  - int'(m_axi_rvalid && m_axi_rready && m_axi_rlast);
+    end
+  end
+
+  assign bursts_open = m_axi_arvalid || reads_open != 0 || m_axi_awvalid || m_axi_wvalid
+                    || writes_open != 0;
+
   // Control-side outputs must change only on the SoC clock's rising edges (DR-7)
   logic [41:0] ctrl_outputs_prev;
 
@@ -484,6 +516,8 @@ module ipe_tb;
   int ed_rewind_frame = 0;
   int latency_reported = -1;
   longint latency_max_seen = 0;
+  int flag_wait = 0;
+  int flag_wait_max = 0;
   longint first_bp_cycle = -1;
 
   always @(posedge clk) begin
@@ -493,6 +527,8 @@ module ipe_tb;
     if (ed_rewind) begin
       ed_index = bp_first[ed_rewind_frame];
       pulse_count = delta_first[ed_rewind_frame];
+      flag_wait = 0;
+      latency_reported = -1;
       ed_rewind <= 1'b0;
     end else if (core_rst_n && started) begin
       // Flag pulses, matched in order with the delta beats
@@ -513,18 +549,22 @@ module ipe_tb;
           end
           pulse_cycle[pulse_count] = cycle;
           pulse_wait[pulse_count] = int'($urandom_range(ed_wait_max, ed_wait_min));
+          flag_wait_max = flag_wait > flag_wait_max ? flag_wait : flag_wait_max;
+          flag_wait = 0;
           pulse_count++;
         end
       end
 
-      // Flag latency bound of the interface
-      if ((options & OPT_FLAG_LATENCY) != 0 && pulse_count < delta_total
-          && ed_index >= delta_beat[pulse_count] && latency_reported != pulse_count
-          && beat_timed[delta_header[pulse_count]]
-          && cycle - beat_cycle[delta_beat[pulse_count] - 1] > FLAG_LATENCY) begin
-        fail($sformatf("no flag pulse %0d cycles after beat %0d", FLAG_LATENCY,
-                       delta_beat[pulse_count] - 1));
-        latency_reported = pulse_count;
+      // Flag bound of the interface: once the beat before the delta is in and the third inter
+      // block before it is predicted, count the cycles without an AXI4 burst in flight
+      if (pulse_count < delta_total && ed_index >= delta_beat[pulse_count]
+          && pred_index >= queue_before[delta_header[pulse_count]] && !bursts_open) begin
+        flag_wait++;
+        if (flag_wait > FLAG_WAIT_LIMIT && latency_reported != pulse_count) begin
+          fail($sformatf("no flag pulse for delta beat %0d after %0d cycles with the engine free to rank it",
+                         delta_beat[pulse_count], FLAG_WAIT_LIMIT));
+          latency_reported = pulse_count;
+        end
       end
 
       // Beat transfer
@@ -547,7 +587,6 @@ module ipe_tb;
             first_bp_cycle = cycle;
           end
           beat_cycle[ed_index] = cycle;
-          beat_timed[ed_index] = beat_timed[ed_index] && pred_index == preds_before[ed_index];
           ed_index++;
           last_progress <= cycle;
         end
@@ -581,12 +620,39 @@ module ipe_tb;
   int sink_rewind_frame = 0;
   longint last_pred_cycle = 0;
   int pred_errors = 0;
+  int whole_next = 0;
+  longint whole_start = -1;
+  logic whole_stalled = 1'b0;
 
   always @(posedge clk) begin
     if (sink_rewind) begin
       pred_index = pred_first[sink_rewind_frame];
+      whole_next = 0;
+      while (whole_next < whole_count && whole_first[whole_next] < pred_index) begin
+        whole_next++;
+      end
+      whole_start = -1;
       sink_rewind <= 1'b0;
     end else if (core_rst_n && started && pred_valid && pred_ready) begin
+      // Lane rate: the luma piece of an unscaled 64x64 block, with pred_ready high throughout
+      if (whole_next < whole_count && pred_index == whole_first[whole_next]) begin
+        whole_start = cycle;
+        whole_stalled = 1'b0;
+      end
+      if (whole_start >= 0 && pred_index == whole_first[whole_next] + 511) begin
+        if (whole_stalled) begin
+          $display("BENCH 64x64 luma piece from beat %0d not timed, pred_ready fell", whole_first[whole_next]);
+        end else if (cycle - whole_start > WHOLE_PIECE_LIMIT) begin
+          fail($sformatf("64x64 luma piece from beat %0d took %0d cycles", whole_first[whole_next],
+                         cycle - whole_start));
+        end else begin
+          $display("BENCH 64x64 luma piece from beat %0d in %0d cycles", whole_first[whole_next],
+                   cycle - whole_start);
+        end
+        whole_start = -1;
+        whole_next++;
+      end
+
       if (open_frame < 0 || pred_index >= pred_first[open_frame + 1]) begin
         fail("prediction beat beyond the expected stream");
       end else begin
@@ -610,6 +676,9 @@ module ipe_tb;
           mv_high = frame_word(open_frame, 6) + mv_size(open_frame);
         end
       end
+    end
+    if (!pred_ready) begin
+      whole_stalled = 1'b1;
     end
     pred_ready <= #(skew) started && !sink_stall && !chance(pred_stall);
   end
@@ -1158,7 +1227,6 @@ module ipe_tb;
       sink_rewind_frame = frame;
       ed_rewind = 1'b1;
       sink_rewind = 1'b1;
-      latency_reported = -1;
     end
     #(period_ns * length);
     memory_stall = 1'b0;
@@ -1412,6 +1480,15 @@ module ipe_tb;
       expect_reg(REG_STATUS, 32'h0, 32'hFFFF_FFFF);
       check_registers();
     end
+
+    // Reset once more while block parameter beats are being taken
+    start_frame(0, 1'b1);
+    while (!(bp_valid && bp_ready)) begin
+      @(posedge clk);
+    end
+    pulse_reset(1'b1, 1'b0, 0.5, 4, 0);
+    expect_reg(REG_STATUS, 32'h0, 32'hFFFF_FFFF);
+
     start_frame(0, 1'b1);
     finish_frame(0, 1'b1, frame_status(0, 1'b1));
     clear_status(1'b1);
@@ -1475,6 +1552,22 @@ module ipe_tb;
     finish_frame(1, 1'b0, frame_status(1, 1'b1));
   endtask
 
+  // Play another case's frames on the same engine, without a reset
+  task automatic append_case(input string name);
+    @(negedge clk);
+    ed_end = 0;
+    open_frame = -1;
+    open_limit = -1;
+    load_case(name);
+    u_mem.load(name);
+    ed_rewind_frame = 0;
+    sink_rewind_frame = 0;
+    ed_rewind = 1'b1;
+    sink_rewind = 1'b1;
+    repeat (2) @(posedge clk);
+    run_frames();
+  endtask
+
   // Main sequence
   initial begin
     shadow_reset();
@@ -1502,6 +1595,16 @@ module ipe_tb;
         $display("FIGURE fetch_bound_pixels_per_kcycle %0d", pixels * 1000 / span);
       end
     end
+
+    // A run of frames can go on with the frames of another case
+    if ($value$plusargs("then=%s", next_case)) begin
+      if (scenario != SCENARIO_FRAMES) begin
+        fail("+then is only for runs of frames");
+      end else begin
+        append_case(next_case);
+      end
+    end
+    $display("BENCH flag bound: longest count %0d of %0d cycles", flag_wait_max, FLAG_WAIT_LIMIT);
     repeat (20) @(posedge clk);
     if (errors == 0 && memory_errors == 0) begin
       $display("BENCH PASS");

@@ -85,21 +85,26 @@ module ipe_tb_axi_mem (
 
   longint cycle;
 
-  // Load memory image and readable regions
   initial begin
     string test;
     errors = 0;
     beats = 0;
     cycle = 0;
-    for (int i = 0; i < REGIONS; i++) begin
-      regions[i] = '0;
-    end
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
-    $readmemh({"tests/cases/", test, "/mem.hex"}, mem);
-    $readmemh({"tests/cases/", test, "/regions.hex"}, regions);
+    load(test);
   end
+
+  // Load a case's memory image and readable regions. Words that the image leaves out keep the
+  // previous case's data.
+  task automatic load(input string name);
+    for (int i = 0; i < REGIONS; i++) begin
+      regions[i] = '0;
+    end
+    $readmemh({"tests/cases/", name, "/mem.hex"}, mem);
+    $readmemh({"tests/cases/", name, "/regions.hex"}, regions);
+  endtask
 
   function automatic void fail(input string message);
     $display("BENCH FAIL: axi memory: %s (time %0t)", message, $time);
