@@ -11,10 +11,17 @@ in the specification.
 Ports
 -----
 
-Every input is registered at the boundary and every output comes from a
-register, so no combinational path runs from an input to an output. Ready
-and valid outputs are additionally forced low while the logic behind them
-is in reset (see Resets).
+No combinational path runs from a functional input to an output. A data
+input goes into a register: the free entry of an input queue or a holding
+register, loaded in every cycle, or an error flag for a response code. A
+valid or ready input only moves a queue pointer or count, or sets or clears
+a one-bit flag, and never drives a wide enable or select. An output comes
+from a register, or from the head of a register queue through a multiplexer
+whose select is the queue's registered read pointer. An output is therefore
+not always the Q of a single flop, and a valid or ready output can be a few
+gates on registers, such as the flag of the queue's head or a count
+compared with zero. Ready and valid outputs are also forced low while the
+logic behind them is in reset (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +93,53 @@ AXI4-Lite signals present: ``awaddr[11:0]``, ``awvalid``, ``awready``,
 ``wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``, ``wready``, ``bresp[1:0]``,
 ``bvalid``, ``bready``, ``araddr[11:0]``, ``arvalid``, ``arready``,
 ``rdata[31:0]``, ``rresp[1:0]``, ``rvalid``, ``rready``.
+
+The inputs and outputs of each link meet these registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Link
+     - Inputs go to
+     - Outputs come from
+   * - Block parameters
+     - ``bp_data``: the free entry of a two-beat buffer, with copies of its
+       kind and last bits. ``bp_valid``: the buffer's write pointer and
+       entry flags, and an arrival flop
+     - ``bp_ready``: the ready register, closed for a cycle by a decode of
+       the arrival flops and of the count of delta beats still due from the
+       frame's last block (see Block parameter link). ``bp_hp_valid``,
+       ``bp_hp``: registers
+   * - Prediction
+     - ``pred_ready``: the read pointer and head flag of a six-beat queue,
+       and two event flops
+     - The head of that queue, with the head's flag as ``pred_valid``
+   * - AXI4 read
+     - ``arready``: the send pointer and a slot flag of a two-entry address
+       queue. ``rdata``, ``rlast``: the free entry of a three-beat buffer.
+       ``rvalid``: that buffer's write pointer and count, and the last-beat
+       and error flags, which ``rlast`` and ``rresp`` also set
+     - ``araddr``, ``arlen``, ``arvalid``: the head of the address queue.
+       ``rready``: a register
+   * - AXI4 write
+     - ``awready``: the address valid flag. ``wready``: the read pointer and
+       count of a three-beat queue, and a flop that returns its credits.
+       ``bvalid``, ``bresp``: the flags that follow the response (busy,
+       response ready, done and error)
+     - ``awaddr``, ``awvalid``, ``bready``: registers. ``awlen`` is the
+       constant 31. ``wdata``, ``wlast``: the head of the beat queue, with
+       ``wvalid`` high while its count is not zero
+   * - AXI4-Lite
+     - Addresses, data and strobes: holding registers, loaded in every
+       cycle in which the channel is ready. Valids: the channel's ready
+       flag. ``bready``, ``rready``: the response's valid flag
+     - Registers, as is ``ctrl_irq``
+
+``ctrl_clken`` goes to one flop, which enables the control clock gate. The
+resets go only to their synchronizers (see Resets). ``scan_mode`` and
+``scan_en`` are static in functional use, and ``scan_in`` and ``scan_out``
+connect to the first and last flop of each scan chain.
 
 Block parameter link
 --------------------
@@ -244,6 +298,22 @@ the last beat of a frame's last block (its header, or its last delta beat)
 until the next frame starts, so a beat is never accepted before its frame
 has started.
 
+Within a frame, ``bp_ready`` also falls for single cycles, and the entropy
+decoder must then hold ``bp_valid`` and the beat until the beat is
+transferred:
+
+* In the cycle after every header with the last bit set, even when delta
+  beats follow it. The port closes there before the header is decoded, and
+  it opens again in the next cycle if the header expects delta beats and
+  the buffer has room.
+* While one beat waits in the two-beat input buffer and the candidate
+  builder does not take it, in the cycle after each cycle in which
+  ``bp_ready`` was high, whether or not a beat was transferred.
+
+The first costs nothing to a decoder that waits for each flag pulse before
+its delta beat. A beat offered in a cycle of the second kind is taken in the
+next cycle.
+
 Prediction link
 ---------------
 
@@ -360,14 +430,15 @@ Frame control
 -------------
 
 Writing CTRL with START set while no frame is active copies the frame
-registers to the core, sets BUSY, and opens ``bp_ready`` two to six core
-cycles later. Writing START while a frame is active sets START_PENDING, and
-the next frame then starts as soon as the current one completes, with the
-register values at that time. A frame completes when the last block's last
-beat has been transferred on the prediction link and every vector
-write-back has its response; DONE is then set and BUSY cleared. The
-interrupt ``ctrl_irq`` is high while IRQ_EN is set and DONE or AXI_ERR is
-set.
+registers to the core, sets BUSY, and opens ``bp_ready`` two core cycles
+after the control clock edge at which the write takes effect (the edge at
+which ``s_axil_bvalid`` rises). Writing START while a frame is active sets
+START_PENDING, and the next frame then starts as soon as the current one
+completes, with the register values at that time. A frame completes when
+the last block's last beat has been transferred on the prediction link and
+every vector write-back has its response; DONE is then set and BUSY
+cleared. The interrupt ``ctrl_irq`` is high while IRQ_EN is set and DONE or
+AXI_ERR is set.
 
 Where requests meet on one register:
 
@@ -432,7 +503,13 @@ A response other than OKAY sets AXI_ERR; the data are used as returned and
 the frame continues. ``m_axi_bready`` is high only from the cycle a write burst is
 offered on the address channel until its response.
 
-On the AXI4-Lite port, ``s_axil_bresp``, ``s_axil_rresp`` and
+On the AXI4-Lite port, a write takes effect in the control cycle after its
+address and data have both been transferred, and a read in the control
+cycle after its address, in the order given under Frame control. A request
+takes effect only while no earlier response of its own kind is held, so a
+request waiting behind a response that you have not yet taken with
+``s_axil_bready`` or ``s_axil_rready`` takes effect in the control cycle
+after that response is taken. ``s_axil_bresp``, ``s_axil_rresp`` and
 ``s_axil_rdata`` keep their values from one response to the next.
 
 Resets
@@ -463,10 +540,11 @@ toggling while either reset is asserted.
        copied at its start; its completion is then not recorded in DONE
 
 The minimum assertion length is 4 core cycles for ``core_rst_n`` and 4
-``ctrl_clken`` pulses for ``ctrl_rst_n``. The first transfer after a reset
-can be made in the first cycle after the reset ends: ports open at most
-four core cycles (core reset) or two control cycles (control reset) after
-the pin rises, and a transfer offered before that simply waits.
+``ctrl_clken`` pulses for ``ctrl_rst_n``. The ports open at the third
+rising edge of their domain's clock after the pin rises, so within three
+core cycles of the end of a core reset and three control cycles of the end
+of a control reset. A transfer offered before that waits, and the first
+transfer can be made in the first cycle after that edge.
 
 No port accepts or offers a transfer while the logic behind it is in reset.
 The AXI4 fabric shares ``core_rst_n``, so outstanding AXI4 transactions are

@@ -298,11 +298,15 @@ swapped or of a wrong length in a small netlist of their own.
 Surviving mutants
 -----------------
 
-The mutant draw of the sign-off has left the seven survivors below. The
-bottom row copy mutant is drawn when the sign-off sets the context issue
-mutant aside. Four of them are caught by the runs listed. The other three
-change no port under any input that the interface allows, and they stay
-listed with the reason.
+The mutant check of the sign-off (``signoff run signoff/ipe.toml --only
+mutants``) catches 28 of the 30 mutants it draws over all modules and all
+20 of the further draw in control logic. Two other mutants of the first
+draw were proved to change no output and were drawn again: ``!frame_start``
+held at 1 in the context issue of ``ipe_mvp_ctx.sv`` and bit 8 of
+``vcoef[35]`` held at 0 in ``ipe_win.sv``. The two survivors below change no port under any input that
+the specification and the interface allow. The proof takes every input as
+free, so it cannot see the rule that each depends on, and they stay listed
+with the reason.
 
 .. list-table::
    :header-rows: 1
@@ -311,54 +315,26 @@ listed with the reason.
    * - Place
      - Change
      - Status
-   * - ``ipe_mvp_ctx.sv``, context issue
-     - ``!frame_start`` held at 1
-     - Equivalent. START is taken only while ``engine_idle`` is high, and
-       an idle candidate builder has no context load queued.
-       ``frame_start`` follows one cycle later, while ``bp_ready`` is still
-       low, so no load can be queued in that cycle and the term never
-       decides ``issue``
-   * - ``ipe_regs_core.sv``, done event
-     - ``done_event`` set to 1 in control-phase cycles
-     - Equivalent. The wrong value lasts from a control clock edge to the
-       next core edge, where ``done_event`` is written again. STATUS, DONE
-       and ``ctrl_irq`` read it only at control clock edges. Only a
-       ``ctrl_clken`` high in two core cycles in a row, which is a 1 GHz
-       control clock, could show it
-   * - ``ipe_lane_pipe.sv``, lane 2 reference 0, index of tap 1
-     - bit 3 held at 1
-     - Equivalent within the supported scaling. The index changes only when
-       the lane's tap offset is 7. Lane 2's offset is
-       ``((sx & 15) + 2 step_x) >> 4``, at most 4 with the largest step of
-       32 (a reference twice the frame size). A step of 49 or more would be
-       needed, which REFk_SCALE can hold but no supported reference size
-       gives
-   * - ``ipe_mvp.sv``, delta acceptance
-     - ``hp_wait`` held at 1
-     - Caught by ``+test=stress``. A delta beat sent early is taken from the
-       input buffer one cycle before its pulse, so a further beat is
-       accepted before the pulse appears
-   * - ``ipe_mvp.sv``, write-back half busy
-     - ``fwd_half`` held at 1
-     - Caught by ``+test=context``. In the 512x64 frame with slow write
-       data, the first block of the superblock after next is written into
-       half 0 while that half is still being read for the write-back of the
-       inter superblock, and the vector buffer check finds intra words in
-       its place
-   * - ``ipe_mvp.sv``, bottom row copy from the forwarding register
-     - bit 9 of ``fwd_col + fwd_width`` held at 0
-     - Caught by ``+test=context``. The sum reaches 512 only for a block
-       at the right edge of a 4,096-pixel-wide frame. The top right
-       superblock of that frame is one 64x64 block, still in the block
-       writer when its bottom row is copied. The copy then takes the older
-       words of its write-back half, left by another 64x64 block with
-       another vector, and the blocks below find other candidates
-   * - ``ipe_regs_axil.sv``, write response
-     - ``write`` held at 1 for ``bresp``
-     - Caught by ``+test=registers``. With the address accepted ahead of
-       the data, ``bresp`` takes the new address's response before the
-       write is done, and a write accepted behind a held response changes
-       that response before it is taken
-
-The 4,096-pixel-wide frame, whose second tile is sent with tile_end 0, is
-the third frame of ``+test=context``.
+   * - ``ipe_regs_core.sv:71``, done event
+     - ``done_event`` set to 1 in cycles with ``ctrl_phase`` high
+     - Equivalent while the control clock runs at half the core clock. In
+       a ``ctrl_phase`` cycle ``done_event`` normally holds, and the mutant
+       writes 1 at the edge that ends the cycle, which is a control clock
+       edge. The control side samples the value from before that edge. In
+       the next core cycle ``ctrl_phase`` is low, so ``done_event`` is
+       written again at a core edge that is not a control edge. Only
+       registers on ``clk_ctrl`` read it (STATUS, DONE and ``ctrl_irq``),
+       so the wrong value is never sampled. A ``ctrl_clken`` high in two
+       core cycles in a row would show it, but that is a 1 GHz control
+       clock, and the specification's is 2.0 ns
+   * - ``ipe_lane_pipe.sv:70``, lane 2 reference 0, index of tap 1
+     - bit 3 of the inverted index held at 1
+     - Equivalent within the specification's scaling range. Yosys selects
+       tap 1, ``row[1 + tap_offset]``, with the inverse of that 4-bit sum,
+       whose bit 3 is 1 for every sum up to 7. The mutant changes the
+       tap only when ``tap_offset`` is 7. Lane 2's offset is bits 6:4 of
+       ``(sx & 15) + 2 step_x``, where ``step_x`` is bits 15:10 of
+       REFk_SCALE. A reference at most twice the frame size gives a step of
+       at most 32 and an offset of at most 4. An offset of 7 needs a step
+       of 49 or more, from a reference over three times the frame size,
+       which REFk_SCALE can hold but the specification does not allow

@@ -25,7 +25,7 @@ Structure
      - One burst per window row, split at 4 KB boundaries
        (``ipe_fetch_rows``)
    * - ``u_read``
-     - Read address register, burst descriptors, beat buffer and beat
+     - Read address queue, burst descriptors, beat buffer and beat
        steering into window words and vector words (``ipe_fetch_read``)
    * - ``u_context``
      - Context bursts and the read-after-write rule
@@ -39,6 +39,10 @@ Structure
 
 The allocator, the piece queue and the ``wpiece`` output register are in
 ``ipe_fetch`` itself.
+
+A register FIFO loads ``push_data`` into its free entry in every cycle, so
+a push only moves the write pointer and the count. A push therefore needs a
+free entry even in a cycle in which the head leaves.
 
 Piece pipeline
 --------------
@@ -137,18 +141,20 @@ Read port
    * - Item
      - Size
      - Note
+   * - Address queue
+     - 2 requests
+     - The head drives the AR channel. ``m_axi_arready`` only moves the
+       send pointer and clears a slot
    * - Bursts outstanding
      - 32
-     - Counted from the address register to the captured last beat
+     - Counted from the address queue to the captured last beat
    * - Burst descriptors
      - 36
      - 32 outstanding plus the bursts whose beats wait in the beat buffer
    * - Beat buffer
      - 3 beats
-     - ``rdata`` is written straight into it
-   * - Address skid entry
-     - 1
-     - ``m_axi_arready`` only enables the address registers
+     - The free entry loads ``rdata`` and ``rlast`` in every cycle, so
+       ``m_axi_rvalid`` only moves the write pointer and the count
 
 ``m_axi_rready`` is registered and stays high while the beat buffer can
 still take a beat in the next cycle. It falls only when the steering stalls
@@ -213,10 +219,17 @@ Write-back
 ----------
 
 A write-back request reads its 64 words through ``wb_rd`` at up to one a
-cycle, pairs them into beats through a 2-beat buffer and sends one 32-beat
+cycle, pairs them into beats in a three-beat queue and sends one 32-beat
 burst to ``mv_base + (sb_row * superblock_columns + sb_col) * 512``.
 ``wb_req_ready`` stays low until the response arrives, and ``wb_done``
 pulses in the cycle after it.
+
+The head of the beat queue drives ``m_axi_wdata``, ``m_axi_wlast`` and
+``m_axi_wvalid``, so a beat is offered in the cycle after it is queued.
+Words are read against 6 credits, one for each word the queue can hold. A
+beat's two credits return through the ``sent`` flop in the cycle after the
+beat is transferred, so that ``m_axi_wready`` only moves the queue's read
+pointer and count and sets ``sent``, and never reaches the read request.
 
 Errors, idle and clock gating
 -----------------------------

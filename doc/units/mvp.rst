@@ -10,14 +10,36 @@ process is the one of the specification's "Motion vectors" section.
 Block parameter input
 ---------------------
 
-Beats are written straight from the port into a two-entry buffer. Because
-``bp_ready`` comes from a register, it is computed one cycle ahead and
-stays high only while the buffer can still take the beat that may arrive in
-that cycle. Only bits 67:0 are stored, since the link carries zeros above
-the last delta field. The flags from ``ipe_mvp`` are registered once more on
-their way to ``bp_hp_valid`` and ``bp_hp``. ``bp_ready`` and ``bp_hp_valid``
-are ANDed with ``rst`` after their registers, and ``idle`` is high whenever
-the buffer is empty.
+Beats go into a two-entry buffer. The free entry at the write pointer
+loads ``bp_data`` in every cycle, so ``bp_valid`` only moves the write
+pointer, sets the entry's flag and sets the arrival flop. Only bits 67:0
+are stored, since the link carries zeros above the last delta field. The
+head entry and its flag go to ``ipe_mvp`` as the beat, and ``idle`` is high
+while both flags are clear.
+
+The ready register is computed one cycle ahead. Its sum is the number of
+beats held, less the one ``ipe_mvp`` takes in the cycle, plus one if
+``bp_ready`` is high, because whether a beat arrives is not known yet.
+Ready stays high only while that sum is at most one. While one beat waits
+and is not taken, ready therefore falls for a cycle after each cycle in
+which it was high.
+
+The end of the frame is decoded from the stored beat in the cycle after it
+arrives: the number of delta beats the last header expects, from its
+``bsize``, modes and ``is_inter`` bit, and the count of those still to
+come. That decode sets the closed flag, which holds ready low until
+``frame_active`` falls. It comes a cycle too late to close the port in the
+cycle after the last beat, so the kind and last bits of the beat at the
+port are also copied into flops in every cycle. In the cycle after a
+transfer they close ``bp_ready`` when the beat was a header with the last
+bit set, or the last expected delta beat of the last block. A last header
+that still expects delta beats closes the port for that cycle only.
+
+``bp_ready`` is the ready register ANDed with the inverse of that close
+term and of ``rst``, so it is a few gates on registers rather than a single
+flop. The flags from ``ipe_mvp`` are registered once more on their way to
+``bp_hp_valid`` and ``bp_hp``, and ``bp_hp_valid`` is ANDed with the
+inverse of ``rst`` after its register.
 
 Candidate builder structure
 ---------------------------

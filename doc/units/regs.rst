@@ -31,22 +31,31 @@ AXI4-Lite port
 --------------
 
 You can present AW and W together or in either order. Each channel has its
-own holding register and its ready falls for the cycle after a transfer.
-A write executes in the control cycle after both halves are held, provided
-the B slot is free (``bvalid`` low, or ``bready`` high). The registers
-change at that edge and ``bvalid`` rises with them. AW and W reopen after
+own holding register, which loads the channel's address or data in every
+cycle in which the channel's ready is high, so the valid input only clears
+the ready flag. The ready stays low from the cycle after a transfer until
+the request executes. A write executes in the control cycle after its last
+half is transferred, provided ``bvalid`` is low. The registers change at
+the end of that cycle and ``bvalid`` rises with them. AW and W reopen after
 the write executes, so the port takes at most one write every two control
 cycles.
 
-A read is held in the same way and executes in the next control cycle when
-the R slot is free. ``rdata`` and ``rresp`` are registered at that edge.
+A read is held in the same way and executes in the control cycle after its
+AR transfer, provided ``rvalid`` is low. ``rdata`` and ``rresp`` are
+registered at the end of that cycle.
+
+A request never executes while a response of its own kind is held, so
+``bready`` and ``rready`` only clear the response flags. A request behind a
+held response executes in the control cycle after that response is taken.
 
 Requests execute in the order they were accepted. A write counts as
 accepted in the cycle its last half is transferred. When that cycle is the
 cycle of the AR transfer, the write counts as the older one, so a read of
 the same register returns the new value. A read accepted before a write
-completes returns the old value, even if the write reaches the register
-while the read waits for ``rready``.
+returns the old value, even if the write reaches the register while the
+read's response waits for ``rready``. The order is worked out in the first
+cycle in which both halves of the write are held, from the read's holding
+flag in that cycle and the one before, so no valid input reaches it.
 
 .. list-table::
    :header-rows: 1

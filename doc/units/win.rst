@@ -30,7 +30,8 @@ Structure
      - Two pipes ``gen_ref[r].u_pipe`` (``ipe_lane_pipe``), each a
        horizontal filter, an eight-row history and a vertical filter
    * - ``u_avg`` (``ipe_avg``)
-     - Compound average, row pairing, beat queue and output register
+     - Compound average, row pairing and the beat queue whose head drives
+       the prediction link
 
 Each filter (``ipe_lane_filter``) multiplies its taps in pairs, one large
 and one small coefficient to a pair, registers the four pair sums and then
@@ -101,11 +102,17 @@ Interface rules
 * ``piece_done`` is a one-cycle pulse in the cycle after the piece's last
   window read, with ``piece_done_half`` set to the piece's half.
 * Output rows are issued against credits, two per beat of the output queue
-  (``OUT_DEPTH`` = 6 beats, so 12 rows). A credit returns when its beat
-  moves to the output register, so back-pressure on ``pred_ready`` stalls
-  the walk and never drops or repeats a beat.
-* ``pred_ready`` drives only the enables of the output register, the queue
-  pointer and the event flops. ``pred_valid`` is forced low during ``rst``.
+  (``OUT_DEPTH`` = 6 beats, so 12 rows). A beat's two credits are returned
+  through the ``beat_free`` flop in the cycle after the beat is transferred,
+  so back-pressure on ``pred_ready`` stalls the walk and never drops or
+  repeats a beat. With ``pred_ready`` held high the walk never waits for a
+  credit.
+* The head of the output queue drives ``pred_data`` and ``pred_last``
+  through a multiplexer whose select is the registered read pointer, and
+  the head's flag drives ``pred_valid``, which is forced low during
+  ``rst``. A beat is offered in the cycle after it is queued.
+* ``pred_ready`` only moves the read pointer, clears the head's flag and
+  feeds the two event flops. It reaches no data register and no counter.
 * ``frame_out_done`` pulses in the cycle after the last beat of a piece
   with ``last_in_frame`` is transferred.
 * ``idle`` is high when no piece is held, no slot is in flight and the
@@ -138,8 +145,8 @@ Throughput
 ----------
 
 With ``pred_ready`` held high and no write conflicts, a piece takes its
-strips times its window rows, as measured in the unit testbench. A piece
-offered to an idle unit delivers its last beat 10 cycles later than that.
+strips times its window rows. A piece offered to an idle unit delivers its
+last beat 9 cycles later than that.
 
 .. list-table::
    :header-rows: 1
