@@ -33,7 +33,7 @@ Blocks flow through the units in order:
    * - Unit
      - Work
    * - ``ipe_bp_in``
-     - Accepts block parameter beats into a skid buffer and returns the
+     - Accepts block parameter beats into a two-entry buffer and returns the
        high-precision flags
    * - ``ipe_mvp``
      - Builds each block's candidate list, returns the flags, forms the final
