@@ -3,7 +3,7 @@
 # Estimate clock wires on M5, where the trunk and branches run
 set_wire_rc -clock -layer M5
 
-# Stitch the scan chains by location
+# Stitch the scan chains by clock-gate group, then by location
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # Take the SRAM clock pins off the tree, so that the builder balances registers only

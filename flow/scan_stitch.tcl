@@ -6,25 +6,27 @@ set chain_count 16
 
 # Follow a clock net up through clock gates to the port
 proc clock_gates_above {net} {
-  set gates {}
-  while {$net ne "NULL"} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![string match ICG* [[$driver getMaster] getName]]} {
-      break
-    }
-    lappend gates [string map {\\ {}} [$driver getName]]
-    set net [[$driver findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return {}
   }
+  if {[info exists ::gates_above($net)]} {
+    return $::gates_above($net)
+  }
+  set gates {}
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gate [$driver getInst]
+    set gates [concat [clock_gates_above [[$gate findITerm CLK] getNet]] [list [string map {\\ {}} [$gate getName]]]]
+  }
+  set ::gates_above($net) $gates
   return $gates
 }
 
-# Sort scan flops into the core and control domains
-set domains [dict create core {} control {}]
+# Sort scan flops by domain and by the clock gates above them.
+# The synchronizer stages are DFFASRHQNx1, which is no scan cell, so no chain can end on one.
+set members [dict create]
+set flop_count 0
+set control_count 0
 foreach inst [$block getInsts] {
   if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
     continue
@@ -32,50 +34,108 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     utl::error FLW 920 "[$inst getName] is a falling-edge scan flop, which the chains do not take"
   }
+  set gates [clock_gates_above [[$inst findITerm CLK] getNet]]
   set domain core
-  foreach gate [clock_gates_above [[$inst findITerm CLK] getNet]] {
-    if {[string match u_clkrst/u_ctrl_gate/* $gate]} {
-      set domain control
-    }
+  if {[lsearch -glob $gates u_clkrst/u_ctrl_gate/*] >= 0} {
+    set domain control
+    incr control_count
   }
-  dict lappend domains $domain $inst
+  set box [$inst getBBox]
+  set ::flop_xy($inst) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set ::flop_group($inst) [join $gates " > "]
+  dict lappend members [list $domain $::flop_group($inst)] $inst
+  incr flop_count
 }
-set flop_count [expr {[llength [dict get $domains core]] + [llength [dict get $domains control]]}]
-puts "scan_stitch: $flop_count scan flops, [llength [dict get $domains control]] on the control clock"
+puts "scan_stitch: $flop_count scan flops in [dict size $members] clock-gate groups, $control_count on the control clock"
 
 # Give each domain chains in proportion to its flops, at least one
-if {[llength [dict get $domains control]] == 0} {
+if {$control_count == 0} {
   utl::error FLW 923 "no scan flop on the control clock"
 }
-set control_chains [expr {max(1, round($chain_count * [llength [dict get $domains control]] / double($flop_count)))}]
+set control_chains [expr {max(1, round($chain_count * $control_count / double($flop_count)))}]
 set core_chains [expr {$chain_count - $control_chains}]
 
-# Cut a domain into columns of equal count, up the west half of each and down the east half
-proc order_chains {flops count} {
-  set by_x [lsort -command {apply {{a b} {
-    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
-  }}} $flops]
-  set total [llength $by_x]
+# Order flops by halving their bounding box across its longer side, down to single flops, much as
+# the tree builder divides its sinks into branches. Each half is entered from the side nearer to
+# where the order stands, which keeps the steps short.
+proc halving_order {flops x y} {
+  if {[llength $flops] < 2} {
+    return $flops
+  }
+  set xs [lmap flop $flops {lindex $::flop_xy($flop) 0}]
+  set ys [lmap flop $flops {lindex $::flop_xy($flop) 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set values [expr {$axis ? $ys : $xs}]
+  set middle [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
+  set lower {}
+  set upper {}
+  foreach flop $flops value $values {
+    if {$value < $middle} {
+      lappend lower $flop
+    } else {
+      lappend upper $flop
+    }
+  }
+  if {[lindex [list $x $y] $axis] > $middle} {
+    lassign [list $upper $lower] lower upper
+  }
+  set first [halving_order $lower $x $y]
+  lassign $::flop_xy([lindex $first end]) x y
+  return [concat $first [halving_order $upper $x $y]]
+}
+
+# Run through a domain's clock-gate groups from west to east, each in halving order, and cut the
+# run into chains of equal length. A chain then leaves a group's branch of the tree only where the
+# run moves on to the next group.
+proc order_chains {members domain count} {
+  set centres {}
+  dict for {key flops} $members {
+    if {[lindex $key 0] ne $domain} {
+      continue
+    }
+    set total 0
+    foreach flop $flops {
+      incr total [lindex $::flop_xy($flop) 0]
+    }
+    lappend centres [list [expr {$total / [llength $flops]}] $flops]
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set x [$core xMin]
+  set y [$core yMin]
+  set run {}
+  foreach centre [lsort -integer -index 0 $centres] {
+    set group [halving_order [lindex $centre 1] $x $y]
+    lassign $::flop_xy([lindex $group end]) x y
+    lappend run {*}$group
+  }
+  set total [llength $run]
   set chains {}
   for {set index 0} {$index < $count} {incr index} {
-    set first [expr {$index * $total / $count}]
-    set last [expr {($index + 1) * $total / $count - 1}]
-    set column [lrange $by_x $first $last]
-    set half [expr {[llength $column] / 2}]
-    set west [lrange $column 0 [expr {$half - 1}]]
-    set east [lrange $column $half end]
-    set up [lsort -command {apply {{a b} {
-      expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
-    }}} $west]
-    set down [lsort -command {apply {{a b} {
-      expr {[lindex [$b getLocation] 1] - [lindex [$a getLocation] 1]}
-    }}} $east]
-    lappend chains [concat $up $down]
+    lappend chains [lrange $run [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
   }
   return $chains
 }
-set chains [concat [order_chains [dict get $domains core] $core_chains] \
-  [order_chains [dict get $domains control] $control_chains]]
+set chains [concat [order_chains $members core $core_chains] [order_chains $members control $control_chains]]
+
+# Count the steps between clock-gate groups, and the wire from flop to flop
+set crossings 0
+set steps 0
+set length 0
+foreach chain $chains {
+  foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+    lassign $::flop_xy($from) from_x from_y
+    lassign $::flop_xy($to) to_x to_y
+    incr length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    incr steps
+    if {$::flop_group($from) ne $::flop_group($to)} {
+      incr crossings
+    }
+  }
+}
+puts [format "scan_stitch: %d of %d steps between clock-gate groups, %.0f um from flop to flop" \
+  $crossings $steps [ord::dbu_to_microns $length]]
 
 # Give chains to scan_in ports from west to east along the south edge
 set ports {}
