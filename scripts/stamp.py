@@ -2,6 +2,7 @@
 """Input stamp for a flow stage."""
 
 import hashlib
+import os
 import pathlib
 import sys
 
@@ -9,7 +10,8 @@ import sys
 def main():
     stamp = pathlib.Path(sys.argv[1])
     digest = hashlib.sha256()
-    for name in sorted(set(sys.argv[2:])):
+    # Name each input relative to the checkout, so that another checkout of the same content matches
+    for name in sorted(set(os.path.relpath(name) for name in sys.argv[2:])):
         path = pathlib.Path(name)
         digest.update(name.encode())
         digest.update(path.read_bytes() if path.is_file() else b"<missing>")
