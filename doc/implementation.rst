@@ -331,19 +331,27 @@ QN, so the swap is timed from the first placement. The four ``DFFASRHQNx1``
 synchronizer stages in ``u_clkrst/u_core_sync`` and ``u_clkrst/u_ctrl_sync``
 stay non-scan.
 
-The chains are stitched by location on the placed design, ahead of the
-clock tree (``flow/scan_stitch.tcl``). The scan flops are sorted by the clock
-that reaches them, so that no chain crosses between ``clk_core`` and
-``clk_ctrl``, and each domain gets chains in proportion to its flops: 15
-chains for the core clock and one for the control clock. A domain is cut into
-columns of equal flop count, and each chain runs up the west half of its
-column and down the east half. The chains are then given to the
-``scan_in`` ports in the order of their columns from west to east. Each
-chain starts at its port's buffer and ends at the buffer that drives its
-``scan_out`` port, which the RTL ties low until this step. Because
-``SDFHx*`` has only QN, every stage inverts, so a chain of odd length
-returns its pattern inverted. The order is written to
-``scan_chains.json`` in the results folder.
+The chains are stitched on the placed design, ahead of the clock tree
+(``flow/scan_stitch.tcl``). Consecutive flops of a chain should share a
+leaf of the tree, because a step between branches that arrive apart needs
+hold buffers on its SI pin. The scan flops are therefore grouped by the
+chain of clock gates above them, and the control clock's flops are kept
+apart, so that no chain crosses between ``clk_core`` and ``clk_ctrl``. The
+groups are taken from west to east, and within a group the flops are
+ordered by halving their bounding box again and again, much as the tree
+builder splits its sinks into branches. This run is cut into 15 chains of
+equal length for the core clock, and the control clock's flops make one
+chain. Each chain starts at its port's buffer and ends at the buffer that
+drives its ``scan_out`` port, which the RTL ties low until this step.
+Because ``SDFHx*`` has only QN, every stage inverts, so a chain of odd
+length returns its pattern inverted. The order, with the port of each
+chain, is written to ``scan_chains.json`` in the results folder. A chain
+never ends on a synchronizer's stage, since those flops
+(``DFFASRHQNx1``) are not scan cells.
+
+On r07's placement this cut the chain steps that cross clock-gate groups
+from 3,230 to 51 of 13,140, the flop-to-flop wire from 52,392 to 31,424 um,
+and the SI pins that miss hold at FF before repair from 1,253 to 104.
 
 .. list-table::
    :header-rows: 1
@@ -352,10 +360,10 @@ returns its pattern inverted. The order is written to
    * - Chains
      - Clock
      - Length
-   * - 0 to 14
+   * - 15 chains
      - ``clk_core``
      - 830 or 831 flops
-   * - 15
+   * - One chain
      - ``clk_ctrl``
      - 701 flops
 
