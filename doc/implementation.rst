@@ -37,7 +37,17 @@ Results go to ``build/ipe`` (``BUILD`` moves them), in the flow's usual
    * - ``signoff``
      - The full sign-off of the final design, then the own checks below
    * - ``ci-flow``
-     - Floorplan and global placement, then the flow checks below
+     - Floorplan and global placement without the timing loop, then the
+       flow checks below. The supply check legalizes a copy in memory,
+       since the grid check needs cells on their rows
+   * - ``corner-timing``
+     - The flow's setup and hold slack of the routed design, one corner an
+       OpenROAD session, with sign-off's parasitics where they exist
+   * - ``unit-size``, ``check-size``
+     - The units' synthesis, and the cell count against the specification's
+       planned size by unit
+   * - ``picture``
+     - The routed design with the supply straps above M4 hidden
    * - ``check-floorplan``
      - The floorplan and scan targets on the floorplan and placed databases
    * - ``placed-timing``
