@@ -13,6 +13,7 @@ include flow/dont_use.mk
 include flow/backend.mk
 include flow/kit_update.mk
 include flow/size.mk
+include flow/views.mk
 
 WORK_HOME := $(abspath $(BUILD))
 RESULTS := $(WORK_HOME)/results/asap7/ipe/base
