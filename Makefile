@@ -42,6 +42,7 @@ ROUTE_INPUTS = $(STAMPS)/cts.hash flow/backend.mk flow/global_route.tcl
 FINISH_INPUTS = $(STAMPS)/route.hash flow/final_report.tcl
 
 .PHONY: all synth floorplan place cts route finish ci-flow check-floorplan check-selftest clean FORCE feed-points
+.DEFAULT_GOAL := all
 all: finish
 
 # Stage stamps hold a hash of their inputs and change only with them
