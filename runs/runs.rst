@@ -115,6 +115,17 @@ Runs
      - as r07
      - as r07
 
+   * - r08
+     - global routing, with boundary registers, stitching by clock-gate group and the denser mesh
+     - -49.6 (SS, global-route parasitics)
+     - -9,395
+     - not reported apart
+     - -0.1 (SS), -25.1 (TT), -40.2 (FF)
+     - 0
+     - not routed
+     - 29,850 with macros (synthesis)
+     - 122,686 (synthesis)
+
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
 placement parasitics, from ``scripts/stage_timing.tcl``. Those of r05 and
@@ -123,4 +134,6 @@ parasitics; r06's is from ``make placed-timing``. Those of r05a and of the
 r07 sign-off are sign-off's, on the extracted layout
 (``runs/r05a_signoff_rehearsal.rst``, ``runs/r07_frozen_route.rst``).
 Those of r07t are the flow's, one corner a session, on r07's extracted
-layout (``runs/r07t_timing_correlation.rst``).
+layout (``runs/r07t_timing_correlation.rst``). Those of r08 are the flow's,
+one corner a session, with global-route parasitics
+(``runs/r08_boundary_registers.rst``).
