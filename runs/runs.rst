@@ -114,7 +114,6 @@ Runs
      - not run
      - as r07
      - as r07
-
    * - r08
      - global routing, with boundary registers, stitching by clock-gate group and the denser mesh
      - -49.6 (SS, global-route parasitics)
