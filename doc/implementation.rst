@@ -2,7 +2,8 @@ Firebrickle-IPE implementation
 ==============================
 
 Firebrickle-IPE is implemented flat in ASAP7 with OpenROAD-flow-scripts, as
-one block of 23 SRAM macros and about 50,000 standard cells. The macros stand
+one block of 23 SRAM macros and about 123,000 standard cells (122,686 after
+synthesis in r08). The macros stand
 in two rows along the north and south core edges, and the logic fills the band
 between them, so that data flows from west to east: block parameters enter on
 the west edge and predicted pixels leave on the east edge. This page gives the
@@ -107,8 +108,8 @@ The die adds 8 rows (2.16 um) on every side.
 
 The macros take 20 x 702.24 um\ :sup:`2` (``fakeram_256x64``, 16.72 x 42.0 um)
 and 3 x 361.15 um\ :sup:`2` (``fakeram7_128x64``, 16.72 x 21.6 um), which is
-15,128 um\ :sup:`2`. With about 7,100 um\ :sup:`2` of cells the core comes to
-about 290 x 145 um. The utilization must lie within 53% +-1 on the
+15,128 um\ :sup:`2`. With the cells of r08's synthesized netlist the core comes to
+343.278 x 171.180 um. The utilization must lie within 53% +-1 on the
 floorplan database, taps and end caps aside.
 
 Macro rows
@@ -372,10 +373,10 @@ and the SI pins that miss hold at FF before repair from 1,253 to 104.
      - Length
    * - 15 chains
      - ``clk_core``
-     - 830 or 831 flops
+     - 826 or 827 flops (r08)
    * - One chain
      - ``clk_ctrl``
-     - 701 flops
+     - 703 flops (r08)
 
 ``make check-scan`` shifts a pseudo-random pattern through every chain of
 the final netlist in Icarus Verilog and fails on any chain that does not

@@ -582,8 +582,8 @@ the die edge. VDD is 0.7 V.
      - Each pad's vias land on every M9 strap of its own net whose centre
        line runs under the pad
 
-On the 346.842 x 176.040 um die this gives 9 columns from x = 13.421 um
-and 5 rows from y = 8.020 um, so no edge lies more than half a pitch from
+On the 347.598 x 175.500 um die this gives 9 columns from x = 13.799 um
+and 5 rows from y = 7.750 um, so no edge lies more than half a pitch from
 a row or column of bumps, as anywhere else under the array. Of the 45
 bumps, 23 are VDD (the four corner bumps among them) and 22 are VSS. Each
 net's bumps are 56.6 um apart on the diagonals and 80 um apart along a row

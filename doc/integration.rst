@@ -1,0 +1,776 @@
+Firebrickle-IPE integration
+===========================
+
+Firebrickle-IPE is a flat hard block in ASAP7, the VP9 inter-prediction engine
+of the decoder. It runs at 1.0 GHz from one clock pin, holds 23 SRAM macros in
+two rows along its north and south edges, and takes its supply from the SoC's
+bump array through M9 straps that cover the whole block. Block parameters
+enter on the west edge, predicted pixels leave on the east edge, the AXI4
+master faces the fabric on the north edge, and the clock, control and test
+pins sit on the south edge. This page gives what you need to place the block,
+connect it and time it against its neighbours. The ports and their behaviour
+are in the interface page, and the floorplan is derived in the implementation
+page.
+
+Each figure below names the run that produced it. r07 is the last full
+sign-off, made on the RTL before the boundary registers. r07t is the flow's
+timing of that routed layout. r08 is the current RTL, with every input
+registered at the boundary (commit ``9127688``), built through global routing
+and not yet routed or signed off. The outline and the pins below are those of
+r08.
+
+Outline
+-------
+
+The block is a 2:1 rectangle with its origin at the southwest corner. The
+core stands 2.16 um (eight rows) inside the die on all four sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Item
+     - Value
+     - Run
+   * - Die
+     - (0, 0) to (347.598, 175.500) um, 61,003 um\ :sup:`2`
+     - r08
+   * - Core
+     - (2.160, 2.160) to (345.438, 173.340) um, 343.278 x 171.180 um
+     - r08
+   * - South macro row
+     - y = 2.160 to 44.160 um
+     - r08
+   * - North macro row
+     - y = 131.328 to 173.328 um
+     - r08
+   * - Logic band between the rows
+     - y = 44.160 to 131.328 um
+     - r08
+   * - Clock entry, west of the south row
+     - x = 2.160 to 42.653 um along the south edge
+     - r08
+   * - Die of the last sign-off
+     - 346.842 x 176.040 um, core 342.522 x 171.720 um
+     - r07
+
+The die stays within the locked 61,060 um\ :sup:`2`. Note that r07's die
+differs from r08's in both dimensions, so a layout or abstract of r07 does not
+fit the place of r08.
+
+Pins
+----
+
+The signal pins lie on the die edge, 0.024 um wide and 0.084 um deep, on M4
+at the west and east edges and on M5 at the north and south edges.
+``flow/pins.tcl`` sets the side and the region of each group, and the pin
+placer then orders the pins within their region by the placed cells. The
+order and the exact positions can therefore change from one run to the next,
+while the sides and layers stay. The positions below are those of r08's
+placed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 9 8 9 26
+
+   * - Interface
+     - Ports
+     - Side
+     - Layer
+     - Count
+     - Position along the edge (um)
+   * - Block parameters
+     - ``bp_valid``, ``bp_ready``, ``bp_data[127:0]``
+     - West
+     - M4
+     - 130
+     - y = 118.860 to 131.244
+   * - High-precision flags
+     - ``bp_hp_valid``, ``bp_hp[1:0]``
+     - West
+     - M4
+     - 3
+     - y = 103.596 to 117.228
+   * - Prediction
+     - ``pred_valid``, ``pred_ready``, ``pred_data[63:0]``, ``pred_last``
+     - East
+     - M4
+     - 67
+     - y = 77.868 to 95.532
+   * - AXI4 master
+     - ``m_axi_*``
+     - North
+     - M5
+     - 352
+     - x = 0.780 to 187.788
+   * - Clock
+     - ``clk``
+     - South
+     - M5
+     - 1
+     - x = 2.316
+   * - Control clock phase
+     - ``ctrl_clken``
+     - South
+     - M5
+     - 1
+     - x = 40.044
+   * - Resets
+     - ``core_rst_n``, ``ctrl_rst_n``
+     - South
+     - M5
+     - 2
+     - x = 39.948 and 40.812
+   * - AXI4-Lite slave
+     - ``s_axil_*``
+     - South
+     - M5
+     - 106
+     - x = 2.412 to 42.636
+   * - Interrupt
+     - ``ctrl_irq``
+     - South
+     - M5
+     - 1
+     - x = 42.156
+   * - Test mode
+     - ``scan_mode``, ``scan_en``
+     - South
+     - M5
+     - 2
+     - x = 32.748 and 2.892
+   * - Scan chain inputs
+     - ``scan_in[15:0]``
+     - South
+     - M5
+     - 16
+     - x = 0.780 to 2.220
+   * - Scan chain outputs
+     - ``scan_out[15:0]``
+     - South
+     - M5
+     - 16
+     - x = 3.180 to 9.324
+   * - Supply
+     - ``VDD``, ``VSS``
+     - Top face
+     - M9
+     - 64 and 63 straps
+     - x = 3.360 to 345.160
+
+The block has 697 signal pins. The west and east pins stay within the logic
+band, so their wires reach the logic without crossing a macro row. The AXI4
+pins may lie anywhere along the north edge, and their nets cross the north
+macro row on M5 and M7.
+
+No combinational path runs from an input to an output, and each input goes
+into a register at the boundary (r08). Some pins carry no function, and you
+must still connect them:
+
+* ``bp_data[127:67]`` are not read. The interface asks for unused bits at
+  zero.
+* ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` are not read, because
+  the registers are word aligned.
+* ``m_axi_awaddr[8:0]`` and ``m_axi_awlen`` are constant, since every write
+  burst is one 512-byte superblock of 32 beats.
+* ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are constant, since the
+  register port answers OKAY or SLVERR only.
+
+Keep-outs
+---------
+
+The block routes signals on M2 to M7 and clocks on M4 to M7, with the cell
+rails on M1 and M2. M8 and M9 carry only the supply mesh, and the M9 straps
+are the block's supply pins. The abstract is written with
+``write_abstract_lef -bloat_occupied_layers``, which obstructs each layer
+that holds a shape over the whole die. The top can therefore route over the
+block on no metal layer from M1 to M9, and each signal must reach its pin
+from outside the die edge. Only the bump pads on the pad layer above M9 lie
+over the block.
+
+The specification sets no halo around the block. The margin of 2.16 um
+between the die edge and the core holds no cells. Apart from the pins and
+the wires that leave them, only the ends of the supply straps reach into it,
+by less than 0.03 um (r08). The soft placement blockages over the 11 pin channels of the macro
+rows and the 2 um halo around each SRAM lie inside the core and do not
+concern the top.
+
+Supply
+------
+
+The block is fed from above through the SoC's flip-chip bumps. Each bump
+that falls on the die carries VDD or VSS, and there are no supply pins at the
+die edge. VDD is 0.7 V. The specification states the bump array as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Bump pitch
+     - 40 um in x and in y
+   * - Pad
+     - Round, 20 um across, on the pad layer above M9
+   * - Array origin
+     - Centred on the die. The first column lies
+       ``(width - (columns - 1) * 40) / 2`` from the west edge, with
+       ``columns = floor(width / 40) + 1``, and the rows likewise from the
+       south edge
+   * - Nets
+     - Checkerboard. Counting columns and rows from 0 at the southwest bump,
+       the bump in column ``i`` and row ``j`` is VDD when ``i + j`` is even
+       and VSS when it is odd
+   * - Contact
+     - Each pad's vias land on every M9 strap of its own net whose centre
+       line runs under the pad
+
+The specification works the rule out on r07's die (346.842 x 176.040 um),
+which gives 9 columns from x = 13.421 um and 5 rows from y = 8.020 um. On
+r08's die (347.598 x 175.500 um) the same rule gives 9 columns from
+x = 13.799 um and 5 rows from y = 7.750 um. Both give 45 bumps, 23 of them
+VDD (the four corner bumps among them) and 22 VSS.
+
+The supply pins are vertical M9 straps, 1.6 um wide, 5.4 um apart for each
+net, with VDD and VSS alternating 2.7 um apart. r08 has 64 VDD and 63 VSS
+straps, each running from y = 2.151 to 173.349 um. A pad must land on its
+own net wherever it falls, so the straps of each net must lie less than
+20 um apart, which the 5.4 um pitch meets with room to spare. Pads that
+overhang the die edge feed the block only through the straps under them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 42 18
+
+   * - Figure
+     - Value
+     - Run
+   * - Power, workload at TT
+     - 161.9 mW (SRAMs 130.6, clock 12.8, leakage 3.3)
+     - r07
+   * - Current per rail (161.9 mW at 0.7 V)
+     - 231.2 mA into VDD, and the same out of VSS
+     - r07
+   * - Static drop, 3% allowed on each net
+     - VDD 2.63% (18.4 mV), VSS 3.70% (25.9 mV)
+     - r07
+   * - Static drop with the bump model and the denser mesh
+     - VDD 1.27%, VSS 1.25%, an estimate on r07's placement
+     - r07
+
+The current is conservative. Sign-off adds the specification's SRAM power
+(3 mW for each ``fakeram_256x64`` and 2 mW for each ``fakeram7_128x64``,
+66 mW in all) to the SRAMs' own Liberty power, which is about as large, so
+the SRAM current is counted about twice. r07 was signed off with an older
+set of 32 feed points on each net, and its worst VSS drop lies at the
+northwest ``u_mvp`` SRAM (``u_mvp/gen_prev[0].u_sram/u_mem``). The bump
+model of the specification has not yet been through a full sign-off.
+
+Clocks
+------
+
+Clock entry
+~~~~~~~~~~~
+
+The core clock enters on ``clk``, on M5 at the south edge, within 2 um of
+the southwest core corner (x = 2.316 um in r08). The tree is built from that
+point. Sign-off drives the pin with ``BUFx4_ASAP7_75t_R``, as from the end of
+the SoC clock spine. ``clk_ctrl`` is generated inside the block by a clock
+gate on ``clk_core`` and has no pin of its own. In shift mode the same pin
+carries ``clk_shift`` at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 12 52
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk_core``
+     - Port ``clk``
+     - 1.0 ns
+     - Everything but the control registers
+   * - ``clk_ctrl``
+     - Clock gate ``u_clkrst/u_ctrl_gate/u_icg``, enabled by the registered
+       ``ctrl_clken``
+     - 2.0 ns
+     - AXI4-Lite port, frame registers, status and interrupt
+   * - ``clk_shift``
+     - Port ``clk`` with ``scan_mode`` at 1
+     - 10 ns
+     - Scan shift of both domains
+
+Balancing with the neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the clock arrival at the register nearest the
+mean arrival of the block's registers (``at_mean_arrival`` in the
+constraints), not from the ``clk`` pin. To spend the budgets as written, you
+balance each neighbour's clock to the block's mean register arrival.
+
+The figures below are those of the named runs. Sign-off's mean is taken
+midway between the early and the late arrival of each register, while
+``make check-clocks`` gives the late arrival at each sink, SRAM clock pins
+included. The two are therefore different measures, and the mean of
+``clk_ctrl`` lies below its earliest late arrival. The skew at the port
+registers is sign-off's, over the 891 ``clk_core`` and 701 ``clk_ctrl``
+registers that meet a port in r07, and over 13,156 registers for
+``clk_shift``.
+
+.. list-table:: Clock arrival in ps
+   :header-rows: 1
+   :widths: 11 7 13 17 10 11 17 14
+
+   * - Clock
+     - Corner
+     - Mean at the registers, r07
+     - Insertion at all sinks, r07
+     - Skew, r07
+     - Skew at the port registers, r07
+     - Insertion at all sinks, r08
+     - Skew, r08
+   * - ``clk_core``
+     - SS
+     - 347.7
+     - 328.6 to 416.7
+     - 88.1
+     - 30.3
+     - 409.4 to 493.8
+     - 84.4
+   * - ``clk_core``
+     - TT
+     - 275.0
+     - 265.6 to 338.1
+     - 72.5
+     - 32.0
+     - 328.8 to 403.1
+     - 74.3
+   * - ``clk_core``
+     - FF
+     - 237.9
+     - 227.5 to 301.4
+     - 73.9
+     - 34.9
+     - 284.5 to 359.6
+     - 75.0
+   * - ``clk_ctrl``
+     - SS
+     - 381.8
+     - 405.9 to 419.9
+     - 14.1
+     - 7.2
+     - 461.4 to 470.3
+     - not recorded
+   * - ``clk_ctrl``
+     - TT
+     - 300.9
+     - 318.0 to 331.3
+     - 13.3
+     - 7.1
+     - not recorded
+     - not recorded
+   * - ``clk_ctrl``
+     - FF
+     - 258.7
+     - 272.1 to 285.6
+     - 13.5
+     - 7.4
+     - not recorded
+     - not recorded
+   * - ``clk_shift``
+     - SS
+     - 349.5
+     - not measured
+     - not measured
+     - 39.6
+     - not measured
+     - not measured
+   * - ``clk_shift``
+     - TT
+     - 276.4
+     - not measured
+     - not measured
+     - 38.1
+     - not measured
+     - not measured
+   * - ``clk_shift``
+     - FF
+     - 239.0
+     - not measured
+     - not measured
+     - 41.7
+     - not measured
+     - not measured
+
+r07's figures are of the routed design with sign-off's extracted
+parasitics. r08's figures are of the tree stage's database with placement
+parasitics, and the mean of ``clk_core`` there is 447.8 ps at SS after the
+tree was trimmed and padded, against 400.4 ps at the same stage of r07. The
+routed insertion and skew of r08, and its mean register arrival, are not yet
+measured, so you should not balance the current design against r07's
+figures.
+
+Control clock phase
+~~~~~~~~~~~~~~~~~~~
+
+Drive ``ctrl_clken`` high in one core cycle of every two, two core cycles
+before each rising edge of the SoC's 500 MHz control clock. The block
+registers it in one flop at the boundary, and that flop enables the control
+clock gate, so ``clk_ctrl`` rises in phase with the SoC's control clock.
+``ctrl_clken`` is timed as a ``clk_core`` input with the 400 ps budget of a
+core port. It must keep toggling while either reset is asserted.
+
+Paths between ``clk_core`` and ``clk_ctrl`` are ordinary synchronous paths of
+one core cycle inside the block. They need nothing from the top.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously at the pins. Each
+acts on its logic at the first rising edge of its own clock after the pin
+falls, through a three-flop synchronizer. The reset pins reach only the
+first two stages of their synchronizer, so the constraints bound the wire
+from the pin to 1,000 ps (``set_max_delay -ignore_clock_latency``) and drop
+the removal check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 26 44
+
+   * - Reset
+     - Clock
+     - Minimum assertion
+     - Ports open
+   * - ``core_rst_n``
+     - ``clk_core``
+     - 4 core cycles
+     - At the third rising edge of ``clk_core`` after the pin rises
+   * - ``ctrl_rst_n``
+     - ``clk_ctrl``
+     - 4 ``ctrl_clken`` pulses
+     - At the third rising edge of ``clk_ctrl`` after the pin rises
+
+A transfer offered before its port opens waits. The AXI4 fabric shares
+``core_rst_n``, so outstanding AXI4 transactions are abandoned with the
+core. In scan mode both synchronized resets are held inactive. The recovery
+check at the control reset synchronizer had 662.7 ps of slack at SS in r07.
+
+Port budgets
+------------
+
+The constraints are ``constraints/ipe_func.sdc`` and
+``constraints/ipe_shift.sdc``, in ps and fF. The inputs are driven by
+``BUFx4_ASAP7_75t_R``, each clock has 30 ps of setup and 8 ps of hold
+uncertainty, and all minimum delays are 0. An input delay is the part of the
+cycle that the neighbour's launch and the top-level wire may take before the
+pin, and an output delay is the part that the top-level wire and the
+neighbour's capture need after it.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 22 34 12 11 11 10
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Load
+   * - Block parameters
+     - ``bp_valid``, ``bp_data``, ``bp_ready``, ``bp_hp_valid``, ``bp_hp``
+     - ``clk_core``
+     - 400
+     - 400
+     - 4
+   * - Prediction
+     - ``pred_ready``, ``pred_valid``, ``pred_data``, ``pred_last``
+     - ``clk_core``
+     - 400
+     - 400
+     - 4
+   * - Control clock phase
+     - ``ctrl_clken``
+     - ``clk_core``
+     - 400
+     -
+     -
+   * - AXI4 master
+     - ``m_axi_*``
+     - ``clk_core``
+     - 550
+     - 550
+     - 10
+   * - AXI4-Lite slave and interrupt
+     - ``s_axil_*``, ``ctrl_irq``
+     - ``clk_ctrl``
+     - 900
+     - 900
+     - 6
+   * - Scan chain ends
+     - ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - 400
+     - 400
+     - 6
+   * - Resets
+     - ``core_rst_n``, ``ctrl_rst_n``
+     - ``clk_core``, ``clk_ctrl``
+     - 0, with a 1,000 ps maximum delay
+     -
+     -
+
+In the functional mode ``scan_mode`` and ``scan_en`` are held at 0 by case
+analysis. The chain ends keep the budget of a core port, so that the chains
+stay timed once they are stitched.
+
+.. list-table:: Shift mode
+   :header-rows: 1
+   :widths: 22 34 12 11 11 10
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Load
+   * - Scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk_shift``
+     - 3,000
+     - 3,000
+     - 6
+   * - Block parameters, prediction, control clock phase
+     - ``bp_*``, ``pred_*``, ``ctrl_clken``
+     - ``clk_shift``
+     - 400
+     - 400
+     - 4
+   * - AXI4 master
+     - ``m_axi_*``
+     - ``clk_shift``
+     - 550
+     - 550
+     - 10
+   * - AXI4-Lite slave and interrupt
+     - ``s_axil_*``, ``ctrl_irq``
+     - ``clk_shift``
+     - 900
+     - 900
+     - 6
+   * - Resets
+     - ``core_rst_n``, ``ctrl_rst_n``
+     - ``clk_shift``
+     - 0, with a 1,000 ps maximum delay
+     -
+     -
+
+In the shift mode ``scan_mode`` is held at 1, which forces the control clock
+gate open, so one clock shifts both domains. ``scan_en`` stays timed, so the
+capture cycles at the shift clock are covered by the same constraints. The
+functional ports keep their functional budgets against ``clk_shift``.
+
+In r07 the worst setup paths at SS started at the ``bp_valid`` and
+``m_axi_wready`` ports. In r08 none of the 400 worst failing endpoints at
+global routing starts at an input port.
+
+Scan test
+---------
+
+Every functional flop is a scan flop, except the four asynchronous stages of
+the reset synchronizers. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. Fifteen chains hold the ``clk_core`` flops, grouped by the
+clock gates above them, and chain 11 holds the ``clk_ctrl`` flops, so no
+chain crosses between the two clocks. Each stage inverts, because the scan
+flop (``SDFHx*``) has only a QN output, so a chain of odd length returns its
+pattern inverted. The order of each chain is written to
+``scan_chains.json`` in the results folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Pin
+     - Functional use
+     - Shift
+     - Capture
+     - Note
+   * - ``scan_mode``
+     - 0
+     - 1
+     - 1
+     - Static for the whole test
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+     - Timed in the shift mode
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - 100 MHz
+     - One clock for both domains
+
+.. list-table:: Chains
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Chains
+     - r07
+     - r08
+   * - 15 chains on ``clk_core``
+     - 830 or 831 flops
+     - 826 flops (chains 0 and 6) or 827 flops
+   * - Chain 11 on ``clk_ctrl``
+     - 701 flops
+     - 703 flops
+   * - Scan shift through all chains of the final netlist
+     - 16 of 16 pass
+     - not run
+
+Hand-off views
+--------------
+
+You write the views of the final design with
+
+::
+
+   make views
+
+which reads ``6_final.odb`` of ``build/ipe`` (``BUILD`` moves it) and writes
+the views to ``build/ipe/views/base``, with the logs of each session in
+``build/ipe/views/logs/base``. Each session of the whole design waits until
+14 GB of memory is free (``VIEWS_FREE_GB``) and runs 4 threads
+(``VIEWS_THREADS``). Once the kit-update ECO has a final database, the same
+target writes its views to ``build/ipe/views/eco`` with the derived kit's
+Liberty. ``make views-check`` then checks that each view exists and names
+the block's ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - File
+     - Content
+     - Corner
+   * - ``ipe.gds``
+     - Layout, a copy of ``6_final.gds``
+     -
+   * - ``ipe.lef``
+     - Abstract with the signal pins, the M9 supply pins and an obstruction
+       of each used layer over the die
+     -
+   * - ``ipe.v``
+     - Netlist without the physical cells (fillers, taps and decaps)
+     -
+   * - ``ipe_physical.v``
+     - Netlist with the physical cells and the supply connections
+     -
+   * - ``ipe_SS.lib``, ``ipe_TT.lib``, ``ipe_FF.lib``
+     - Timing model of the functional mode, library ``ipe_SS``, ``ipe_TT``
+       or ``ipe_FF``
+     - SS, TT and FF, one corner a session
+   * - ``ipe_SS.spef``, ``ipe_TT.spef``, ``ipe_FF.spef``
+     - Parasitics, copied from sign-off's extraction in
+       ``build/signoff/ipe/parasitics``
+     - SS, TT and FF
+   * - ``ipe_func.sdc``, ``ipe_shift.sdc``
+     - Constraints of each mode as read on the database
+     - Read with the SS Liberty and parasitics
+
+Each timing model is written in its own session with that corner's Liberty
+and parasitics alone, since with several corners loaded the fast model took
+the slow clock-to-output. The model reads ``build/ipe/views/ipe_func_model.sdc``,
+which ``scripts/views_sdc.py`` derives from the functional constraints with
+two changes. The clock port has no driving cell, because
+``write_timing_model`` would count it into every arc. ``clk_ctrl`` is
+replaced by its master, because the tool writes arcs only against clocks
+defined on ports. The ``s_axil_*`` and ``ctrl_irq`` arcs are therefore
+referred to ``clk``, and you must give those ports the control clock's
+2.0 ns period at the top.
+
+Note the following limits of the views:
+
+* The SRAM macros have a typical Liberty view only, which the model of
+  each corner uses. Paths through the SRAMs are estimates, and the constraints
+  derate them by 10% instead of 5%.
+* The kit has one set of RC rules, so the three SPEF files are the same
+  extraction (r07's three files are identical). Where sign-off's extraction
+  is missing, ``make views`` copies the flow's own ``6_final.spef`` for all
+  three corners.
+* The written SDC names the reference register that ``at_mean_arrival``
+  chose with the SS parasitics, and the same register serves all corners.
+* The SRAM macros are ``fakeram`` models with no layout. r07's
+  ``6_final.gds`` references the 23 macros by name and holds no cell for
+  them, and r07's DRC and LVS took them as their LEF pins.
+
+No views of r08 exist yet, since r08 has no final database.
+
+Not signed off
+--------------
+
+The block is not signed off. r07 is the last full sign-off, and r08 has not
+yet been routed, extracted or signed off. The flow's timing of r07's routed
+database, one corner a session with sign-off's parasitics, gave sign-off's
+worst slack in both modes at SS, TT and FF (r07t). The insertion and skew
+limits are those of ``make check-clocks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 46 16
+
+   * - Item
+     - Limit
+     - Figure
+     - Run
+   * - Setup WNS at SS, func, extracted
+     - 0 ps
+     - -54.6 ps, 333 endpoints, -6.24 ns in all
+     - r07
+   * - Setup WNS at SS, global-route parasitics
+     - 0 ps
+     - -49.6 ps, 579 endpoints, -9.39 ns in all
+     - r08
+   * - Hold WNS at SS / TT / FF, func (shift the same)
+     - 0 ps
+     - -17.6 / -36.9 / -48.6 ps, TNS -0.09 / -1.27 / -3.93 ns
+     - r07
+   * - Hold WNS at SS / TT / FF, global-route parasitics
+     - 0 ps
+     - -0.1 / -25.1 / -40.2 ps
+     - r08
+   * - Slew
+     - 320 ps (Liberty)
+     - 127 / 126 / 185 pins over at SS / TT / FF, worst 395 ps at FF
+     - r07
+   * - Clock-pin slew at TT
+     - 60 ps
+     - 61.7 ps at 2 flops of ``u_win/u_avg``
+     - r07
+   * - ``clk_core`` insertion at SS
+     - 350 ps
+     - 416.7 ps routed (r07), 493.8 ps after the tree (r08)
+     - r07, r08
+   * - ``clk_ctrl`` insertion at SS
+     - 420 ps
+     - 419.9 ps routed (r07), 470.3 ps after the tree (r08)
+     - r07, r08
+   * - ``clk_core`` skew at SS
+     - 80 ps
+     - 88.1 ps routed (r07), 84.4 ps after the tree (r08)
+     - r07, r08
+   * - Static drop on VSS
+     - 3%
+     - 3.70% (25.9 mV), VDD within the limit at 2.63%
+     - r07
+   * - Scan shift and four-state reset of the final netlist
+     - pass
+     - pass in r07, not run on r08
+     - r07
+   * - Kit-update ECO, its sign-off and its views
+     - recorded
+     - not run on a routed database
+     -
+
+DRC and LVS were clean in r07 (0 violations, pass), and detailed routing
+ended with 0 violations.
