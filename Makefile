@@ -14,6 +14,8 @@ include flow/backend.mk
 include flow/kit_update.mk
 include flow/size.mk
 include flow/views.mk
+include flow/eco.mk
+include flow/kit_eco.mk
 
 WORK_HOME := $(abspath $(BUILD))
 RESULTS := $(WORK_HOME)/results/asap7/ipe/base
@@ -43,7 +45,7 @@ FINISH_INPUTS = $(STAMPS)/route.hash flow/final_report.tcl
 
 .PHONY: all synth floorplan place cts route finish ci-flow check-floorplan check-selftest clean FORCE feed-points
 .DEFAULT_GOAL := all
-all: finish
+all: close
 
 # Stage stamps hold a hash of their inputs and change only with them
 $(STAMPS)/synth.hash: FORCE
@@ -108,6 +110,20 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
 	$(ORFS) do-finish do-gds
 	touch $@
 
+# Hold, slew and clock-pin slew repair of the routed database, as an ECO round (flow/eco.mk) into the
+# flow variant 'closed'. The flow's extraction serves every corner, since the kit has one set of RC
+# rules and its SPEF equals the sign-off's.
+CLOSED := $(WORK_HOME)/results/asap7/ipe/closed
+CLOSE_SPEF_DIR := $(WORK_HOME)/parasitics
+.PHONY: close
+close: $(STAMPS)/finish.done
+	mkdir -p $(CLOSE_SPEF_DIR)
+	for corner in SS TT FF; do cmp -s $(RESULTS)/6_final.spef $(CLOSE_SPEF_DIR)/$$corner.spef || \
+	  ln -f $(RESULTS)/6_final.spef $(CLOSE_SPEF_DIR)/$$corner.spef; done
+	$(MAKE) --no-print-directory eco-close ECO_VARIANT=closed ECO_WORK_HOME=$(WORK_HOME) ECO_AFTER= \
+	  ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc ECO_SPEF_DIR=$(CLOSE_SPEF_DIR) ECO_LIB_DIR= ECO_TCL= \
+	  ECO_BASELINE=SS:func ECO_PASSES="FF:shift FF:func TT:shift TT:func SS:func" ECO_REPAIRS="clock slew hold setup"
+
 # Global placement without the timing loop, for CI; make place runs every placement step again
 $(STAMPS)/global_place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 	$(ORFS) GPL_TIMING_DRIVEN=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -160,6 +176,8 @@ check-selftest:
 	$(PYTHON) scripts/check_size.py --selftest
 	$(PYTHON) scripts/gate_scan_shift.py --selftest
 	$(PYTHON) scripts/kit_update.py --selftest
+	$(PYTHON) scripts/eco_report.py --selftest
+	$(PYTHON) scripts/path_excerpts.py --selftest
 	$(ORFS_ENV) SELFTEST=1 ODB=$(RESULTS)/3_3_place_gp.odb SDC=$(RESULTS)/2_floorplan.sdc \
 	  $(OPENROAD) -no_init -exit scripts/check_flow.tcl
 	$(ORFS_ENV) SELFTEST=1 ODB=$(RESULTS)/2_floorplan.odb PLACED=$(RESULTS)/3_place.odb \
@@ -176,11 +194,11 @@ feed-points: $(STAMPS)/floorplan.done
 # Picture of the routed design, with the supply straps above M4 hidden (runs/route.png is a copy)
 PYTHON_EXE ?= python3
 .PHONY: picture
-picture: $(STAMPS)/finish.done
-	$(PYTHON_EXE) scripts/layout_png.py $(RESULTS)/6_final.def $(REPORTS)/route.png 900
+picture:
+	$(PYTHON_EXE) scripts/layout_png.py $(CLOSED)/6_final.def $(REPORTS)/route.png 900
 
 # Flow's slack of the routed database, one corner a session, with sign-off's parasitics where they exist
-TIMING_ODB ?= $(RESULTS)/6_final.odb
+TIMING_ODB ?= $(CLOSED)/6_final.odb
 TIMING_SPEF_DIR ?= build/signoff/ipe/parasitics
 .PHONY: corner-timing
 corner-timing:
@@ -197,12 +215,12 @@ corner-timing:
 	exit $$status
 
 # Own checks on the final design
-SPEF := $(RESULTS)/6_final.spef
+SPEF := $(CLOSED)/6_final.spef
 .PHONY: signoff own-checks check-clocks check-size check-scan check-reset
 check-clocks:
 	status=0; \
 	for corner in SS TT FF; do \
-	  $(ORFS_ENV) ODB=$(RESULTS)/6_final.odb SPEF=$(SPEF) SDC=constraints/ipe_func.sdc CORNER=$$corner \
+	  $(ORFS_ENV) ODB=$(CLOSED)/6_final.odb SPEF=$(SPEF) SDC=constraints/ipe_func.sdc CORNER=$$corner \
 	    $(OPENROAD) -no_init -threads 4 -exit scripts/check_clocks.tcl | tee $(REPORTS)/check_clocks_$$corner.txt || status=1; \
 	done; \
 	exit $$status
@@ -211,17 +229,23 @@ check-size: $(SIZE_NETLIST)
 	$(PYTHON) scripts/check_size.py $(RESULTS)/1_2_yosys.v $(SIZE_NETLIST)
 
 check-scan:
-	$(PYTHON) scripts/gate_scan_shift.py $(RESULTS)/6_final.v $(RESULTS)/scan_chains.json
+	$(PYTHON) scripts/gate_scan_shift.py $(CLOSED)/6_final.v $(RESULTS)/scan_chains.json
 
 check-reset:
-	$(PYTHON) scripts/gate_reset_x.py $(RESULTS)/6_final.v
+	$(PYTHON) scripts/gate_reset_x.py $(CLOSED)/6_final.v
 
 own-checks: check-floorplan check-clocks check-size check-scan check-reset trial-eco
+
+# Worst paths by clock, mode and corner of the last sign-off run, for the run record
+RUN ?= latest
+.PHONY: excerpts
+excerpts:
+	$(PYTHON) scripts/path_excerpts.py build/signoff/ipe/timing --run $(RUN) --out runs/$(RUN)_worst_paths.txt
 
 # Sign-off of the final design, with the own checks beside it; every part runs, and any miss fails
 # the target. RECORD=1 writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
-signoff: $(STAMPS)/finish.done
+signoff: close
 	mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/ipe.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out build/signoff/ipe \

@@ -8,7 +8,7 @@ KIT_INPUTS = scripts/kit_update.py $(KIT_PLATFORM)/config.mk $(KIT_PLATFORM)/set
   $(KIT_PLATFORM)/rcx_patterns.rules $(wildcard $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_*)
 
 # Routed database and parasitics of the trial ECO
-TRIAL_ODB ?= $(WORK_HOME)/results/asap7/ipe/base/6_final.odb
+TRIAL_ODB ?= $(WORK_HOME)/results/asap7/ipe/closed/6_final.odb
 PARASITICS ?= extraction
 TRIAL_ENV = FLOW_HOME=$(FLOW_HOME) ODB=$(TRIAL_ODB) SDC=constraints/ipe_func.sdc KIT=$(KIT_UPDATE) \
   SPEF_DIR=$(KIT_UPDATE)/trial PARASITICS=$(PARASITICS)

@@ -10,7 +10,7 @@ VIEWS_FREE_GB ?= 14
 VIEWS_PROBES ?= bp_valid bp_ready
 
 # Frozen design
-VIEWS_RESULTS ?= $(abspath $(BUILD))/results/asap7/ipe/base
+VIEWS_RESULTS ?= $(abspath $(BUILD))/results/asap7/ipe/closed
 VIEWS_SPEF_DIR ?= build/signoff/ipe/parasitics
 VIEWS_LIB_DIR ?= $(VIEWS_PLATFORM)/lib/NLDM
 
