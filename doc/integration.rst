@@ -15,9 +15,9 @@ page.
 Each figure below names the run that produced it. r07 is the last full
 sign-off, made on the RTL before the boundary registers. r07t is the flow's
 timing of that routed layout. r08 is the current RTL, with every input
-registered at the boundary (commit ``9127688``), built through global routing
-and not yet routed or signed off. The outline and the pins below are those of
-r08.
+registered at the boundary (commit ``9127688``), routed and signed off as the
+flow leaves it, before the routed ECO round of ``make close``. The outline and
+the pins below are those of r08.
 
 Outline
 -------
@@ -263,8 +263,10 @@ The current is conservative. Sign-off adds the specification's SRAM power
 66 mW in all) to the SRAMs' own Liberty power, which is about as large, so
 the SRAM current is counted about twice. r07 was signed off with an older
 set of 32 feed points on each net, and its worst VSS drop lies at the
-northwest ``u_mvp`` SRAM (``u_mvp/gen_prev[0].u_sram/u_mem``). The bump
-model of the specification has not yet been through a full sign-off.
+northwest ``u_mvp`` SRAM (``u_mvp/gen_prev[0].u_sram/u_mem``). r08, signed
+off with the bump model of the specification and the denser mesh, drew
+162.4 mW (232.0 mA a rail) and dropped 1.22% on VDD (8.56 mV, at
+``u_mvp/u_wb/u_mem``) and 1.25% on VSS (8.79 mV, at the same northwest SRAM).
 
 Clocks
 ------
@@ -407,9 +409,42 @@ r07's figures are of the routed design with sign-off's extracted
 parasitics. r08's figures are of the tree stage's database with placement
 parasitics, and the mean of ``clk_core`` there is 447.8 ps at SS after the
 tree was trimmed and padded, against 400.4 ps at the same stage of r07. The
-routed insertion and skew of r08, and its mean register arrival, are not yet
-measured, so you should not balance the current design against r07's
-figures.
+routed sign-off of r08 gives the mean register arrival and the skew at the
+port registers below. Balance the current design against these, not against
+r07's figures. Its insertion at every sink after routing is not yet measured.
+
+.. list-table:: Clock arrival of r08 after routing, in ps (sign-off)
+   :header-rows: 1
+   :widths: 20 10 35 35
+
+   * - Clock
+     - Corner
+     - Mean at the registers
+     - Skew at the port registers
+   * - ``clk_core``
+     - SS
+     - 388.7
+     - 42.3
+   * - ``clk_core``
+     - TT
+     - 308.0
+     - 46.1
+   * - ``clk_core``
+     - FF
+     - 267.1
+     - 50.7 (50 allowed)
+   * - ``clk_ctrl``
+     - SS
+     - 403.5
+     - 4.8
+   * - ``clk_ctrl``
+     - TT
+     - 318.3
+     - 4.5
+   * - ``clk_ctrl``
+     - FF
+     - 274.7
+     - 4.4
 
 Control clock phase
 ~~~~~~~~~~~~~~~~~~~
@@ -571,8 +606,8 @@ capture cycles at the shift clock are covered by the same constraints. The
 functional ports keep their functional budgets against ``clk_shift``.
 
 In r07 the worst setup paths at SS started at the ``bp_valid`` and
-``m_axi_wready`` ports. In r08 none of the 400 worst failing endpoints at
-global routing starts at an input port.
+``m_axi_wready`` ports. In r08's routed sign-off no failing setup path
+starts at an input port, and the port paths meet setup at every corner.
 
 Scan test
 ---------
@@ -709,11 +744,12 @@ No views of r08 exist yet, since r08 has no final database.
 Not signed off
 --------------
 
-The block is not signed off. r07 is the last full sign-off, and r08 has not
-yet been routed, extracted or signed off. The flow's timing of r07's routed
-database, one corner a session with sign-off's parasitics, gave sign-off's
-worst slack in both modes at SS, TT and FF (r07t). The insertion and skew
-limits are those of ``make check-clocks``.
+The block is not signed off. r08 is the last full sign-off, made on the
+routed design as the flow leaves it. The routed ECO round (``make close``)
+repairs hold, slew and most of the setup miss in the flow's timing, which
+equals sign-off's at one corner a session, but its routing and sign-off are
+still to come. The insertion and skew limits are those of
+``make check-clocks``.
 
 .. list-table::
    :header-rows: 1
@@ -723,54 +759,47 @@ limits are those of ``make check-clocks``.
      - Limit
      - Figure
      - Run
-   * - Setup WNS at SS, func, extracted
+   * - Setup WNS at SS, func
      - 0 ps
-     - -54.6 ps, 333 endpoints, -6.24 ns in all
-     - r07
-   * - Setup WNS at SS, global-route parasitics
-     - 0 ps
-     - -49.6 ps, 579 endpoints, -9.39 ns in all
+     - -70.2 ps, 180 endpoints, -1.76 ns in all
      - r08
-   * - Hold WNS at SS / TT / FF, func (shift the same)
+   * - Hold WNS at SS / TT / FF, func
      - 0 ps
-     - -17.6 / -36.9 / -48.6 ps, TNS -0.09 / -1.27 / -3.93 ns
-     - r07
-   * - Hold WNS at SS / TT / FF, global-route parasitics
+     - +3.5 / -20.6 / -34.6 ps, 0 / 11 / 35 endpoints
+     - r08
+   * - Hold WNS at SS / TT / FF, shift
      - 0 ps
-     - -0.1 / -25.1 / -40.2 ps
+     - +1.1 / -20.6 / -34.6 ps, 0 / 42 / 96 endpoints
      - r08
    * - Slew
      - 320 ps (Liberty)
-     - 127 / 126 / 185 pins over at SS / TT / FF, worst 395 ps at FF
-     - r07
-   * - Clock-pin slew at TT
-     - 60 ps
-     - 61.7 ps at 2 flops of ``u_win/u_avg``
-     - r07
+     - 158 / 142 / 194 pins over at SS / TT / FF, worst 410 ps at FF
+     - r08
+   * - Port-register skew of ``clk_core`` at FF
+     - 50 ps
+     - 50.7 ps at ``u_scale/unit_window[0][29]``
+     - r08
    * - ``clk_core`` insertion at SS
      - 350 ps
-     - 416.7 ps routed (r07), 493.8 ps after the tree (r08)
-     - r07, r08
+     - mean 388.7 ps routed, 409.4 to 493.8 ps at the sinks after the tree
+     - r08
    * - ``clk_ctrl`` insertion at SS
      - 420 ps
-     - 419.9 ps routed (r07), 470.3 ps after the tree (r08)
-     - r07, r08
+     - mean 403.5 ps routed, 461.4 to 470.3 ps at the sinks after the tree
+     - r08
    * - ``clk_core`` skew at SS
      - 80 ps
-     - 88.1 ps routed (r07), 84.4 ps after the tree (r08)
-     - r07, r08
-   * - Static drop on VSS
-     - 3%
-     - 3.70% (25.9 mV), VDD within the limit at 2.63%
-     - r07
+     - 84.4 ps after the tree
+     - r08
    * - Scan shift and four-state reset of the final netlist
      - pass
      - pass in r07, not run on r08
      - r07
    * - Kit-update ECO, its sign-off and its views
      - recorded
-     - not run on a routed database
-     -
+     - trial from r08's routed design, before its routing
+     - r08
 
-DRC and LVS were clean in r07 (0 violations, pass), and detailed routing
-ended with 0 violations.
+The static drop (1.22% on VDD, 1.25% on VSS) and the clock-pin slew
+(40.2 ps at TT) meet their limits in r08. DRC and LVS were clean, and
+detailed routing ended with 0 violations.

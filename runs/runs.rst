@@ -124,6 +124,16 @@ Runs
      - not routed
      - 29,850 with macros (synthesis)
      - 122,686 (synthesis)
+   * - r08 routed
+     - detailed routing and sign-off, then the ECO round's timing sessions
+     - -70.2 (SS, sign-off); -7.0 after the round's sizing (flow)
+     - -1,760
+     - +331.2
+     - +3.5 (SS), -20.6 (TT), -34.6 (FF); +10.1 at FF after the round (flow)
+     - 0
+     - 0
+     - 17,726
+     - 132,976 standard cells after the round's hold repair (fill and taps aside)
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
@@ -135,4 +145,6 @@ r07 sign-off are sign-off's, on the extracted layout
 Those of r07t are the flow's, one corner a session, on r07's extracted
 layout (``runs/r07t_timing_correlation.rst``). Those of r08 are the flow's,
 one corner a session, with global-route parasitics
-(``runs/r08_boundary_registers.rst``).
+(``runs/r08_boundary_registers.rst``). Those of r08 routed are sign-off's on the
+routed database, and the flow's for the ECO round, one corner a session with
+the extraction (``runs/r08_route_close.rst``).

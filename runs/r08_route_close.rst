@@ -1,0 +1,156 @@
+r08: detailed routing, sign-off and the ECO round
+=================================================
+
+This record continues r08 (``runs/r08_boundary_registers.rst``) from its
+global route. The same build was routed in detail, finished and signed off
+as the flow leaves it (the ``base`` variant), and then repaired by the
+routed ECO round of ``make close`` into the ``closed`` variant, which the
+sign-off configuration now judges. The kit-update ECO ran as a trial from
+the ``base`` database.
+
+Detailed routing
+----------------
+
+Detailed routing ran on 12 threads with nothing else large beside it. It
+converged in seven iterations and left no violation.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 31251.   (iteration 0)
+   ... 3597, 2253, 48, 1, 1, 0
+   Total wire length = 835337 um.
+   Total number of vias = 1289890.
+   [INFO DRT-0267] cpu time = 22:59:25, elapsed time = 02:08:17, memory = 42124.62 (MB), peak = 47681.44 (MB)
+   Elapsed time: 2:20:15[h:]min:sec. ... Peak memory: 48825792KB.
+
+The peak resident size was 46.6 GiB, so about 1 GB went to swap at the
+worst moment of the second iteration. Full-design sessions of 3 GB each
+waited for free memory during the run, and none was needed by it.
+
+The first attempt at the final report stopped with PSM-0021 (M8 and M9
+without resistance), because it was started outside the project's Makefile
+and so missed ``PRE_FINAL_REPORT_TCL``. Started with ``make finish`` it ran
+in 1,011 s.
+
+Sign-off of the routed design
+-----------------------------
+
+``signoff run signoff/ipe.toml -D results=build/ipe/results/asap7/ipe/base``
+took 5,026 s on 6 jobs, beside the ECO round. 24 checks passed, DRC and LVS
+among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r07
+     - r08, routed
+   * - Setup WNS at SS, func
+     - -54.6 ps, 333 endpoints, -6.24 ns
+     - -70.2 ps, 180 endpoints, -1.76 ns
+   * - Setup WNS at TT / FF, func
+     - +63.5 / +128.0 ps
+     - +122.8 / +171.8 ps
+   * - Hold WNS at SS / TT / FF, func
+     - -17.6 / -36.9 / -48.6 ps
+     - +3.5 / -20.6 / -34.6 ps (0 / 11 / 35 endpoints)
+   * - Hold WNS at SS / TT / FF, shift
+     - -17.6 / -36.9 / -48.6 ps
+     - +1.1 / -20.6 / -34.6 ps (0 / 42 / 96 endpoints)
+   * - Slew over 320 ps at SS / TT / FF
+     - 127 / 126 / 185 pins, worst 395 ps
+     - 158 / 142 / 194 pins, worst 410 ps
+   * - Clock-pin slew at TT
+     - 61.7 ps (2 flops over 60)
+     - 40.2 ps
+   * - Port-register skew of ``clk_core`` at SS / TT / FF (50 allowed)
+     - within
+     - 42.3 / 46.1 / 50.7 ps, the last at ``u_scale/unit_window[0][29]``
+   * - Static drop, VDD / VSS (3% allowed)
+     - 2.63% / 3.70%
+     - 1.22% / 1.25% (8.56 / 8.79 mV)
+   * - Power, workload at TT
+     - 161.9 mW
+     - 162.4 mW (clock 13.5, leakage 3.3)
+   * - Wire, cell area
+     - 880,332 um, 17,954 um2
+     - 835,337 um, 17,726 um2
+   * - Mean ``clk_core`` arrival at SS / TT / FF
+     - 347.7 / 275.0 / 237.9 ps
+     - 388.7 / 308.0 / 267.1 ps
+
+The bump model and the denser mesh close the static drop on both nets, and
+the clock-pin slew limit is met, so both rows leave ``signoff/pending``. The
+boundary registers took the port paths out of the setup report. What fails
+now is internal: the worst path starts at the synchronized core reset
+(``u_clkrst/u_core_sync/rst_q``), which the tree clocks late and whose net
+crosses the die through a buffer tree to ``u_mvp/u_ctx/state``. The worst
+paths by clock, mode and corner are in ``runs/r08_worst_paths.txt``
+(``make excerpts``). Routing made setup worse than the global route
+suggested (-49.6 ps), not better.
+
+The ``record`` check failed on wire length alone (835,337 um against r07's
+880,332), since this run was not recorded; the closing run records.
+
+The ECO round
+-------------
+
+``make close`` runs one OpenROAD session per corner and mode on the routed
+database, with the extraction read by ``read_spef`` (the flow's
+``6_final.spef``, which equals sign-off's but for its date line, so one file
+serves SS, TT and FF). Each session took 7 to 13 minutes and 2.4 to 2.8 GB.
+
+.. list-table:: Flow timing of the round, one corner a session
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS before / after
+     - Hold WNS before / after
+     - Slew pins before / after
+     - Cells added
+   * - SS func (baseline)
+     - -70.17 ps
+     - +3.48 ps
+     - 158
+     - 
+   * - FF shift
+     - +992.20 ps
+     - -34.59 / +10.10 ps
+     - 194 / 0
+     - 217 hold buffers, 3 slew buffers
+   * - FF func, TT shift, TT func
+     - unchanged
+     - +10.20, +11.75, +11.11 ps
+     - 0
+     - none
+   * - SS func (repair)
+     - -70.17 / -6.98 ps
+     - +6.21 / +32.79 ps
+     - 6 / 0
+     - 4 slew buffers; cells sized and Vt-swapped
+
+The baseline session gave sign-off's figures exactly (setup -70.174 ps,
+hold +3.481 ps, 158 slew pins), as r07t found for r07. Setup at SS is
+repaired by sizing and Vt swap only, because a new buffer would carry no
+wire until the route session and read faster than it is. That took the
+SLVT share from 15,908 to 16,132 of 132,976 cells (12.13%), none of them
+sequential. The hold repair at FF covered TT and SS too.
+
+The route session then placed the 606 new or resized cells with the other
+132,413 locked, dropped the wires of the changed nets only and routed them
+again.
+
+Kit-update ECO, trial from the routed design
+--------------------------------------------
+
+The kit ECO ran from the ``base`` database (not yet the closed one) with
+``ECO_DETAIL_ROUTE=0``, so its figures are timing before routing. The
+derived kit bans 99 cells, and the frozen design uses none of them
+(0 instances replaced), so the ECO is the raised wire capacitance and its
+repair.
+
+Not run
+-------
+
+The own checks, the trial ECO of ``make trial-eco`` and the views on this
+build. The ``port_skew`` miss at FF is not addressed by the round.

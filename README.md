@@ -2,9 +2,9 @@
 
 Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder SoC, sized for 4K60 Profile 0 (8-bit 4:2:0) and implemented flat on ASAP7 at 1.0 GHz with 23 SRAM macros. It builds each block's motion vectors from its neighbours and the previous frame, fetches reference windows over AXI4 with edge replication, filters them with the VP9 eight-tap filters in four lanes of two pipes each, and sends predicted pixels to reconstruction.
 
-![Routed design of run r07, with the supply straps above M4 hidden and the clock wiring in black: macro rows north and south, the logic band between, the clock entering at the southwest corner](runs/route.png)
+![Routed design of run r08, with the supply straps above M4 hidden and the clock wiring in black: macro rows north and south, the logic band between, the clock entering at the southwest corner](runs/route.png)
 
-The design is **not signed off**. The last full sign-off is r07, on the RTL before the boundary registers: `make signoff RECORD=1` on the routed design in both modes passed 24 checks, DRC (0) and LVS among them, and missed setup at SS (-54.6 ps), hold (-48.6 ps at FF), slew, clock-pin slew (61.7 ps against 60) and the drop on VSS (3.70%). Since then every input is registered at the boundary (commit `9127688`), the chains are stitched by clock-gate group, the supply connection is stated in the specification and the mesh above M7 made denser. r08 builds that design through global routing without overflow, with no failing path left at a port; it is not yet routed or signed off. Each open sign-off item stands in `signoff/pending` with its r07 figure.
+The design is **not signed off**, and release 1.0 is not declared. The current RTL (commit `9127688`, every input registered at the boundary) was routed and signed off as run r08: 24 checks pass, DRC and LVS among them, and the static drop (1.25%) and the clock-pin slew (40.2 ps) now meet their limits. Setup at SS (-70.2 ps), hold at TT and FF (-34.6 ps), slew (142 to 194 pins) and one port register's skew at FF (50.7 ps against 50) remain, each in `signoff/pending`. The routed ECO round of `make close` repairs the last three and most of the setup miss in the flow's timing (hold +10 ps at FF, no slew violation, setup -7.0 ps at SS); its routing and sign-off are the next step. The kit-update ECO has run as a trial up to its routing.
 
 ## RTL freeze
 
@@ -12,43 +12,38 @@ The RTL was frozen at commit `b51fd86` (run r03). The one change since, commit `
 
 ## Targets and measured results
 
-Figures name their run: r07 is the full sign-off of the routed design before the boundary registers; r07t is the flow's timing of that layout; r08 is the current RTL through global routing (flow timing, not extracted). The kit-update ECO has not been run on a routed database of the current design, so it has no column yet.
+Figures name their run. r08 is the current RTL, routed and signed off as the flow leaves it (`runs/r08_route_close.rst`); "r08 round" is the flow's timing of the ECO round on that database, one corner a session with its extraction, before the round's routing; r07 is the last sign-off of the RTL before the boundary registers. The kit-update column is the trial from r08's routed database before the round (derived Liberty and RC, before the ECO's own routing).
 
-| Target | Required | Measured | Run |
-| --- | --- | --- | --- |
-| Throughput, design mix | 747 pixels per 1,000 cycles | 935 | bench `+test=workload`, commit `9127688` |
-| Fetch-bound rate (8x8 compound) | reported | 492 | bench `+test=fetch_bound` |
-| Bench on RTL | all runs pass | 15 of 15 items | commit `9127688` |
-| Flag bound on `bp_hp_valid` (interface) | within 384 counted cycles | worst 55, checked in every run | commit `9127688` |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 20 of 20 | commit `9127688` |
-| Coverage | 90% lines and branches | 99.65% lines, 99.40% branches | commit `9127688` |
-| Size against 1.5 times the locked ceiling | at most 150,000 logic cells | pass, 122,557 cells | r07 |
-| Planned size by unit (specification, +10%) | every unit and the flat netlist within limit | pass: flat 113,357 against 113,700; statement of work's estimate 50,000 | r08 |
-| Scan shift through every chain, routed netlist | every chain returns its pattern | 16 of 16 | r07 |
-| Four-state reset, routed netlist | no control output unknown | pass, 14 outputs | r07 |
-| Setup WNS at SS / TT / FF, func, extracted | 0 ps | -54.6 / +63.5 / +128.0 ps (333 endpoints, -6.24 ns at SS) | r07 |
-| Setup WNS at SS, global-route parasitics | 0 ps | -49.6 ps, 579 endpoints, -9.39 ns; no failing path from a port | r08 |
-| Hold WNS at SS / TT / FF, func (shift the same) | 0 ps | -17.6 / -36.9 / -48.6 ps (TNS -0.09 / -1.27 / -3.93 ns) | r07 |
-| Hold WNS at SS / TT / FF, global-route parasitics | 0 ps | -0.1 / -25.1 / -40.2 ps | r08 |
-| Flow timing against sign-off, one corner a session | within about 10 ps | equal WNS in both modes at SS, TT and FF; shift hold TNS within 0.1 ns | r07t |
-| Hold buffers | reported | 8,862 (r07), 10,688 (r08) | r07, r08 |
-| Setup WNS at SS, shift | 0 ps | +982.1 ps | r07 |
-| Slew (Liberty, 320 ps) | no pin over | 127 / 126 / 185 pins over at SS / TT / FF, worst 395 ps | r07 |
-| Clock-pin slew at TT | at most 60 ps | 61.7 ps at 2 flops | r07 |
-| Insertion delay, `clk_core` | at most 350 ps | r07 routed: 328.6 to 416.7 ps at SS, 265.6 to 338.1 at TT, 227.5 to 301.4 at FF; r08 after the tree: 409.4 to 493.8 / 328.8 to 403.1 / 284.5 to 359.6 ps | r07, r08 |
-| Insertion delay, `clk_ctrl` | at most 420 ps | r07: 405.9 to 419.9 ps at SS; r08: 461.4 to 470.3 ps | r07, r08 |
-| Skew, every sink, SRAM pins included | at most 80 ps | `clk_core` 88.1 / 72.5 / 73.9 ps at SS / TT / FF (r07), 84.4 / 74.3 / 75.0 ps (r08) | r07, r08 |
-| IR drop | at most 3% per rail | VSS 3.70%, VDD 2.63% (r07); with the new bump model and mesh on r07's placement, VSS 1.25% and VDD 1.27% (estimate) | r07 |
-| Power, workload at TT | reported | 161.9 mW (SRAMs 130.6, clock 12.8, leakage 3.3) | r07 |
-| DRC (kit deck) / LVS | clean | 0 violations / pass | r07 |
-| Trial ECO under the derived kit (DR-6) | recorded | -7.0 ps setup WNS, -12.2 ps on the window read path | r07 |
-| Window read path, routed (DR-8) | positive | +36.7 ps at SS | r07 |
-| Global routing overflow | 0 | 0 | r07, r08 |
-| Detailed routing violations | 0 | 0, 880,332 um of wire, 1,353,325 vias | r07 |
-| Detailed routing peak memory | within the machine's 48 GB | 47.5 GB at 14 threads, set by the design rather than the threads | r07, r08 |
-| Outline | within 61,060 um2, 2:1 | die 347.598 x 175.500 um (61,003 um2) | r08 |
-| Starting utilization | 53% | 53.0% (56.6% after routing in r07) | r07 |
-| SLVT share | at most 28% | 11.1% on the final design | r07 |
+| Target | Required | Frozen design | Kit-update ECO | Run |
+| --- | --- | --- | --- | --- |
+| Throughput, design mix | 747 pixels per 1,000 cycles | 935 | no RTL change | sign-off bench, r08 |
+| Fetch-bound rate (8x8 compound) | reported | 492 | no RTL change | r08 |
+| Bench on RTL | all runs pass | 15 of 15 items | | r08 |
+| Flag bound on `bp_hp_valid` (interface) | within 384 counted cycles | worst 55, checked in every run | | commit `9127688` |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 20 of 20 | | commit `9127688` |
+| Coverage | 90% lines and branches | 99.65% lines, 99.40% branches | | commit `9127688` |
+| Planned size by unit (specification, +10%) | every unit and the flat netlist within limit | pass: flat 113,357 against 113,700; statement of work's estimate 50,000 | | r08 |
+| Setup WNS at SS, func | 0 ps | -70.2 ps, 180 endpoints, -1.76 ns (r08); -7.0 ps after the round's sizing (r08 round) | -90.2 ps before repair | r08 |
+| Setup WNS at TT / FF, func | 0 ps | +122.8 / +171.8 ps | +117.5 / +168.8 ps | r08 |
+| Hold WNS at SS / TT / FF, func | 0 ps | +3.5 / -20.6 / -34.6 ps (r08); +32.8 / +11.1 / +10.2 ps (r08 round) | +2.4 / -21.6 / -35.7 ps before repair | r08 |
+| Hold WNS at SS / TT / FF, shift | 0 ps | +1.1 / -20.6 / -34.6 ps (r08); TT +11.8, FF +10.1 ps (r08 round) | | r08 |
+| Hold buffers | reported | 11,000 after the tree, +217 in the round | | r08 |
+| Slew (Liberty, 320 ps) | no pin over | 158 / 142 / 194 pins at SS / TT / FF, worst 410 ps (r08); 0 (r08 round) | 173 / 157 / 209 pins before repair | r08 |
+| Clock-pin slew at TT | at most 60 ps | 40.2 ps | 41.8 ps | r08 |
+| Port-register skew, `clk_core` | at most 50 ps | 42.3 / 46.1 / 50.7 ps at SS / TT / FF | | r08 |
+| Insertion delay, `clk_core` (specification) | at most 350 ps | mean arrival 388.7 / 308.0 / 267.1 ps at SS / TT / FF; after the tree 409.4 to 493.8 ps at SS | | r08 |
+| Insertion delay, `clk_ctrl` | at most 420 ps | mean arrival 403.5 ps at SS; 461.4 to 470.3 ps after the tree | | r08 |
+| Skew, every sink, SRAM pins included | at most 80 ps | 84.4 / 74.3 / 75.0 ps after the tree (placement parasitics) | | r08 |
+| IR drop | at most 3% per rail | VDD 1.22%, VSS 1.25% | | r08 |
+| Power, workload at TT | reported | 162.4 mW (clock 13.5, leakage 3.3) | | r08 |
+| DRC (kit deck) / LVS | clean | 0 violations / pass | | r08 |
+| Banned cells left | 0 | 0 (synthesis keeps them out) | 0 | r08 |
+| Flow timing against sign-off, one corner a session | within about 10 ps | equal WNS at SS (-70.174 ps, hold +3.481 ps, 158 slew pins) | | r08 round |
+| Detailed routing | 0 violations | 0, 835,337 um, 1,289,890 vias, 2 h 20 min on 12 threads | | r08 |
+| Detailed routing peak memory | within the machine's 48 GB | 46.6 GiB resident, about 1 GB in swap | | r08 |
+| Outline | within 61,060 um2, 2:1 | die 347.598 x 175.500 um (61,003 um2) | | r08 |
+| SLVT share | at most 28% | 12.1% after the round's sizing (16,132 of 132,976 cells) | | r08 round |
+| Trial ECO under the derived kit (DR-6) | recorded | -7.0 ps setup WNS, -12.2 ps on the window read path (r07); -20.0 ps at SS on r08 | | r07, r08 |
 
 Because `ipe` is one flat level, flat timing across a hierarchy does not apply.
 
@@ -60,11 +55,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, which places without the timing loop and then runs its constraint, macro and supply checks (`make ci-flow`; the supply check legalizes a copy in memory), then `signoff run signoff/ipe.toml --early` on the globally placed database and `make check-floorplan`. It took 34 minutes (2,025 s) on this machine from a clean checkout of commit `178d287`, against 86 minutes before and an aim of 20. Synthesis takes 10 minutes of it and global placement without the timing loop 4 (45 with it); the checks after placement take about 15, most of it the in-memory legalization for the supply check and the early sign-off. The sign-off of the sources (about 6 minutes) runs beside the flow.
+It runs `signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, which places without the timing loop and then runs its constraint, macro and supply checks (`make ci-flow`; the supply check legalizes a copy in memory), then `signoff run signoff/ipe.toml --early` on the globally placed database and `make check-floorplan`. CI took 24 minutes (1,462 s) on this machine from a clean checkout of commit `e59d2a5`, against 86 minutes before and an aim of 20. Synthesis takes about 10 minutes of it and global placement without the timing loop 4; the rest is the in-memory legalization for the supply check and the early sign-off. The sign-off of the sources (about 6 minutes) runs beside the flow.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make cts-resume`, `make route`, `make finish`, `make placed-timing`, `make corner-timing` (the flow's slack of the routed design, one corner a session), `make views` (hand-off views), `make picture`, `make unit-size`, `make check-selftest`, `make kit-update`, `make trial-eco`. Results go to `build/ipe`; `build/` should be a link to a cache folder. `python3 tests/gen_cases.py` regenerates the bench cases in `tests/cases/`.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make cts-resume`, `make route`, `make finish`, `make close` (the routed ECO round: hold, slew, clock-pin slew and setup by sizing, one corner a session, then the changed nets routed again), `make eco` (the kit-update ECO from the closed design), `make eco-checks`, `make excerpts RUN=NAME` (worst paths of the last sign-off for a run record), `make placed-timing`, `make corner-timing` (the flow's slack of the routed design, one corner a session), `make views` (hand-off views), `make picture`, `make unit-size`, `make check-selftest`, `make kit-update`, `make trial-eco`. Results go to `build/ipe`; `build/` should be a link to a cache folder. `python3 tests/gen_cases.py` regenerates the bench cases in `tests/cases/`.
 
-`make signoff` runs `signoff run signoff/ipe.toml` on the final design and the project's own checks beside it (logs in `build/signoff/`); `RECORD=1` also writes the run's figures to `runs/signoff.csv`, and `SIGNOFF_JOBS` sets its cores (8). Another build is judged with `signoff run signoff/ipe.toml -D results=FOLDER`. Open sign-off items stand in `signoff/pending` with their figures. The own checks are each seen to fail on a bad input by their self-tests:
+`make signoff` runs `signoff run signoff/ipe.toml` on the final design (the `closed` variant that `make close` writes) and the project's own checks beside it (logs in `build/signoff/`); `RECORD=1` also writes the run's figures to `runs/signoff.csv`, and `SIGNOFF_JOBS` sets its cores (8). Another build is judged with `signoff run signoff/ipe.toml -D results=FOLDER`, and the kit-update ECO with `signoff run signoff/ipe_eco.toml`; both include `signoff/ipe_common.toml`, so they share modes, ports, crossings and feed points. Open sign-off items stand in `signoff/pending` with their figures. The own checks are each seen to fail on a bad input by their self-tests:
 
 | Check | Target | Self-test |
 | --- | --- | --- |
@@ -75,12 +70,16 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 | Scan shift through every chain of the final netlist | `make check-scan` | `python3 scripts/gate_scan_shift.py --selftest` |
 | Four-state reset of the control outputs | `make check-reset` | `python3 scripts/gate_reset_x.py --selftest` |
 | Kit-update derivation and trial ECO | `make kit-update`, `make trial-eco` | `make kit-update-selftest`, `make trial-eco-selftest` |
+| Kit-update ECO: no banned cell left, outline, pins and macros equal to the frozen design, under 10% of cells changed; clocks and floorplan on the ECO | `make eco-checks` | `make eco-checks-selftest` |
+| Decompositions of the four-input cells against Liberty | `make eco-structures` | `SELFTEST=1` on `flow/kit_eco.tcl` |
+| ECO round figures, every session finished and every unchanged net with parasitics | `make close` | `make eco-selftest` |
 
 ## Documents
 
 - `doc/specification.rst`: behaviour, structure and budgets
 - `doc/interface.rst`: ports, beats, registers and memory layouts
 - `doc/implementation.rst`: floorplan, clocking, scan and power plan
+- `doc/integration.rst`: placing, connecting and timing the block at the top
 - `doc/kit_update.rst`: the derived kit and the trial ECO
 - `doc/verification.rst`: bench runs and what they cover
 - `doc/design_review.rst`: review findings and the runs that cover them
@@ -89,11 +88,10 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 
 ## Open
 
-- Routing, extraction and sign-off of the current RTL (r08 reached global routing). The README's r07 figures are those of the RTL before the boundary registers.
-- Setup at SS: -49.6 ps at r08's global route, led by the synchronized core reset, which is launched 43 ps late and crosses the die through a buffer tree, and by the lanes' tap offset register with 95 loads.
-- Hold: the tree stage repairs to a 20 ps margin with two corners in one session and inserted 10,688 buffers in r08; the repair on the routed database, one corner a session with sign-off's parasitics, is not yet part of the flow.
-- Slew (126 to 185 pins over 320 ps in r07) and clock-pin slew (61.7 ps at two flops): no repair has seen the routed nets.
+- The ECO round's routing and the sign-off of the closed design. Until then the sign-off figures are those of r08 as the flow leaves it.
+- Setup at SS: -70.2 ps in r08, led by the synchronized core reset, which the tree clocks late and whose net crosses the die through a buffer tree, and by the lanes' tap offset register with 95 loads. The round's sizing reaches -7.0 ps in the flow's timing; the causes need a change in the next build.
+- Hold: the tree stage repairs to a 20 ps margin with two corners in one session (11,000 buffers in r08); the round closes the rest with 217 buffers in the flow's timing.
+- Port-register skew at FF: 50.7 ps at one register against 50.
 - Clock tree: the planned M5/M6 trunk is not built. `clk_core` insertion reaches 493.8 ps at SS after r08's tree (350 allowed), skew 84.4 ps (80), and `clk_ctrl` 470.3 ps (420).
-- IR drop: the new bump model and mesh give 1.25% on VSS on r07's placement as an estimate; no full run has confirmed it.
-- The kit-update ECO on the routed database, its sign-off and its views, and release 1.0.
+- The kit-update ECO from the closed design, its sign-off and its views; `make signoff` as one chain from a clean checkout; release 1.0.
 - CI's time is above the aim of 20 minutes.
