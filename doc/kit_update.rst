@@ -170,7 +170,7 @@ it with
 
    make trial-eco
 
-which runs ``scripts/trial_eco.tcl`` on ``build/ipe/results/asap7/ipe/base/6_final.odb``
+which runs ``scripts/trial_eco.tcl`` on ``build/ipe/results/asap7/ipe/closed/6_final.odb``
 (``TRIAL_ODB`` moves it) with the functional constraints and writes
 ``build/ipe/reports/asap7/ipe/base/trial_eco.txt``. The script reads the
 environment variables ``ODB``, ``SDC``, ``KIT`` and ``REPORT``, and
@@ -231,3 +231,111 @@ Before routing, you can run the trial on the placed design with
 which replaces extraction by the placement estimate, first with the
 platform's ``setRC.tcl`` and then with the derived one for the ``update``
 corner, and keeps the clocks ideal.
+
+ECO
+---
+
+The ECO takes the kit update into the frozen design's routed database. It
+starts from ``build/ipe/results/asap7/ipe/closed/6_final.odb``, the database
+that ``make close`` writes, and works on a copy in ``build/ipe/kit_eco``.
+You run it with
+
+::
+
+   make eco
+   make eco-checks
+
+``make eco`` derives the kit if needed, checks the decompositions of the
+four-input cells (``make eco-structures``), extracts the start with the
+derived rules once for all three corners, and then runs the ECO round of
+``flow/eco.mk`` with the derived Liberty. The first session reads the start,
+sources ``flow/kit_eco.tcl`` to replace every banned instance, and times the
+result at FF, TT and SS, one corner a session. The repair sessions follow as
+in ``make close``: clock-pin slew, slew, hold and, at SS, setup by sizing
+and Vt swap. The route session then places the new and resized cells with
+every other cell locked, drops the wires of the changed nets only, routes
+them again, fills and connects the supplies, and the flow writes the final
+database, DEF, netlist, SPEF and GDS into
+``build/ipe/kit_eco/results/asap7/ipe/kit_eco``. No RTL or bench change is
+needed, so ``eco/`` holds no patch.
+
+The replacements follow the derived kit's ``banned_cells.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Class
+     - Replacement
+   * - SLVT sequential cell
+     - Its LVT twin, under the same name, place and orientation
+   * - Weakest buffer or inverter
+     - The next drive of its family, under the same name
+   * - Four-input AOI or OAI
+     - A two-input helper gate and a three-input output gate of the same
+       Vt, with the earliest inputs through the helper, chosen by their
+       arrival at that instance
+
+Each decomposition is proved against the old cell's Liberty function by an
+exhaustive truth table. The frozen design holds no banned instance, because
+synthesis keeps all three classes out (``flow/dont_use.mk``), so on this
+design the ECO is the raised wire capacitance and its repair.
+
+``make eco-checks`` gives the ECO's measured results against its start and
+fails on any miss:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Rule
+   * - Banned instances
+     - None left, read from the derived kit's list
+   * - Outline, pins, macros
+     - Die, core, every pin shape and every macro's place and orientation
+       equal the start's
+   * - Changed cells
+     - Under 10% of the standard cells added, removed, resized or moved,
+       replacements of banned cells aside
+   * - Clocks and floorplan
+     - ``scripts/check_clocks.tcl`` at SS, TT and FF and
+       ``scripts/check_floorplan.tcl`` (SLVT share, outline) on the ECO's
+       database
+
+``make eco-checks-selftest`` plants a banned cell, shrinks the die, moves a
+pin and a macro, flips a macro and changes cells just over 10%, and each
+case must fail its own check only, while a change just under 10% must
+pass. The sign-off of the ECO is
+``signoff run signoff/ipe_eco.toml``, which includes the same limits and
+common settings as the frozen design and adds the derived Liberty and rules
+per corner and a ``[frozen]`` table on the start.
+
+Results
+~~~~~~~
+
+The ECO has not yet run from the closed design. A trial from r08's routed
+database before its own ECO round (``runs/r08_route_close.rst``) stopped
+before detailed routing (``ECO_DETAIL_ROUTE=0``). With the derived kit and
+no repair it timed as follows, against the same database under the
+platform kit.
+
+.. list-table:: Flow timing, one corner a session, in ps
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Platform kit (r08)
+     - Derived kit (trial)
+   * - Setup WNS at SS / TT / FF, func
+     - -70.2 / +122.8 / +171.8
+     - -90.2 / +117.5 / +168.8
+   * - Hold WNS at SS / TT / FF, func
+     - +3.5 / -20.6 / -34.6
+     - +2.4 / -21.6 / -35.7
+   * - Slew pins over 320 ps at SS / TT / FF
+     - 158 / 142 / 194
+     - 173 / 157 / 209
+   * - Banned instances replaced
+     - 
+     - 0

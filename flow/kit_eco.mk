@@ -9,14 +9,15 @@ KIT_ECO_VARIANT = kit_eco
 KIT_ECO_RESULTS = $(KIT_ECO_HOME)/results/asap7/ipe/$(KIT_ECO_VARIANT)
 KIT_ECO_SPEF = $(KIT_ECO_HOME)/parasitics
 
-# Rounds of flow/eco.mk: the edits in the first session, timing alone at each corner, then hold, slew
-# and clock-pin slew at FF and TT in both modes, and SS as the check that setup held. SS comes last
-# among the timing sessions, since the last one notes the nets that hold repair must leave alone.
+# Rounds of flow/eco.mk: the edits and the baseline at SS in the first session, then clock-pin slew,
+# slew and hold at FF and TT in both modes, and setup by sizing at SS last. Each repair session records
+# its corner before the repair, so the baseline needs no session at FF or TT, and the round compares
+# setup against the one baseline it keeps.
 # The settings go to the round in the environment, since a variable on make's command line would reach
 # every session and source the edits in each. RCX_RULES must be on the command line to reach the final
 # report over the platform's own setting.
 KIT_ECO_ROUND = ECO_WORK_HOME=$(KIT_ECO_HOME) ECO_VARIANT=$(KIT_ECO_VARIANT) ECO_ODB=$(KIT_ECO_START) \
-  ECO_BASELINE="FF:func TT:func SS:func" ECO_REPAIRS="clock slew hold setup" \
+  ECO_BASELINE=SS:func ECO_REPAIRS="clock slew hold setup" \
   ECO_SDC=$(dir $(KIT_ECO_START))6_final.sdc ECO_SPEF_DIR=$(KIT_ECO_SPEF) ECO_LIB_DIR=$(KIT_UPDATE)/lib \
   ECO_TCL=$(CURDIR)/flow/kit_eco.tcl ECO_AFTER= ECO_BANNED=$(KIT_UPDATE)/banned_cells.txt \
   KIT=$(KIT_UPDATE) KIT_ECO_SDC=$(CURDIR)/constraints/ipe_func.sdc

@@ -146,8 +146,37 @@ Kit-update ECO, trial from the routed design
 The kit ECO ran from the ``base`` database (not yet the closed one) with
 ``ECO_DETAIL_ROUTE=0``, so its figures are timing before routing. The
 derived kit bans 99 cells, and the frozen design uses none of them
-(0 instances replaced), so the ECO is the raised wire capacitance and its
-repair.
+(0 instances replaced), so the ECO is the raised wire capacitance (+6.5% of
+total net capacitance on r07) and its repair.
+
+.. list-table:: Kit-update trial, flow timing with the derived Liberty and extraction
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS before / after
+     - Hold WNS before / after
+     - Slew pins before / after
+   * - FF func, TT func, SS func (baselines)
+     - +168.8 / +117.5 / -90.2 ps
+     - -35.7 / -21.6 / +2.4 ps
+     - 209 / 157 / 173
+   * - FF shift
+     - +992.1 ps
+     - -35.7 / +10.0 ps
+     - 209 / 0
+   * - SS func (repair)
+     - -90.2 / -0.2 ps
+     - +8.2 / +33.7 ps
+     - 8 / 0
+
+The update costs 20.0 ps of setup at SS on r08 (-70.2 to -90.2 ps), against
+7.0 ps in r07's trial. Hold at FF took 217 buffers, as in the frozen round,
+and sizing at SS brought SLVT to 16,169 of 132,978 cells (12.16%). The
+route session placed 751 new or resized cells with 132,270 locked, and 1,897
+nets were marked for routing again (1,668 of them with wires). The round's
+report failed as it should: the route session stopped before detailed
+routing, and the FF and TT baselines had no setup comparison, which led to
+a single SS baseline for the kit ECO (``flow/kit_eco.mk``).
 
 Not run
 -------

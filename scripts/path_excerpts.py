@@ -84,20 +84,17 @@ def selftest():
                     (root / mode / corner / f"{check}.rpt").write_text(good)
         text = excerpts(root, "test")
         assert "-10.0" in text, text
-        (root / "shift" / "FF" / "hold.rpt").write_text(good.replace("Path Group: clk\n", ""))
-        try:
-            excerpts(root, "test")
-        except ExcerptError as error:
-            print(f"path_excerpts: selftest: a path without its group fails: {error}")
-        else:
-            raise SystemExit("path_excerpts: selftest: a path without its group passed")
-        (root / "shift" / "FF" / "hold.rpt").unlink()
-        try:
-            excerpts(root, "test")
-        except ExcerptError as error:
-            print(f"path_excerpts: selftest: a missing report fails: {error}")
-        else:
-            raise SystemExit("path_excerpts: selftest: a missing report passed")
+        bad = root / "shift" / "FF" / "hold.rpt"
+        cases = (("a path without its group", lambda: bad.write_text(good.replace("Path Group: clk\n", ""))),
+                 ("a missing report", bad.unlink))
+        for label, damage in cases:
+            damage()
+            try:
+                excerpts(root, "test")
+            except ExcerptError as error:
+                print(f"path_excerpts: selftest: {label} fails: {error}")
+            else:
+                raise SystemExit(f"path_excerpts: selftest: {label} passed")
     print("path_excerpts: selftest passed")
 
 
