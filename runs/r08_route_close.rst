@@ -136,9 +136,29 @@ wire until the route session and read faster than it is. That took the
 SLVT share from 15,908 to 16,132 of 132,976 cells (12.13%), none of them
 sequential. The hold repair at FF covered TT and SS too.
 
-The route session then placed the 606 new or resized cells with the other
-132,413 locked, dropped the wires of the changed nets only and routed them
-again.
+The route session placed the 606 new or resized cells with the other
+132,413 locked (none moved), dropped the wires of the 1,504 nets whose pins
+changed or moved and gave guides by hand to 36 nets within one gcell. Its
+detailed routing did not finish, in two attempts:
+
+* With the round's 4 threads, pin access took 22 minutes and the first
+  iteration walked the whole die, reaching 10% after 7 minutes with 22 GB.
+  The router works on every region in its first iteration however small the
+  change, so it was stopped and started again on 14 threads.
+* On 14 threads, pin access took 7 minutes and the first iteration reached
+  90% in 19 minutes with 45.7 GB (about 2.5 GB in swap), then stopped:
+
+::
+
+   [ERROR DRT-1231] Pin u_regs\/u_core\/refs\[5\]$_DFFE_PP_/SE does not have access point
+   Error: eco_round.tcl, 118 DRT-1231
+
+The flop ``u_regs/u_core/refs[5]`` was not touched by the round. Its scan
+enable pin lost its access point once the new and resized cells were placed
+beside it. The known remedy is to drop the wires of the nets named by
+DRT-1231 too and route again, which the route session does not do yet. The
+closed variant therefore has no routed database, and the sign-off figures
+of this run remain those of the routed design before the round.
 
 Kit-update ECO, trial from the routed design
 --------------------------------------------
@@ -181,5 +201,8 @@ a single SS baseline for the kit ECO (``flow/kit_eco.mk``).
 Not run
 -------
 
-The own checks, the trial ECO of ``make trial-eco`` and the views on this
-build. The ``port_skew`` miss at FF is not addressed by the round.
+The closed variant's routing, final report and sign-off (above), and so the
+own checks, ``make trial-eco``, the views and the kit ECO from the closed
+design. The ``port_skew`` miss at FF is not addressed by the round. Routing
+time now sets the round's length: about 27 minutes of pin access and first
+iteration on 14 threads, and 45 GB, for any change.

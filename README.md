@@ -4,7 +4,7 @@ Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder 
 
 ![Routed design of run r08, with the supply straps above M4 hidden and the clock wiring in black: macro rows north and south, the logic band between, the clock entering at the southwest corner](runs/route.png)
 
-The design is **not signed off**, and release 1.0 is not declared. The current RTL (commit `9127688`, every input registered at the boundary) was routed and signed off as run r08: 24 checks pass, DRC and LVS among them, and the static drop (1.25%) and the clock-pin slew (40.2 ps) now meet their limits. Setup at SS (-70.2 ps), hold at TT and FF (-34.6 ps), slew (142 to 194 pins) and one port register's skew at FF (50.7 ps against 50) remain, each in `signoff/pending`. The routed ECO round of `make close` repairs the last three and most of the setup miss in the flow's timing (hold +10 ps at FF, no slew violation, setup -7.0 ps at SS); its routing and sign-off are the next step. The kit-update ECO has run as a trial up to its routing.
+The design is **not signed off**, and release 1.0 is not declared. The current RTL (commit `9127688`, every input registered at the boundary) was routed and signed off as run r08: 24 checks pass, DRC and LVS among them, and the static drop (1.25%) and the clock-pin slew (40.2 ps) now meet their limits. Setup at SS (-70.2 ps), hold at TT and FF (-34.6 ps), slew (142 to 194 pins) and one port register's skew at FF (50.7 ps against 50) remain, each in `signoff/pending`. The routed ECO round of `make close` repairs hold, slew and most of the setup miss in the flow's timing (hold +10 ps at FF, no slew violation, setup -7.0 ps at SS), but its detailed routing stopped at 90% of the first iteration with DRT-1231 on a flop that the round did not touch, so the closed design has no routed database and no sign-off yet. The kit-update ECO has run as a trial up to its routing.
 
 ## RTL freeze
 
@@ -88,7 +88,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 
 ## Open
 
-- The ECO round's routing and the sign-off of the closed design. Until then the sign-off figures are those of r08 as the flow leaves it.
+- The ECO round's routing: `u_regs/u_core/refs[5]`'s scan enable pin lost its access point beside the new cells (DRT-1231), and the route session does not yet drop and reroute the nets that the router names. Then the sign-off of the closed design. Until then the sign-off figures are those of r08 as the flow leaves it.
 - Setup at SS: -70.2 ps in r08, led by the synchronized core reset, which the tree clocks late and whose net crosses the die through a buffer tree, and by the lanes' tap offset register with 95 loads. The round's sizing reaches -7.0 ps in the flow's timing; the causes need a change in the next build.
 - Hold: the tree stage repairs to a 20 ps margin with two corners in one session (11,000 buffers in r08); the round closes the rest with 217 buffers in the flow's timing.
 - Port-register skew at FF: 50.7 ps at one register against 50.
