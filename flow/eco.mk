@@ -56,6 +56,10 @@ ECO_SLVT_SHARE ?= 28
 # wires, and the round then writes no final views
 ECO_DETAIL_ROUTE ?= 1
 
+# Attempts of the route session. Detailed routing of a routed block can stop with DRT-1231 on a pin
+# that lost its access point beside the new cells; the next attempt drops that pin's net too.
+ECO_ROUTE_ATTEMPTS ?= 3
+
 ECO_RESULTS = $(ECO_WORK_HOME)/results/asap7/ipe/$(ECO_VARIANT)
 ECO_REPORTS = $(ECO_WORK_HOME)/reports/asap7/ipe/$(ECO_VARIANT)
 ECO_STAMPS = $(ECO_WORK_HOME)/stamps
@@ -132,8 +136,13 @@ eco-session:
 	  echo "eco-close: waiting for $$memory GB of free memory"; sleep 300; \
 	done; \
 	echo "eco-close: $$name"; mkdir -p $(ECO_RESULTS) $(ECO_REPORTS); \
-	$(ECO_ENV) ECO_STEP=$$step ECO_INPUT=$$3 ECO_OUTPUT=$$4 ECO_TCL=$$5 ECO_REPORT=$(abspath $(ECO_REPORTS))/$$name.tsv \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=$$name
+	drop=$(abspath $(ECO_RESULTS))/6_eco_drop_nets.txt; attempt=$$([ -s $$drop ] && wc -l < $$drop || echo 0); attempt=$$((attempt + 1)); \
+	until $(ECO_ENV) ECO_STEP=$$step ECO_INPUT=$$3 ECO_OUTPUT=$$4 ECO_TCL=$$5 ECO_REPORT=$(abspath $(ECO_REPORTS))/$$name.tsv \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=$$name; do \
+	  if [ $$step != route ] || [ ! -s $$drop ] || [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ] || \
+	     [ $$(wc -l < $$drop) -lt $$attempt ]; then exit 1; fi; \
+	  attempt=$$((attempt + 1)); echo "eco-close: $$name again, attempt $$attempt, with the nets of $$drop"; \
+	done
 
 eco-selftest:
 	$(PYTHON) scripts/eco_report.py --selftest

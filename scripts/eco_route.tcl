@@ -94,6 +94,22 @@ foreach net [$block getNets] {
   }
 }
 
+# Add the nets that an earlier attempt of this session could not reach (DRT-1231), since a pin beside
+# the new cells can lose its access point while its net's old wire stays
+set drop_file [file dirname $::env(ECO_OUTPUT)]/6_eco_drop_nets.txt
+if {[file exists $drop_file]} {
+  set stream [open $drop_file]
+  foreach name [split [string trim [read $stream]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: $name of $drop_file is not a net"
+    }
+    dict set touched $name $net
+  }
+  close $stream
+  puts "eco: nets of $drop_file added"
+}
+
 # Drop their wires, and reconnect a pin of each so that the router sees it as changed, since the
 # repairs were made in other sessions
 set dropped 0
@@ -151,8 +167,31 @@ if {!$::env(ECO_DETAIL_ROUTE)} {
 }
 
 # Route in detail
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -verbose 1
+# On DRT-1231, note the nets of the pins that it names from the session's log, for the next attempt
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
+              -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+  set log $::env(LOG_DIR)/[file rootname [file tail $::env(ECO_REPORT)]].log
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set pin [string map {\\ {}} $pin]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [$inst findITerm [string range $pin [expr {$slash + 1}] end]] eq "NULL"} {
+      error "eco: DRT-1231 names $pin, which is not a pin"
+    }
+    lappend nets [[[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] getName]
+  }
+  if {![llength $nets]} {
+    error $message
+  }
+  set stream [open $drop_file a]
+  puts $stream [join [lsort -unique $nets] \n]
+  close $stream
+  error "eco: detailed routing stopped with DRT-1231 on [join [lsort -unique $nets]], noted in $drop_file"
+}
 set violations 0
 if {[file exists $::env(REPORTS_DIR)/6_eco_route_drc.rpt]} {
   set stream [open $::env(REPORTS_DIR)/6_eco_route_drc.rpt]
