@@ -88,7 +88,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 
 ## Open
 
-- The ECO round's routing: `u_regs/u_core/refs[5]`'s scan enable pin lost its access point beside the new cells (DRT-1231), and the route session does not yet drop and reroute the nets that the router names. Then the sign-off of the closed design. Until then the sign-off figures are those of r08 as the flow leaves it.
+- The ECO round's routing: `u_regs/u_core/refs[5]`'s scan enable pin lost its access point beside the new cells (DRT-1231), and the route session now drops the nets that the router names and routes again; that retry on r08 is not yet confirmed. Then the sign-off of the closed design. Until then the sign-off figures are those of r08 as the flow leaves it.
 - Setup at SS: -70.2 ps in r08, led by the synchronized core reset, which the tree clocks late and whose net crosses the die through a buffer tree, and by the lanes' tap offset register with 95 loads. The round's sizing reaches -7.0 ps in the flow's timing; the causes need a change in the next build.
 - Hold: the tree stage repairs to a 20 ps margin with two corners in one session (11,000 buffers in r08); the round closes the rest with 217 buffers in the flow's timing.
 - Port-register skew at FF: 50.7 ps at one register against 50.
