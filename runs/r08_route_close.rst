@@ -155,10 +155,47 @@ detailed routing did not finish, in two attempts:
 
 The flop ``u_regs/u_core/refs[5]`` was not touched by the round. Its scan
 enable pin lost its access point once the new and resized cells were placed
-beside it. The known remedy is to drop the wires of the nets named by
-DRT-1231 too and route again, which the route session does not do yet. The
-closed variant therefore has no routed database, and the sign-off figures
-of this run remain those of the routed design before the round.
+beside it. The route session now notes the net of each pin that DRT-1231
+names (``net16023`` here, a leaf of the scan enable tree) and the round runs
+the session again with that net's wire dropped too. The third attempt, on 14
+threads, routed clean:
+
+::
+
+   eco: 88 cells moved, 1505 nets to route again, 1278 of them had wires
+   [INFO DRT-0199]   Number of violations = 4104.   (iteration 0)
+   ... 449, 389, 0
+   Total wire length = 836419 um.
+   Total number of vias = 1291864.
+   [INFO DRT-0267] cpu time = 10:36:57, elapsed time = 00:53:25, memory = 43015.47 (MB), peak = 47764.38 (MB)
+   [INFO ANT-0001] Found 0 pin violations.
+
+The session took 61 minutes with pin access, fill and supply connection.
+The round's report (``6_eco_round.txt``) passed: 11,000 hold buffers before
+the round and 11,218 after, every session finished, and no unchanged net
+lost its parasitics. Final report and GDS of the ``closed`` variant
+followed. The closed design is not yet signed off. The flow's timing of it,
+one corner a session with its own extraction (``scripts/corner_timing.tcl``),
+gives:
+
+.. list-table:: r08 closed, flow timing after the round's routing
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup WNS / TNS, failing endpoints
+     - Hold WNS
+   * - SS func
+     - -13.4 ps / -0.134 ns, 30
+     - +32.9 ps
+   * - TT func
+     - +123.0 ps
+     - +20.8 ps
+   * - FF shift
+     - +992.2 ps
+     - +9.7 ps
+
+Routing cost the sized paths 6.4 ps at SS against the round's estimate
+(-7.0 ps), and hold at FF kept 9.7 of its 10 ps margin.
 
 Kit-update ECO, trial from the routed design
 --------------------------------------------
@@ -201,8 +238,7 @@ a single SS baseline for the kit ECO (``flow/kit_eco.mk``).
 Not run
 -------
 
-The closed variant's routing, final report and sign-off (above), and so the
-own checks, ``make trial-eco``, the views and the kit ECO from the closed
-design. The ``port_skew`` miss at FF is not addressed by the round. Routing
+The sign-off of the closed variant, and so the own checks,
+``make trial-eco``, the views and the kit ECO from the closed design. The ``port_skew`` miss at FF is not addressed by the round. Routing
 time now sets the round's length: about 27 minutes of pin access and first
 iteration on 14 threads, and 45 GB, for any change.

@@ -134,6 +134,16 @@ Runs
      - 0
      - 17,726
      - 132,976 standard cells after the round's hold repair (fill and taps aside)
+   * - r08 closed
+     - the ECO round routed (0 violations), final report and GDS; not signed off
+     - -13.4 (SS, flow, its own extraction)
+     - -134
+     - not timed
+     - +32.9 (SS), +20.8 (TT), +9.7 (FF shift)
+     - 0
+     - 0
+     - not reported
+     - 11,218 hold buffers
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and

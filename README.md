@@ -4,7 +4,7 @@ Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder 
 
 ![Routed design of run r08, with the supply straps above M4 hidden and the clock wiring in black: macro rows north and south, the logic band between, the clock entering at the southwest corner](runs/route.png)
 
-The design is **not signed off**, and release 1.0 is not declared. The current RTL (commit `9127688`, every input registered at the boundary) was routed and signed off as run r08: 24 checks pass, DRC and LVS among them, and the static drop (1.25%) and the clock-pin slew (40.2 ps) now meet their limits. Setup at SS (-70.2 ps), hold at TT and FF (-34.6 ps), slew (142 to 194 pins) and one port register's skew at FF (50.7 ps against 50) remain, each in `signoff/pending`. The routed ECO round of `make close` repairs hold, slew and most of the setup miss in the flow's timing (hold +10 ps at FF, no slew violation, setup -7.0 ps at SS), but its detailed routing stopped at 90% of the first iteration with DRT-1231 on a flop that the round did not touch, so the closed design has no routed database and no sign-off yet. The kit-update ECO has run as a trial up to its routing.
+The design is **not signed off**, and release 1.0 is not declared. The current RTL (commit `9127688`, every input registered at the boundary) was routed and signed off as run r08: 24 checks pass, DRC and LVS among them, and the static drop (1.25%) and the clock-pin slew (40.2 ps) now meet their limits. Setup at SS (-70.2 ps), hold at TT and FF (-34.6 ps), slew (142 to 194 pins) and one port register's skew at FF (50.7 ps against 50) remain, each in `signoff/pending`. The routed ECO round of `make close` repairs hold, slew and most of the setup miss (after its routing, in the flow's timing: setup -13.4 ps at SS with 30 endpoints, hold +9.7 ps at FF), and its route session, after a retry for DRT-1231 on a flop beside the new cells, routed the 1,505 changed nets clean in 61 minutes. The closed design is routed but not yet signed off. The kit-update ECO has run as a trial up to its routing.
 
 ## RTL freeze
 
@@ -12,7 +12,7 @@ The RTL was frozen at commit `b51fd86` (run r03). The one change since, commit `
 
 ## Targets and measured results
 
-Figures name their run. r08 is the current RTL, routed and signed off as the flow leaves it (`runs/r08_route_close.rst`); "r08 round" is the flow's timing of the ECO round on that database, one corner a session with its extraction, before the round's routing; r07 is the last sign-off of the RTL before the boundary registers. The kit-update column is the trial from r08's routed database before the round (derived Liberty and RC, before the ECO's own routing).
+Figures name their run. r08 is the current RTL, routed and signed off as the flow leaves it (`runs/r08_route_close.rst`); "r08 round" is the flow's timing of the ECO round on that database, one corner a session with its extraction, before the round's routing; "r08 closed" is the flow's timing of the routed result of the round, one corner a session with its own extraction (`make corner-timing`'s script), which equalled sign-off's at the round's baseline; r07 is the last sign-off of the RTL before the boundary registers. The kit-update column is the trial from r08's routed database before the round (derived Liberty and RC, before the ECO's own routing).
 
 | Target | Required | Frozen design | Kit-update ECO | Run |
 | --- | --- | --- | --- | --- |
@@ -23,11 +23,11 @@ Figures name their run. r08 is the current RTL, routed and signed off as the flo
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 20 of 20 | | commit `9127688` |
 | Coverage | 90% lines and branches | 99.65% lines, 99.40% branches | | commit `9127688` |
 | Planned size by unit (specification, +10%) | every unit and the flat netlist within limit | pass: flat 113,357 against 113,700; statement of work's estimate 50,000 | | r08 |
-| Setup WNS at SS, func | 0 ps | -70.2 ps, 180 endpoints, -1.76 ns (r08); -7.0 ps after the round's sizing (r08 round) | -90.2 ps before repair | r08 |
-| Setup WNS at TT / FF, func | 0 ps | +122.8 / +171.8 ps | +117.5 / +168.8 ps | r08 |
-| Hold WNS at SS / TT / FF, func | 0 ps | +3.5 / -20.6 / -34.6 ps (r08); +32.8 / +11.1 / +10.2 ps (r08 round) | +2.4 / -21.6 / -35.7 ps before repair | r08 |
-| Hold WNS at SS / TT / FF, shift | 0 ps | +1.1 / -20.6 / -34.6 ps (r08); TT +11.8, FF +10.1 ps (r08 round) | | r08 |
-| Hold buffers | reported | 11,000 after the tree, +217 in the round | | r08 |
+| Setup WNS at SS, func | 0 ps | -70.2 ps, 180 endpoints, -1.76 ns (r08); -13.4 ps, 30 endpoints, -0.134 ns after the round, routed (r08 closed) | -90.2 ps before repair | r08 |
+| Setup WNS at TT / FF, func | 0 ps | +122.8 / +171.8 ps (r08); TT +123.0 ps (r08 closed) | +117.5 / +168.8 ps | r08 |
+| Hold WNS at SS / TT / FF, func | 0 ps | +3.5 / -20.6 / -34.6 ps (r08); SS +32.9, TT +20.8 ps (r08 closed); FF +10.2 ps before the round's routing (r08 round) | +2.4 / -21.6 / -35.7 ps before repair | r08 |
+| Hold WNS at SS / TT / FF, shift | 0 ps | +1.1 / -20.6 / -34.6 ps (r08); FF +9.7 ps (r08 closed) | | r08 |
+| Hold buffers | reported | 11,000 after the tree, 11,218 after the round | | r08 |
 | Slew (Liberty, 320 ps) | no pin over | 158 / 142 / 194 pins at SS / TT / FF, worst 410 ps (r08); 0 (r08 round) | 173 / 157 / 209 pins before repair | r08 |
 | Clock-pin slew at TT | at most 60 ps | 40.2 ps | 41.8 ps | r08 |
 | Port-register skew, `clk_core` | at most 50 ps | 42.3 / 46.1 / 50.7 ps at SS / TT / FF | | r08 |
@@ -39,7 +39,7 @@ Figures name their run. r08 is the current RTL, routed and signed off as the flo
 | DRC (kit deck) / LVS | clean | 0 violations / pass | | r08 |
 | Banned cells left | 0 | 0 (synthesis keeps them out) | 0 | r08 |
 | Flow timing against sign-off, one corner a session | within about 10 ps | equal WNS at SS (-70.174 ps, hold +3.481 ps, 158 slew pins) | | r08 round |
-| Detailed routing | 0 violations | 0, 835,337 um, 1,289,890 vias, 2 h 20 min on 12 threads | | r08 |
+| Detailed routing | 0 violations | 0, 835,337 um, 1,289,890 vias, 2 h 20 min on 12 threads (r08); the round's 1,505 nets 0, 836,419 um, 61 min on 14 threads (r08 closed) | | r08 |
 | Detailed routing peak memory | within the machine's 48 GB | 46.6 GiB resident, about 1 GB in swap | | r08 |
 | Outline | within 61,060 um2, 2:1 | die 347.598 x 175.500 um (61,003 um2) | | r08 |
 | SLVT share | at most 28% | 12.1% after the round's sizing (16,132 of 132,976 cells) | | r08 round |
@@ -88,7 +88,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 
 ## Open
 
-- The ECO round's routing: `u_regs/u_core/refs[5]`'s scan enable pin lost its access point beside the new cells (DRT-1231), and the route session now drops the nets that the router names and routes again; that retry on r08 is not yet confirmed. Then the sign-off of the closed design. Until then the sign-off figures are those of r08 as the flow leaves it.
+- The sign-off of the closed design (routed clean after the round, 0 violations). Until then the sign-off figures are those of r08 as the flow leaves it, and the closed design's are the flow's, one corner a session.
 - Setup at SS: -70.2 ps in r08, led by the synchronized core reset, which the tree clocks late and whose net crosses the die through a buffer tree, and by the lanes' tap offset register with 95 loads. The round's sizing reaches -7.0 ps in the flow's timing; the causes need a change in the next build.
 - Hold: the tree stage repairs to a 20 ps margin with two corners in one session (11,000 buffers in r08); the round closes the rest with 217 buffers in the flow's timing.
 - Port-register skew at FF: 50.7 ps at one register against 50.
