@@ -746,9 +746,10 @@ Not signed off
 
 The block is not signed off. r08 is the last full sign-off, made on the
 routed design as the flow leaves it. The routed ECO round (``make close``)
-repairs hold, slew and most of the setup miss in the flow's timing, which
-equals sign-off's at one corner a session, but its routing and sign-off are
-still to come. The insertion and skew limits are those of
+repairs hold, slew and most of the setup miss. After its routing the flow's
+timing, which equals sign-off's at one corner a session, gives setup
+-13.4 ps at SS (30 endpoints) and hold +9.7 ps at FF in shift, but the
+closed design is not yet signed off. The insertion and skew limits are those of
 ``make check-clocks``.
 
 .. list-table::
