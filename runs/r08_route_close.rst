@@ -235,10 +235,108 @@ report failed as it should: the route session stopped before detailed
 routing, and the FF and TT baselines had no setup comparison, which led to
 a single SS baseline for the kit ECO (``flow/kit_eco.mk``).
 
+Sign-off of the closed design (r08c)
+------------------------------------
+
+``make signoff RECORD=1 SIGNOFF_JOBS=10`` on the closed variant took
+2,492 s of sign-off (10 jobs), with the own checks beside it and the
+kit-update ECO's timing sessions beside both. 25 checks passed, DRC (0) and
+LVS among them, and the run recorded its figures in ``runs/signoff.csv``.
+Sign-off's timing equals the flow's of the same database to the tenth of a
+picosecond (setup -13.4 ps at SS, hold +32.9 / +20.8 / +9.7 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r08, routed
+     - r08c, closed
+   * - Setup WNS at SS, func
+     - -70.2 ps, 180 endpoints, -1.76 ns
+     - -13.4 ps, 30 endpoints, -0.134 ns
+   * - Setup WNS at TT / FF, func
+     - +122.8 / +171.8 ps
+     - +123.0 / +172.2 ps
+   * - Hold WNS at SS / TT / FF, func
+     - +3.5 / -20.6 / -34.6 ps
+     - +32.9 / +20.8 / +9.7 ps
+   * - Hold WNS at SS / TT / FF, shift
+     - +1.1 / -20.6 / -34.6 ps
+     - +32.9 / +20.8 / +9.7 ps
+   * - Slew over 320 ps at SS / TT / FF
+     - 158 / 142 / 194 pins, worst 410 ps
+     - 35 / 35 / 35 pins, worst 349 ps at FF, all on one net
+   * - Clock-pin slew at TT
+     - 40.2 ps
+     - 40.2 ps
+   * - Port-register skew of ``clk_core`` at SS / TT / FF (50 allowed)
+     - 42.3 / 46.1 / 50.7 ps
+     - 42.5 / 46.3 / 50.9 ps, the last at ``u_scale/unit_window[0][29]``
+   * - Static drop, VDD / VSS (3% allowed)
+     - 1.22% / 1.25%
+     - 1.22% / 1.26% (8.57 / 8.79 mV)
+   * - Power, workload at TT
+     - 162.4 mW
+     - 162.4 mW (clock 13.5, leakage 3.3)
+   * - Wire, vias, cell area
+     - 835,337 um, 1,289,890, 17,726 um2
+     - 836,419 um, 1,291,864, 17,757 um2
+   * - Placed cells
+     - 132,792
+     - 133,019
+   * - Mean ``clk_core`` arrival at SS / TT / FF
+     - 388.7 / 308.0 / 267.1 ps
+     - 388.8 / 308.2 / 267.3 ps
+
+The round closed hold at every corner and mode, so that row leaves
+``signoff/pending``. Of the 30 setup endpoints at SS, 21 run from
+``u_fetch/axi_error`` through a five-level AND reduction and two buffers
+with 120 loads into the write enable of ``u_regs/u_core/refs``, with a
+35 ps hold buffer from the tree stage on the D pin, and 9 from the lanes'
+``tap_offset[0]`` registers and the vertical coefficients (``u_win/vcoef``)
+into the filter pipes (from an STA session on the closed database with
+sign-off's SS parasitics, every endpoint under 0 ps). The worst paths by
+clock, mode and corner are in ``runs/r08c_worst_paths.txt``.
+
+The 35 slew pins are the loads of one scan-enable net, ``net27492``, which
+the round's repair buffer ``wire27493`` (BUFx16f) drives with 72 loads. The
+round timed the new net with the placement estimate; routed, its driving
+point sees a pi model of 1.3 kOhm and 97 fF, and the far loads reach 349 ps
+at FF from a driver slew of 10 ps. The kit-update ECO's repair at FF splits
+the same net (one buffer), which the ECO's sign-off judges.
+
+The own checks passed except ``check-clocks``, the routed insertion and
+skew of every sink with the flow's extraction:
+
+.. list-table:: r08c, routed insertion and skew (``scripts/check_clocks.tcl``)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core``, 12,428 sinks
+     - ``clk_ctrl``, 705 sinks
+   * - SS
+     - 366.5 to 469.9 ps, skew 103.4 ps
+     - 429.9 to 443.1 ps, skew 13.3 ps
+   * - TT
+     - 294.0 to 386.7 ps, skew 92.7 ps
+     - 337.1 to 349.6 ps, skew 12.5 ps
+   * - FF
+     - 256.8 to 347.5 ps, skew 90.7 ps
+     - 289.6 to 302.2 ps, skew 12.6 ps
+
+The earliest ``clk_core`` sink is an SRAM clock pin of ``u_win`` and the
+latest a flop of ``u_scale``. The register tree starts behind nine delay
+buffers (``delaybuf_74`` to ``delaybuf_82``, about 85 ps at SS) that the
+builder put at its root to balance it against the macro tree, which
+insertion cannot afford. ``make trial-eco`` on the closed design:
+-20.6 ps of setup at SS from the update (-13.4 to -33.9 ps) and -13.9 ps on
+the window read path.
+
 Not run
 -------
 
-The sign-off of the closed variant, and so the own checks,
-``make trial-eco``, the views and the kit ECO from the closed design. The ``port_skew`` miss at FF is not addressed by the round. Routing
-time now sets the round's length: about 27 minutes of pin access and first
-iteration on 14 threads, and 45 GB, for any change.
+The hand-off views of the closed design and the kit ECO's routing and
+sign-off are in the kit ECO's record. The ``port_skew`` miss at FF is not
+addressed by the round. Routing time now sets the round's length: about 27
+minutes of pin access and first iteration on 14 threads, and 45 GB, for any
+change.

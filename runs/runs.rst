@@ -134,16 +134,16 @@ Runs
      - 0
      - 17,726
      - 132,976 standard cells after the round's hold repair (fill and taps aside)
-   * - r08 closed
-     - the ECO round routed (0 violations), final report and GDS; not signed off
-     - -13.4 (SS, flow, its own extraction)
+   * - r08 closed (r08c)
+     - the ECO round routed (0 violations), final report, GDS and sign-off
+     - -13.4 (SS, sign-off)
      - -134
-     - not timed
-     - +32.9 (SS), +20.8 (TT), +9.7 (FF shift)
+     - +324.4
+     - +32.9 (SS), +20.8 (TT), +9.7 (FF)
      - 0
      - 0
-     - not reported
-     - 11,218 hold buffers
+     - 17,757
+     - 133,019 placed, 11,218 hold buffers
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
@@ -157,4 +157,5 @@ layout (``runs/r07t_timing_correlation.rst``). Those of r08 are the flow's,
 one corner a session, with global-route parasitics
 (``runs/r08_boundary_registers.rst``). Those of r08 routed are sign-off's on the
 routed database, and the flow's for the ECO round, one corner a session with
-the extraction (``runs/r08_route_close.rst``).
+the extraction (``runs/r08_route_close.rst``). Those of r08c are sign-off's
+on the closed database (same record).
