@@ -140,22 +140,31 @@ ci-flow: $(STAMPS)/global_place.done
 	  $(OPENROAD) -no_init -threads 4 -exit scripts/check_flow.tcl | tee $(LOGS)/ci_check_flow.log
 	$(PYTHON) scripts/check_logs.py $(LOGS)
 
-# Continuous integration: sign-off of the sources beside the flow, then early sign-off and the floorplan
+# Continuous integration: sign-off of the sources beside the flow through global placement, then the
+# flow checks, the early sign-off and the floorplan checks of the placed design side by side. Every part
+# runs, each writes its own log, and any miss fails the target.
 .PHONY: ci
 ci:
 	mkdir -p build/signoff
-	status=0; \
+	status=0; start=$$SECONDS; \
 	signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci \
 	  > build/signoff/ci.log 2>&1 & sources=$$!; \
 	echo "ci: flow through global placement"; \
-	$(MAKE) ci-flow || status=1; \
-	echo "ci: early sign-off of the placed design"; \
-	signoff run signoff/ipe.toml --early $(GLOBAL_PLACED) --out build/signoff/early || status=1; \
-	echo "ci: floorplan and scan targets"; \
-	$(MAKE) check-floorplan PLACED_ODB=$(GLOBAL_PLACED) || status=1; \
+	$(MAKE) $(STAMPS)/global_place.done || status=1; \
+	echo "ci: global placement done at $$((SECONDS - start)) s"; \
+	echo "ci: flow checks, early sign-off and floorplan checks of the placed design"; \
+	$(MAKE) ci-flow > build/signoff/ci_flow.log 2>&1 & flow=$$!; \
+	signoff run signoff/ipe.toml --early $(GLOBAL_PLACED) --out build/signoff/early \
+	  > build/signoff/early.log 2>&1 & early=$$!; \
+	$(MAKE) check-floorplan PLACED_ODB=$(GLOBAL_PLACED) > build/signoff/ci_floorplan.log 2>&1 || status=1; \
+	wait $$flow || status=1; \
+	wait $$early || status=1; \
+	for log in ci_flow early ci_floorplan; do echo "== build/signoff/$$log.log"; cat build/signoff/$$log.log; done; \
+	echo "ci: placed design done at $$((SECONDS - start)) s"; \
 	wait $$sources || status=1; \
-	echo "ci: sign-off of the sources"; \
+	echo "== build/signoff/ci.log (sign-off of the sources)"; \
 	cat build/signoff/ci.log; \
+	echo "ci: done at $$((SECONDS - start)) s, status $$status"; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
@@ -242,15 +251,32 @@ RUN ?= latest
 excerpts:
 	$(PYTHON) scripts/path_excerpts.py build/signoff/ipe/timing --run $(RUN) --out runs/$(RUN)_worst_paths.txt
 
-# Sign-off of the final design, with the own checks beside it; every part runs, and any miss fails
-# the target. RECORD=1 writes the run's figures to runs/signoff.csv.
+# Sign-off of both levels as one chain: the frozen design's sign-off with the own checks beside it, the
+# kit-update ECO built beside them and checked, the ECO's sign-off, and the hand-off views of both. Every
+# part runs, and any miss fails the target. The ECO's route session holds about 46 GB (doc/kit_update.rst)
+# and waits for SIGNOFF_ECO_FREE_GB of free memory, which it finds only once the frozen design's sign-off
+# has ended. RECORD=1 writes both runs' figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ECO_THREADS ?= 14
+SIGNOFF_ECO_FREE_GB ?= 44
 signoff: close
 	mkdir -p build/signoff
-	status=0; \
+	status=0; start=$$SECONDS; \
 	signoff run signoff/ipe.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out build/signoff/ipe \
-	  > build/signoff/ipe.log 2>&1 & command=$$!; \
+	  > build/signoff/ipe.log 2>&1 & ipe=$$!; \
+	$(MAKE) --no-print-directory eco-checks ECO_THREADS=$(SIGNOFF_ECO_THREADS) ECO_ROUTE_FREE_GB=$(SIGNOFF_ECO_FREE_GB) \
+	  > build/signoff/eco.log 2>&1 & eco=$$!; \
 	$(MAKE) -k own-checks > build/signoff/own_checks.log 2>&1 || status=1; \
-	wait $$command || status=1; \
-	cat build/signoff/ipe.log build/signoff/own_checks.log; \
+	wait $$ipe || status=1; \
+	echo "signoff: ipe and own checks done at $$((SECONDS - start)) s"; \
+	wait $$eco || status=1; \
+	echo "signoff: kit-update ECO and its checks done at $$((SECONDS - start)) s"; \
+	signoff run signoff/ipe_eco.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out build/signoff/ipe_eco \
+	  > build/signoff/ipe_eco.log 2>&1 & ipe_eco=$$!; \
+	$(MAKE) --no-print-directory views-base > build/signoff/views.log 2>&1 || status=1; \
+	wait $$ipe_eco || status=1; \
+	echo "signoff: ipe_eco done at $$((SECONDS - start)) s"; \
+	$(MAKE) --no-print-directory views-eco >> build/signoff/views.log 2>&1 || status=1; \
+	for log in ipe own_checks eco ipe_eco views; do echo "== build/signoff/$$log.log"; tail -60 build/signoff/$$log.log; done; \
+	echo "signoff: chain $$((SECONDS - start)) s, status $$status"; \
 	exit $$status

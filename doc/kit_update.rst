@@ -215,6 +215,13 @@ in place and times them with the platform's model in both corners, since
 OpenSTA falls back to the first corner's cell where a corner library lacks
 it. They need a logic change.
 
+The Platform column's hold is read before the ``update`` corner has
+parasitics, and with two corners loaded it does not equal sign-off's: on
+r08c it gives -17.9 ps of ``clk_core`` hold where sign-off and the Swapped
+column give +32.9 ps. Its setup figures equal sign-off's (-13.4 ps on
+r08c). Judge hold from the ECO round or sign-off, one corner a session, and
+not from this column.
+
 The script fails on a missing input file, on a banned instance other than a
 four-input AOI or OAI left after the swap, and when no timed path passes
 through the ``u_win`` SRAM outputs. ``make trial-eco-selftest`` swaps the

@@ -45,15 +45,19 @@ VIEWS_WAIT = while [ $$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/m
   echo "views: waiting for $(VIEWS_FREE_GB) GB of free memory"; sleep 300; done
 VIEWS_OPENROAD = $(OPENROAD) -no_init -threads $(VIEWS_THREADS) -exit
 
-.PHONY: views views-set views-check views-check-selftest
+.PHONY: views views-base views-eco views-set views-check views-check-selftest
 .PRECIOUS: $(addprefix $(VIEWS_STAMPS)/,parasitics_%.hash liberty_%.hash timing_%.hash spef_%.hash sdc_%.hash)
 .NOTPARALLEL: views-set
 
 # The frozen design's views must be written; the ECO's only once its database exists
-views:
+views: views-base views-eco
+
+views-base:
 	@echo "views: frozen design from $(VIEWS_RESULTS)"
 	@$(MAKE) --no-print-directory views-set VIEWS_SET=base VIEWS_SOURCE=$(VIEWS_RESULTS) \
 	  VIEWS_SOURCE_SPEF=$(VIEWS_SPEF_DIR) VIEWS_SOURCE_LIB=$(VIEWS_LIB_DIR)
+
+views-eco:
 	@if [ -f $(VIEWS_ECO_RESULTS)/6_final.odb ]; then \
 	  echo "views: kit update ECO from $(VIEWS_ECO_RESULTS)"; \
 	  $(MAKE) --no-print-directory views-set VIEWS_SET=eco VIEWS_SOURCE=$(VIEWS_ECO_RESULTS) \
