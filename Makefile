@@ -243,7 +243,12 @@ check-scan:
 check-reset:
 	$(PYTHON) scripts/gate_reset_x.py $(CLOSED)/6_final.v
 
-own-checks: check-floorplan check-clocks check-size check-scan check-reset trial-eco
+# The floorplan checks judge the final database here, and the placed one in CI
+.PHONY: check-floorplan-final
+check-floorplan-final:
+	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(CLOSED)/6_final.odb
+
+own-checks: check-floorplan-final check-clocks check-size check-scan check-reset trial-eco
 
 # Worst paths by clock, mode and corner of the last sign-off run, for the run record
 RUN ?= latest

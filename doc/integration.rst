@@ -16,8 +16,10 @@ Each figure below names the run that produced it. r07 is the last full
 sign-off, made on the RTL before the boundary registers. r07t is the flow's
 timing of that routed layout. r08 is the current RTL, with every input
 registered at the boundary (commit ``9127688``), routed and signed off as the
-flow leaves it, before the routed ECO round of ``make close``. The outline and
-the pins below are those of r08.
+flow leaves it, before the routed ECO round of ``make close``. r08c is the
+same build after that round, routed and signed off: the frozen design that
+the views describe. r08e is the kit-update ECO of r08c. The outline and the
+pins below are those of r08, which the round and the ECO keep.
 
 Outline
 -------
@@ -411,7 +413,8 @@ parasitics, and the mean of ``clk_core`` there is 447.8 ps at SS after the
 tree was trimmed and padded, against 400.4 ps at the same stage of r07. The
 routed sign-off of r08 gives the mean register arrival and the skew at the
 port registers below. Balance the current design against these, not against
-r07's figures. Its insertion at every sink after routing is not yet measured.
+r07's figures. The insertion at every sink of the closed design after
+routing, SRAM clock pins included, is in the table after it.
 
 .. list-table:: Clock arrival of r08 after routing, in ps (sign-off)
    :header-rows: 1
@@ -445,6 +448,29 @@ r07's figures. Its insertion at every sink after routing is not yet measured.
      - FF
      - 274.7
      - 4.4
+
+.. list-table:: Insertion and skew at every sink of r08c after routing, in ps (``make check-clocks``, the flow's extraction)
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Corner
+     - ``clk_core``, 12,428 sinks
+     - ``clk_ctrl``, 705 sinks
+   * - SS
+     - 366.5 to 469.9, skew 103.4
+     - 429.9 to 443.1, skew 13.3
+   * - TT
+     - 294.0 to 386.7, skew 92.7
+     - 337.1 to 349.6, skew 12.5
+   * - FF
+     - 256.8 to 347.5, skew 90.7
+     - 289.6 to 302.2, skew 12.6
+
+The earliest ``clk_core`` sink is an SRAM clock pin of ``u_win`` and the
+latest a flop of ``u_scale``. The round of ``make close`` changes no clock
+buffer, so r08c's mean arrivals equal r08's within 0.2 ps (388.8 / 308.2 /
+267.3 ps for ``clk_core``), and its port-register skew is 42.5 / 46.3 /
+50.9 ps at SS / TT / FF.
 
 Control clock phase
 ~~~~~~~~~~~~~~~~~~~
@@ -739,18 +765,47 @@ Note the following limits of the views:
   ``6_final.gds`` references the 23 macros by name and holds no cell for
   them, and r07's DRC and LVS took them as their LEF pins.
 
-No views of r08 exist yet, since r08 has no final database.
+The views of r08c (``build/ipe/views/base``, 22 minutes) and of the
+kit-update ECO r08e (``build/ipe/views/eco``, 19 minutes) were written by
+``make signoff`` at commit ``64c9025``, and ``views_check`` passed on both.
+Its probe arcs of the timing models, in ps:
+
+.. list-table:: Probe arcs: setup and hold of ``bp_valid``, clock to ``bp_ready``, clock latency
+   :header-rows: 1
+
+   * - Corner
+     - r08c setup / hold
+     - r08c clock to output, latency
+     - r08e setup / hold
+     - r08e clock to output, latency
+   * - SS
+     - -76.3 / 194.6
+     - 771.9, 433.3
+     - -78.6 / 197.0
+     - 768.7, 438.0
+   * - TT
+     - -98.5 / 184.2
+     - 582.3, 359.5
+     - -100.7 / 186.5
+     - 581.8, 363.4
+   * - FF
+     - -115.1 / 182.6
+     - 481.9, 325.0
+     - -117.1 / 184.6
+     - 482.6, 328.4
+
+Each model has no arc on 86 of its 699 pins: the 65 unread input bits and
+19 constant output bits that the design lists (parts of ``bp_data``,
+``m_axi_awaddr``, ``m_axi_awlen``, the AXI4-Lite addresses and responses),
+and ``scan_en`` and ``scan_mode``, which functional mode holds.
 
 Not signed off
 --------------
 
-The block is not signed off. r08 is the last full sign-off, made on the
-routed design as the flow leaves it. The routed ECO round (``make close``)
-repairs hold, slew and most of the setup miss. After its routing the flow's
-timing, which equals sign-off's at one corner a session, gives setup
--13.4 ps at SS (30 endpoints) and hold +9.7 ps at FF in shift, but the
-closed design is not yet signed off. The insertion and skew limits are those of
-``make check-clocks``.
+The block is not signed off. r08c, the closed design, is the last full
+sign-off of the frozen design: 25 checks pass, DRC and LVS among them, and
+hold is met at every corner in both modes. The insertion and skew limits
+are those of ``make check-clocks``.
 
 .. list-table::
    :header-rows: 1
@@ -762,45 +817,37 @@ closed design is not yet signed off. The insertion and skew limits are those of
      - Run
    * - Setup WNS at SS, func
      - 0 ps
-     - -70.2 ps, 180 endpoints, -1.76 ns in all
-     - r08
-   * - Hold WNS at SS / TT / FF, func
-     - 0 ps
-     - +3.5 / -20.6 / -34.6 ps, 0 / 11 / 35 endpoints
-     - r08
-   * - Hold WNS at SS / TT / FF, shift
-     - 0 ps
-     - +1.1 / -20.6 / -34.6 ps, 0 / 42 / 96 endpoints
-     - r08
+     - -13.4 ps, 30 endpoints, -0.134 ns in all
+     - r08c
    * - Slew
      - 320 ps (Liberty)
-     - 158 / 142 / 194 pins over at SS / TT / FF, worst 410 ps at FF
-     - r08
+     - 35 pins over at every corner, worst 349 ps at FF, all loads of one
+       scan-enable net
+     - r08c
    * - Port-register skew of ``clk_core`` at FF
      - 50 ps
-     - 50.7 ps at ``u_scale/unit_window[0][29]``
-     - r08
+     - 50.9 ps at ``u_scale/unit_window[0][29]``
+     - r08c
    * - ``clk_core`` insertion at SS
      - 350 ps
-     - mean 388.7 ps routed, 409.4 to 493.8 ps at the sinks after the tree
-     - r08
+     - 366.5 to 469.9 ps at the sinks, mean 388.8 ps at the registers
+     - r08c
    * - ``clk_ctrl`` insertion at SS
      - 420 ps
-     - mean 403.5 ps routed, 461.4 to 470.3 ps at the sinks after the tree
-     - r08
-   * - ``clk_core`` skew at SS
+     - 429.9 to 443.1 ps at the sinks
+     - r08c
+   * - ``clk_core`` skew at SS / TT / FF
      - 80 ps
-     - 84.4 ps after the tree
-     - r08
-   * - Scan shift and four-state reset of the final netlist
-     - pass
-     - pass in r07, not run on r08
-     - r07
-   * - Kit-update ECO, its sign-off and its views
-     - recorded
-     - trial from r08's routed design, before its routing
-     - r08
+     - 103.4 / 92.7 / 90.7 ps, SRAM clock pins included
+     - r08c
+   * - Kit-update ECO
+     - signed off
+     - not signed off: setup -27.6 ps at SS (22 endpoints), 2 slew pins
+       at SS (325 ps), port-register skew 51.2 ps at FF; 26 checks pass,
+       the outline, pins, ports and logic equal r08c's
+     - r08e
 
-The static drop (1.22% on VDD, 1.25% on VSS) and the clock-pin slew
-(40.2 ps at TT) meet their limits in r08. DRC and LVS were clean, and
-detailed routing ended with 0 violations.
+Hold at SS / TT / FF (+32.9 / +20.8 / +9.7 ps in both modes), the static
+drop (1.22% on VDD, 1.26% on VSS), the clock-pin slew (40.2 ps at TT), DRC
+(0) and LVS meet their limits in r08c, and the scan shift through every
+chain and the four-state reset of the final netlist pass.

@@ -321,28 +321,73 @@ per corner and a ``[frozen]`` table on the start.
 Results
 ~~~~~~~
 
-The ECO has not yet run from the closed design. A trial from r08's routed
-database before its own ECO round (``runs/r08_route_close.rst``) stopped
-before detailed routing (``ECO_DETAIL_ROUTE=0``). With the derived kit and
-no repair it timed as follows, against the same database under the
-platform kit.
+The ECO ran from the closed design of r08 (r08c) as run r08e
+(``runs/r08e_kit_eco.rst``), with ``make eco ECO_THREADS=14``, and was
+signed off with ``signoff run signoff/ipe_eco.toml``. The frozen design's
+column is its own sign-off (r08c) with the platform kit.
 
-.. list-table:: Flow timing, one corner a session, in ps
+.. list-table:: Sign-off, in ps unless given
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Platform kit (r08)
-     - Derived kit (trial)
+     - Frozen design (r08c)
+     - ECO (r08e)
    * - Setup WNS at SS / TT / FF, func
-     - -70.2 / +122.8 / +171.8
-     - -90.2 / +117.5 / +168.8
-   * - Hold WNS at SS / TT / FF, func
-     - +3.5 / -20.6 / -34.6
-     - +2.4 / -21.6 / -35.7
+     - -13.4 / +123.0 / +172.2
+     - -27.6 / +125.5 / +168.9
+   * - Setup endpoints failing at SS, total
+     - 30, -0.134 ns
+     - 22, -0.197 ns
+   * - Hold WNS at SS / TT / FF, func and shift
+     - +32.9 / +20.8 / +9.7
+     - +35.0 / +20.9 / +10.0
    * - Slew pins over 320 ps at SS / TT / FF
-     - 158 / 142 / 194
-     - 173 / 157 / 209
-   * - Banned instances replaced
-     - 
-     - 0
+     - 35 / 35 / 35, worst 349 at FF
+     - 2 / 0 / 0, worst 325 at SS
+   * - Clock-pin slew at TT
+     - 40.2
+     - 41.8
+   * - Port-register skew of ``clk_core`` at SS / TT / FF
+     - 42.5 / 46.3 / 50.9
+     - 42.6 / 46.5 / 51.2
+   * - ``clk_core`` insertion at SS, every sink (``check_clocks.tcl``)
+     - 366.5 to 469.9, skew 103.4
+     - 371.0 to 475.1, skew 104.1
+   * - ``clk_ctrl`` insertion at SS
+     - 429.9 to 443.1
+     - 435.2 to 448.7
+   * - Static drop, VDD / VSS
+     - 1.22% / 1.26%
+     - 1.22% / 1.26%
+   * - Power, workload at TT
+     - 162.4 mW
+     - 162.7 mW
+   * - Total wire capacitance
+     - 138.9 pF
+     - 148.2 pF (+6.7%)
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+   * - Checks passed
+     - 25
+     - 26 (``frozen`` as well)
+
+The measured results of ``make eco-checks``: 0 banned instances found and
+0 left, read from ``banned_cells.txt``; the outline, the 699 pins and the
+23 macros' places and orientations equal the start's; 233 of 139,763
+standard cells changed besides replacements (0.17%: 8 added, 0 removed,
+225 resized, 0 moved); the floorplan checks pass on the ECO's database
+(11.0% SLVT of all instances, 12.2% of the standard cells in the round's
+count). Sign-off's ``[frozen]`` check finds no change to the outline, pins,
+pin order, ports or logic.
+
+The update costs 20.5 ps of setup at SS before repair (-13.4 to -33.9 ps),
+close to ``make trial-eco`` (-20.6 ps), and hold moved by less than 1 ps.
+The round's sizing reached 0.0 ps in the flow's estimate, with no margin,
+and routing the 663 changed nets gave 27.6 ps back, against 6.4 ps in the
+frozen design's round: the ECO needs a setup margin in its sizing, which
+``flow/eco_round.tcl`` does not give. Three misses remain, each in
+``signoff/pending`` as an ``ipe_eco:`` row: setup at SS, two slew pins at
+SS and the port register's skew at FF, which the ECO keeps from the frozen
+tree.

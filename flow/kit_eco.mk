@@ -8,6 +8,9 @@ KIT_ECO_AFTER ?= close
 KIT_ECO_VARIANT = kit_eco
 KIT_ECO_RESULTS = $(KIT_ECO_HOME)/results/asap7/ipe/$(KIT_ECO_VARIANT)
 KIT_ECO_SPEF = $(KIT_ECO_HOME)/parasitics
+# Floorplan of the frozen design, against which the floorplan checks judge the ECO; the closed variant
+# that the ECO starts from has no floorplan database of its own
+KIT_ECO_FLOORPLAN ?= $(WORK_HOME)/results/asap7/ipe/base/2_floorplan.odb
 
 # Rounds of flow/eco.mk: the edits and the baseline at SS in the first session, then clock-pin slew,
 # slew and hold at FF and TT in both modes, and setup by sizing at SS last. Each repair session records
@@ -59,7 +62,7 @@ eco-checks: eco
 	    $(OPENROAD) -no_init -threads $(ECO_THREADS) -exit scripts/check_clocks.tcl \
 	    | tee $(KIT_ECO_REPORTS)/check_clocks_$$corner.txt || status=1; \
 	done; \
-	$(ORFS_ENV) ODB=$(dir $(KIT_ECO_START))2_floorplan.odb PLACED=$(KIT_ECO_FINAL) \
+	$(ORFS_ENV) ODB=$(KIT_ECO_FLOORPLAN) PLACED=$(KIT_ECO_FINAL) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl | tee $(KIT_ECO_REPORTS)/check_floorplan.txt || status=1; \
 	exit $$status
 

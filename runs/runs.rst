@@ -144,6 +144,16 @@ Runs
      - 0
      - 17,757
      - 133,019 placed, 11,218 hold buffers
+   * - r08e
+     - kit-update ECO of r08c: one routed round with the derived kit, sign-off
+     - -27.6 (SS, sign-off)
+     - -197
+     - +325.0
+     - +35.0 (SS), +20.9 (TT), +10.0 (FF)
+     - 0
+     - 0
+     - 17,763
+     - 133,027 placed, 11,223 hold buffers
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
@@ -158,4 +168,5 @@ one corner a session, with global-route parasitics
 (``runs/r08_boundary_registers.rst``). Those of r08 routed are sign-off's on the
 routed database, and the flow's for the ECO round, one corner a session with
 the extraction (``runs/r08_route_close.rst``). Those of r08c are sign-off's
-on the closed database (same record).
+on the closed database (same record), and those of r08e sign-off's with
+the derived kit (``runs/r08e_kit_eco.rst``).

@@ -4,7 +4,7 @@ Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder 
 
 ![Routed design of run r08, with the supply straps above M4 hidden and the clock wiring in black: macro rows north and south, the logic band between, the clock entering at the southwest corner](runs/route.png)
 
-The design is **not signed off**, and release 1.0 is not declared. The current RTL (commit `9127688`, every input registered at the boundary) was routed and signed off as run r08: 24 checks pass, DRC and LVS among them, and the static drop (1.25%) and the clock-pin slew (40.2 ps) now meet their limits. Setup at SS (-70.2 ps), hold at TT and FF (-34.6 ps), slew (142 to 194 pins) and one port register's skew at FF (50.7 ps against 50) remain, each in `signoff/pending`. The routed ECO round of `make close` repairs hold, slew and most of the setup miss (after its routing, in the flow's timing: setup -13.4 ps at SS with 30 endpoints, hold +9.7 ps at FF), and its route session, after a retry for DRT-1231 on a flop beside the new cells, routed the 1,505 changed nets clean in 61 minutes. The closed design is routed but not yet signed off. The kit-update ECO has run as a trial up to its routing.
+The design is **not signed off**, and release 1.0 is not declared. The current RTL (commit `9127688`, every input registered at the boundary) was routed, repaired by the routed ECO round of `make close` and signed off as run r08c (`runs/r08_route_close.rst`): 25 checks pass, DRC and LVS among them, and hold is met at every corner in both modes. Setup at SS (-13.4 ps, 30 endpoints), slew on one scan-enable net (35 pins, worst 349 ps) and one port register's skew at FF (50.9 ps against 50) remain, each in `signoff/pending` with its cause. The kit-update ECO of r08c (r08e, `runs/r08e_kit_eco.rst`) replaced no cell, since the frozen design holds none of the banned ones, repaired the raised wire capacitance in one routed round (233 cells changed, 0.17%) and was signed off with the derived kit: 26 checks pass, the outline, pins, ports and logic equal the frozen design's, and setup at SS (-27.6 ps, 22 endpoints), slew at SS (2 pins, 325 ps) and the same port register's skew at FF (51.2 ps) remain. Both levels' misses, insertion and skew above the specification's limits (no clock trunk is built) and the one-chain run from a clean checkout stand between the design and release 1.0.
 
 ## RTL freeze
 
@@ -12,38 +12,41 @@ The RTL was frozen at commit `b51fd86` (run r03). The one change since, commit `
 
 ## Targets and measured results
 
-Figures name their run. r08 is the current RTL, routed and signed off as the flow leaves it (`runs/r08_route_close.rst`); "r08 round" is the flow's timing of the ECO round on that database, one corner a session with its extraction, before the round's routing; "r08 closed" is the flow's timing of the routed result of the round, one corner a session with its own extraction (`make corner-timing`'s script), which equalled sign-off's at the round's baseline; r07 is the last sign-off of the RTL before the boundary registers. The kit-update column is the trial from r08's routed database before the round (derived Liberty and RC, before the ECO's own routing).
+Figures name their run. r08c is the frozen design: the current RTL routed, repaired by the routed ECO round of `make close` and signed off (`runs/r08_route_close.rst`). r08e is the kit-update ECO of r08c, signed off with `signoff/ipe_eco.toml` (`runs/r08e_kit_eco.rst`). r08 is the same build as the flow leaves it, before the round. Both sign-offs ran with `make signoff RECORD=1 SIGNOFF_JOBS=10` at commit `64c9025`, which gave the same r08c figures as the first run at `a68d4ce`.
 
-| Target | Required | Frozen design | Kit-update ECO | Run |
-| --- | --- | --- | --- | --- |
-| Throughput, design mix | 747 pixels per 1,000 cycles | 935 | no RTL change | sign-off bench, r08 |
-| Fetch-bound rate (8x8 compound) | reported | 492 | no RTL change | r08 |
-| Bench on RTL | all runs pass | 15 of 15 items | | r08 |
-| Flag bound on `bp_hp_valid` (interface) | within 384 counted cycles | worst 55, checked in every run | | commit `9127688` |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 20 of 20 | | commit `9127688` |
-| Coverage | 90% lines and branches | 99.65% lines, 99.40% branches | | commit `9127688` |
-| Planned size by unit (specification, +10%) | every unit and the flat netlist within limit | pass: flat 113,357 against 113,700; statement of work's estimate 50,000 | | r08 |
-| Setup WNS at SS, func | 0 ps | -70.2 ps, 180 endpoints, -1.76 ns (r08); -13.4 ps, 30 endpoints, -0.134 ns after the round, routed (r08 closed) | -90.2 ps before repair | r08 |
-| Setup WNS at TT / FF, func | 0 ps | +122.8 / +171.8 ps (r08); TT +123.0 ps (r08 closed) | +117.5 / +168.8 ps | r08 |
-| Hold WNS at SS / TT / FF, func | 0 ps | +3.5 / -20.6 / -34.6 ps (r08); SS +32.9, TT +20.8 ps (r08 closed); FF +10.2 ps before the round's routing (r08 round) | +2.4 / -21.6 / -35.7 ps before repair | r08 |
-| Hold WNS at SS / TT / FF, shift | 0 ps | +1.1 / -20.6 / -34.6 ps (r08); FF +9.7 ps (r08 closed) | | r08 |
-| Hold buffers | reported | 11,000 after the tree, 11,218 after the round | | r08 |
-| Slew (Liberty, 320 ps) | no pin over | 158 / 142 / 194 pins at SS / TT / FF, worst 410 ps (r08); 0 (r08 round) | 173 / 157 / 209 pins before repair | r08 |
-| Clock-pin slew at TT | at most 60 ps | 40.2 ps | 41.8 ps | r08 |
-| Port-register skew, `clk_core` | at most 50 ps | 42.3 / 46.1 / 50.7 ps at SS / TT / FF | | r08 |
-| Insertion delay, `clk_core` (specification) | at most 350 ps | mean arrival 388.7 / 308.0 / 267.1 ps at SS / TT / FF; after the tree 409.4 to 493.8 ps at SS | | r08 |
-| Insertion delay, `clk_ctrl` | at most 420 ps | mean arrival 403.5 ps at SS; 461.4 to 470.3 ps after the tree | | r08 |
-| Skew, every sink, SRAM pins included | at most 80 ps | 84.4 / 74.3 / 75.0 ps after the tree (placement parasitics) | | r08 |
-| IR drop | at most 3% per rail | VDD 1.22%, VSS 1.25% | | r08 |
-| Power, workload at TT | reported | 162.4 mW (clock 13.5, leakage 3.3) | | r08 |
-| DRC (kit deck) / LVS | clean | 0 violations / pass | | r08 |
-| Banned cells left | 0 | 0 (synthesis keeps them out) | 0 | r08 |
-| Flow timing against sign-off, one corner a session | within about 10 ps | equal WNS at SS (-70.174 ps, hold +3.481 ps, 158 slew pins) | | r08 round |
-| Detailed routing | 0 violations | 0, 835,337 um, 1,289,890 vias, 2 h 20 min on 12 threads (r08); the round's 1,505 nets 0, 836,419 um, 61 min on 14 threads (r08 closed) | | r08 |
-| Detailed routing peak memory | within the machine's 48 GB | 46.6 GiB resident, about 1 GB in swap | | r08 |
-| Outline | within 61,060 um2, 2:1 | die 347.598 x 175.500 um (61,003 um2) | | r08 |
-| SLVT share | at most 28% | 12.1% after the round's sizing (16,132 of 132,976 cells) | | r08 round |
-| Trial ECO under the derived kit (DR-6) | recorded | -7.0 ps setup WNS, -12.2 ps on the window read path (r07); -20.0 ps at SS on r08 | | r07, r08 |
+| Target | Required | Frozen design (r08c) | Kit-update ECO (r08e) |
+| --- | --- | --- | --- |
+| Throughput, design mix | 747 pixels per 1,000 cycles | 935 | 935 (no RTL change) |
+| Fetch-bound rate (8x8 compound) | reported | 492 | 492 |
+| Bench on RTL | all runs pass | 15 of 15 items | 15 of 15 |
+| Flag bound on `bp_hp_valid` (interface) | within 384 counted cycles | worst 55, checked in every run | same RTL |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 20 of 20 | same |
+| Coverage | 90% lines and branches | 99.65% lines, 99.40% branches | same |
+| Planned size by unit (specification, +10%) | every unit and the flat netlist within limit | pass: flat 113,357 against 113,700; statement of work's estimate 50,000 | same netlist |
+| Setup WNS at SS, func | 0 ps | -13.4 ps, 30 endpoints, -0.134 ns (r08: -70.2 ps, 180) | -27.6 ps, 22 endpoints, -0.197 ns |
+| Setup WNS at TT / FF, func | 0 ps | +123.0 / +172.2 ps | +125.5 / +168.9 ps |
+| Hold WNS at SS / TT / FF, func and shift | 0 ps | +32.9 / +20.8 / +9.7 ps (r08: +3.5 / -20.6 / -34.6 ps) | +35.0 / +20.9 / +10.0 ps |
+| Hold buffers | reported | 11,000 after the tree, 11,218 after the round | 11,223 |
+| Slew (Liberty, 320 ps) | no pin over | 35 pins at each corner, worst 349 ps at FF, one scan-enable net (r08: 142 to 194 pins) | 2 pins at SS, worst 325 ps; 0 at TT and FF |
+| Capacitance (Liberty) | no pin over | 0 | 0 |
+| Clock-pin slew at TT | at most 60 ps | 40.2 ps | 41.8 ps |
+| Port-register skew, `clk_core` | at most 50 ps | 42.5 / 46.3 / 50.9 ps at SS / TT / FF | 42.6 / 46.5 / 51.2 ps |
+| Insertion delay, `clk_core` (specification) | at most 350 ps | 366.5 to 469.9 ps at SS, 294.0 to 386.7 at TT, 256.8 to 347.5 at FF | 371.0 to 475.1 / 297.7 to 390.9 / 260.1 to 351.1 ps |
+| Insertion delay, `clk_ctrl` | at most 420 ps | 429.9 to 443.1 ps at SS | 435.2 to 448.7 ps |
+| Skew, every sink, SRAM pins included | at most 80 ps | 103.4 / 92.7 / 90.7 ps at SS / TT / FF | 104.1 / 93.2 / 91.1 ps |
+| IR drop | at most 3% per rail | VDD 1.22%, VSS 1.26% | VDD 1.22%, VSS 1.26% |
+| Power, workload at TT | reported | 162.4 mW (clock 13.5, leakage 3.3) | 162.7 mW (clock 13.6, leakage 3.3) |
+| DRC (kit deck) / LVS | clean | 0 violations / pass | 0 violations / pass |
+| Banned instances left | 0 | 0 (synthesis keeps them out) | 0 of 0 found, read from the derived kit's list |
+| Outline, pins, pin order, ports, logic against the frozen design | equal | | equal (`[frozen]` in sign-off; `make eco-checks`: outline, 699 pins, 23 macros) |
+| Cells changed besides replacements | under 10% | | 233 of 139,763 (0.17%): 8 added, 225 resized, 0 moved |
+| Flow timing against sign-off, one corner a session | within about 10 ps | equal at SS (setup -13.4 ps, hold +32.9 ps) | round's estimate 0.0 ps, sign-off -27.6 ps after routing |
+| Detailed routing | 0 violations | 0, 836,419 um, 1,291,864 vias (round: 1,505 nets, 61 min on 14 threads) | 0, 836,447 um, 1,292,119 vias (663 nets, 58 min on 14 threads) |
+| Detailed routing peak memory | within the machine's 48 GB | 47.8 GB (DRT's own peak), some in swap | 47.8 GB, about 3 GB in swap |
+| Outline | within 61,060 um2, 2:1 | die 347.598 x 175.500 um (61,003 um2) | same |
+| SLVT share | at most 28% | 12.1% of standard cells (16,132 of 132,976); 10.9% of all instances | 12.2% (16,253 of 132,984); 11.0% of all instances |
+| Trial ECO under the derived kit (DR-6) | recorded | -20.6 ps setup at SS, -13.9 ps on the window read path (`make trial-eco` on r08c) | the ECO itself: -20.5 ps before repair |
+| Hand-off views | written, one corner a session | GDS, LEF, netlists, Liberty and SPEF at SS / TT / FF, SDC per mode; `views_check` PASS | the same set with the derived Liberty and the ECO's extraction; `views_check` PASS |
 
 Because `ipe` is one flat level, flat timing across a hierarchy does not apply.
 
@@ -55,15 +58,15 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, which places without the timing loop and then runs its constraint, macro and supply checks (`make ci-flow`; the supply check legalizes a copy in memory), then `signoff run signoff/ipe.toml --early` on the globally placed database and `make check-floorplan`. CI took 24 minutes (1,462 s) on this machine from a clean checkout of commit `e59d2a5`, against 86 minutes before and an aim of 20. Synthesis takes about 10 minutes of it and global placement without the timing loop 4; the rest is the in-memory legalization for the supply check and the early sign-off. The sign-off of the sources (about 6 minutes) runs beside the flow.
+It runs `signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, which places without the timing loop and then runs its constraint, macro and supply checks (`make ci-flow`; the supply check legalizes a copy in memory), then `signoff run signoff/ipe.toml --early` on the globally placed database and `make check-floorplan`. CI took 25 minutes (1,510 s) from a clean checkout of commit `64c9025` on this machine, with the two-level sign-off chain running beside it, against 86 minutes before and an aim of 20: synthesis took 10 minutes, floorplan 3, global placement without the timing loop 6, and the checks of the placed design 6 (the in-memory legalization of the supply check, with the early sign-off and the floorplan checks beside it). The sign-off of the sources (about 4 minutes) runs beside the flow.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make cts-resume`, `make route`, `make finish`, `make close` (the routed ECO round: hold, slew, clock-pin slew and setup by sizing, one corner a session, then the changed nets routed again), `make eco` (the kit-update ECO from the closed design), `make eco-checks`, `make excerpts RUN=NAME` (worst paths of the last sign-off for a run record), `make placed-timing`, `make corner-timing` (the flow's slack of the routed design, one corner a session), `make views` (hand-off views), `make picture`, `make unit-size`, `make check-selftest`, `make kit-update`, `make trial-eco`. Results go to `build/ipe`; `build/` should be a link to a cache folder. `python3 tests/gen_cases.py` regenerates the bench cases in `tests/cases/`.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make cts-resume`, `make route`, `make finish`, `make close` (the routed ECO round: hold, slew, clock-pin slew and setup by sizing, one corner a session, then the changed nets routed again), `make eco` (the kit-update ECO from the closed design), `make eco-checks`, `make excerpts RUN=NAME` (worst paths of the last sign-off for a run record), `make placed-timing`, `make corner-timing` (the flow's slack of the routed design, one corner a session), `make views` (hand-off views of both levels, or `make views-base` and `make views-eco` alone), `make picture`, `make unit-size`, `make check-selftest`, `make kit-update`, `make trial-eco`. Results go to `build/ipe`; `build/` should be a link to a cache folder. `python3 tests/gen_cases.py` regenerates the bench cases in `tests/cases/`.
 
-`make signoff` runs `signoff run signoff/ipe.toml` on the final design (the `closed` variant that `make close` writes) and the project's own checks beside it (logs in `build/signoff/`); `RECORD=1` also writes the run's figures to `runs/signoff.csv`, and `SIGNOFF_JOBS` sets its cores (8). Another build is judged with `signoff run signoff/ipe.toml -D results=FOLDER`, and the kit-update ECO with `signoff run signoff/ipe_eco.toml`; both include `signoff/ipe_common.toml`, so they share modes, ports, crossings and feed points. Open sign-off items stand in `signoff/pending` with their figures. The own checks are each seen to fail on a bad input by their self-tests:
+`make signoff` runs both levels as one chain (logs in `build/signoff/`): `signoff run signoff/ipe.toml` on the final design (the `closed` variant that `make close` writes) with the project's own checks beside it, the kit-update ECO (`make eco-checks`, which builds `make eco`) beside both, then `signoff run signoff/ipe_eco.toml` beside the frozen design's views, then the ECO's views. The ECO's route session holds about 47 GB and waits until 44 GB are free, that is until the frozen design's sign-off has ended. `RECORD=1` also writes both runs' figures to `runs/signoff.csv`, and `SIGNOFF_JOBS` sets the sign-off's cores (8). From the closed design, with the ECO already built, the chain took 6,835 s (`SIGNOFF_JOBS=10`): 2,973 s for the frozen design's sign-off and own checks, 2,720 s more for the ECO's sign-off beside the frozen design's views (22 minutes), and 19 minutes for the ECO's views; it ends with status 1 while misses remain. Another build is judged with `signoff run signoff/ipe.toml -D results=FOLDER`, and the kit-update ECO with `signoff run signoff/ipe_eco.toml`; both include `signoff/ipe_common.toml`, so they share modes, ports, crossings and feed points. Open sign-off items stand in `signoff/pending` with their figures. The own checks are each seen to fail on a bad input by their self-tests:
 
 | Check | Target | Self-test |
 | --- | --- | --- |
-| Outline, utilization, macro rows, orientation, channels, pin sides, routing layers, scan flops, SLVT share | `make check-floorplan` | `make check-selftest` |
+| Outline, utilization, macro rows, orientation, channels, pin sides, routing layers, scan flops, SLVT share | `make check-floorplan` (placed design), `make check-floorplan-final` (final database) | `make check-selftest` |
 | Insertion delay and skew at every sink, SRAM clock pins included, at SS, TT and FF | `make check-clocks` | `SELFTEST=1` on `scripts/check_clocks.tcl` |
 | Cell count by unit against the specification's planned size | `make check-size` | `python3 scripts/check_size.py --selftest` |
 | Hand-off views exist and name the ports, corners ordered | `make views-check` | `make views-check-selftest` |
@@ -88,10 +91,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 
 ## Open
 
-- The sign-off of the closed design (routed clean after the round, 0 violations). Until then the sign-off figures are those of r08 as the flow leaves it, and the closed design's are the flow's, one corner a session.
-- Setup at SS: -70.2 ps in r08, led by the synchronized core reset, which the tree clocks late and whose net crosses the die through a buffer tree, and by the lanes' tap offset register with 95 loads. The round's sizing reaches -7.0 ps in the flow's timing; the causes need a change in the next build.
-- Hold: the tree stage repairs to a 20 ps margin with two corners in one session (11,000 buffers in r08); the round closes the rest with 217 buffers in the flow's timing.
-- Port-register skew at FF: 50.7 ps at one register against 50.
-- Clock tree: the planned M5/M6 trunk is not built. `clk_core` insertion reaches 493.8 ps at SS after r08's tree (350 allowed), skew 84.4 ps (80), and `clk_ctrl` 470.3 ps (420).
-- The kit-update ECO from the closed design, its sign-off and its views; `make signoff` as one chain from a clean checkout; release 1.0.
-- CI's time is above the aim of 20 minutes.
+- Setup at SS: -13.4 ps in r08c (30 endpoints). 21 paths run from `u_fetch/axi_error` through a wide AND reduction into the write enable of `u_regs/u_core/refs`, and 9 from the lanes' tap offset and vertical coefficient registers into the filter pipes. Sizing and Vt swap took the block from -70.2 ps; the rest needs those enables registered or the registers duplicated in the RTL, and a new build. The ECO misses by -27.6 ps (22 endpoints): its sizing reached 0.0 ps in the estimate without margin, and routing gave the rest back.
+- Slew: one scan-enable net of r08c (35 pins, 349 ps at FF) whose repair buffer the round timed with the placement estimate; the ECO splits it and leaves 2 pins at SS (325 ps).
+- Port-register skew at FF: 50.9 ps at one register against 50 (51.2 ps in the ECO); the round moves no clock pin for skew.
+- Clock tree: the planned M5/M6 trunk is not built, and the builder puts nine delay buffers (about 85 ps) ahead of the register tree. `clk_core` insertion reaches 469.9 ps at SS (350 allowed), skew 103.4 ps (80), and `clk_ctrl` 443.1 ps (420).
+- `make signoff` as one chain from a clean checkout (synthesis to both sign-offs and the views) has not run: the stages ran as `make` targets across sessions, and the chain from the closed design ran once (6,835 s with the ECO already built). Release 1.0 waits on it and on the misses above.
+- CI's time (25 minutes with sign-off beside it) is above the aim of 20.
