@@ -299,14 +299,17 @@ Surviving mutants
 -----------------
 
 The mutant check of the sign-off (``signoff run signoff/ipe.toml --only
-mutants``) catches 28 of the 30 mutants it draws over all modules and all
-20 of the further draw in control logic. Two other mutants of the first
-draw were proved to change no output and were drawn again: ``!frame_start``
-held at 1 in the context issue of ``ipe_mvp_ctx.sv`` and bit 8 of
-``vcoef[35]`` held at 0 in ``ipe_win.sv``. The two survivors below change no port under any input that
+mutants``) catches 29 of the 30 mutants it draws over all modules and all
+20 of the further draw in control logic, one of them by a hang that the
+bench's watchdog ends. Two other mutants of the first draw were proved to
+change no output and were drawn again: ``!frame_start`` held at 1 in the
+context issue of ``ipe_mvp_ctx.sv`` and bit 8 of ``vcoef[35]`` held at 0
+in ``ipe_win.sv``. The survivor below changes no port under any input that
 the specification and the interface allow. The proof takes every input as
-free, so it cannot see the rule that each depends on, and they stay listed
-with the reason.
+free, so it cannot see the rule that it depends on, and it stays listed
+with the reason. These figures are from the RTL of r09; the draw follows
+the RTL, and r08's draw had a second survivor in the binary tap index of
+``ipe_lane_pipe.sv``, which r09 holds one-hot.
 
 .. list-table::
    :header-rows: 1
@@ -327,14 +330,3 @@ with the reason.
        so the wrong value is never sampled. A ``ctrl_clken`` high in two
        core cycles in a row would show it, but that is a 1 GHz control
        clock, and the specification's is 2.0 ns
-   * - ``ipe_lane_pipe.sv:70``, lane 2 reference 0, index of tap 1
-     - bit 3 of the inverted index held at 1
-     - Equivalent within the specification's scaling range. Yosys selects
-       tap 1, ``row[1 + tap_offset]``, with the inverse of that 4-bit sum,
-       whose bit 3 is 1 for every sum up to 7. The mutant changes the
-       tap only when ``tap_offset`` is 7. Lane 2's offset is bits 6:4 of
-       ``(sx & 15) + 2 step_x``, where ``step_x`` is bits 15:10 of
-       REFk_SCALE. A reference at most twice the frame size gives a step of
-       at most 32 and an offset of at most 4. An offset of 7 needs a step
-       of 49 or more, from a reference over three times the frame size,
-       which REFk_SCALE can hold but the specification does not allow

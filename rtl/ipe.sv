@@ -88,6 +88,8 @@ module ipe
   logic        frame_active;
   logic        frame_complete;
   logic        engine_idle;
+  logic        engine_idle_q;
+  logic        start_idle;
   logic        axi_error;
   frame_regs_t frame;
   ref_regs_t   refs [1:3];
@@ -116,7 +118,7 @@ module ipe
     .clk(clk),
     .core_rst(core_rst),
     .ctrl_phase(ctrl_phase),
-    .engine_idle(engine_idle),
+    .engine_idle(start_idle),
     .frame_complete(frame_complete),
     .axi_error(axi_error),
     .frame_start(frame_start),
@@ -348,6 +350,18 @@ module ipe
 
   // Frame completion once every unit has drained; the input buffer may already hold the next frame
   assign engine_idle = mvp_idle & scale_idle & fetch_idle & win_idle;
+
+  // Register idle for the start enable, which drives about 600 load enables. A unit leaves idle only
+  // on an input beat or a frame start, so idle in the last cycle with no beat offered is idle now.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      engine_idle_q <= 1'b0;
+    end else begin
+      engine_idle_q <= engine_idle;
+    end
+  end
+
+  assign start_idle = engine_idle_q & ~beat_valid;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin

@@ -231,6 +231,8 @@ module ipe_fetch
   logic half;
   logic [10:0] free0;
   logic [10:0] free1;
+  logic [10:0] room0;
+  logic [10:0] room1;
   logic [7:0] in_half [2];
   logic allocated;
   logic [9:0] base0;
@@ -246,8 +248,7 @@ module ipe_fetch
 
   always_comb begin
     queue_full = write_pointer - read_pointer == 4'(QUEUE_DEPTH);
-    fits = {1'b0, free0} + {1'b0, size[0]} <= 12'(HALF_WORDS)
-        && (!piece_held.compound || {1'b0, free1} + {1'b0, size[1]} <= 12'(HALF_WORDS));
+    fits = size[0] <= room0 && (!piece_held.compound || size[1] <= room1);
     allocate = stage[4] && !allocated && fits && !queue_full;
     switch_half = stage[4] && !allocated && !fits && in_half[!half] == '0;
   end
@@ -282,12 +283,15 @@ module ipe_fetch
     new_entry.edge1 = '{left_words[1], edge_word[1], edge_column[1], odd_start[1]};
   end
 
-  // Allocate both references in the current half, or move to the other one once it has drained
+  // Allocate both references in the current half, or move to the other one once it has drained.
+  // The room left in the half is kept beside the fill, so that the fit is a compare without an add.
   always_ff @(posedge core_clk) begin
     if (rst) begin
       half <= 1'b0;
       free0 <= '0;
       free1 <= '0;
+      room0 <= 11'(HALF_WORDS);
+      room1 <= 11'(HALF_WORDS);
       in_half[0] <= '0;
       in_half[1] <= '0;
       allocated <= 1'b0;
@@ -298,12 +302,16 @@ module ipe_fetch
         half <= !half;
         free0 <= '0;
         free1 <= '0;
+        room0 <= 11'(HALF_WORDS);
+        room1 <= 11'(HALF_WORDS);
       end
       if (allocate) begin
         allocated <= 1'b1;
         free0 <= free0 + size[0];
+        room0 <= room0 - size[0];
         if (piece_held.compound) begin
           free1 <= free1 + size[1];
+          room1 <= room1 - size[1];
         end
         write_pointer <= write_pointer + 1'b1;
       end

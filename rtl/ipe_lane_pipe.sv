@@ -24,7 +24,7 @@ module ipe_lane_pipe (
   logic              history_clk;
   logic signed [8:0] table_coef [8];
   logic signed [8:0] hcoef [8];
-  logic [2:0]        tap_offset;
+  logic [7:0]        tap_select;
   logic [7:0]        tap [8];
   logic [7:0]        filtered;
   logic [7:0]        history [8];
@@ -59,15 +59,19 @@ module ipe_lane_pipe (
     .coef(table_coef)
   );
 
+  // Hold the offset one-hot, since a binary offset's low bit fans out to 256 mux inputs
   always_ff @(posedge setup_clk) begin
     hcoef <= table_coef;
-    tap_offset <= offset;
+    tap_select <= 8'd1 << offset;
   end
 
   // Pick the eight taps at this lane's offset
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      tap[k] = row[k + 32'(tap_offset)];
+      tap[k] = '0;
+      for (int j = 0; j < 8; j++) begin
+        tap[k] = tap[k] | (row[k + j] & {8{tap_select[j]}});
+      end
     end
   end
 

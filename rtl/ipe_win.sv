@@ -93,6 +93,8 @@ module ipe_win
 
   // Vertical stages
   logic signed [8:0] vcoef [2][8];
+  logic signed [8:0] far_vcoef_n [2][8];
+  logic signed [8:0] far_vcoef [2][8];
   logic              h2_emit;
   logic              h2_compound;
   logic              h2_last_block;
@@ -281,9 +283,20 @@ module ipe_win
       .coef(table_vcoef[r])
     );
 
+    // Keep a second copy for the upper lanes. It is stored inverted, because synthesis merges equal
+    // registers, and the shared copy's fan-out across all lanes bounded setup.
     always_ff @(posedge clk) begin
       if (h1_emit & (r == 0 | h1_compound)) begin
         vcoef[r] <= table_vcoef[r];
+        for (int k = 0; k < 8; k++) begin
+          far_vcoef_n[r][k] <= ~table_vcoef[r][k];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int k = 0; k < 8; k++) begin
+        far_vcoef[r][k] = ~far_vcoef_n[r][k];
       end
     end
   end
@@ -294,6 +307,16 @@ module ipe_win
 
   // Lanes
   for (genvar j = 0; j < LANES; j++) begin : gen_lane
+    logic signed [8:0] lane_vcoef [2][8];
+
+    always_comb begin
+      if (j < LANES / 2) begin
+        lane_vcoef = vcoef;
+      end else begin
+        lane_vcoef = far_vcoef;
+      end
+    end
+
     ipe_lane u_lane (
       .clk(clk),
       .rst(rst),
@@ -305,7 +328,7 @@ module ipe_win
       .row(row),
       .work(work),
       .push(h1_push),
-      .vcoef(vcoef),
+      .vcoef(lane_vcoef),
       .pixel(pixel[j])
     );
   end

@@ -83,7 +83,10 @@ Window allocation
 Each reference keeps its own fill pointer in the current half, and both
 use the same half. A piece takes ``rows * pitch`` words from the pointer of
 every reference it uses, and a single-reference piece leaves the second
-pointer where it is. When the piece does not fit in 1,024 words of either
+pointer where it is. The room left in the half (1,024 words less the pointer) is kept in a
+register of its own beside each pointer, so the fit is a compare of the
+piece's size with the room, without an add ahead of the queue's write
+enable. When the piece does not fit in the room of either
 reference, the fetcher moves to the other half and restarts both pointers
 at 0, but only once the count of unfinished pieces in that half is zero.
 The count rises when a piece is allocated and falls on ``piece_done`` with

@@ -119,7 +119,10 @@ written while the request is already up has no further effect.
 
 The core side starts a frame in any core cycle in which the request is up
 and not yet acknowledged, no frame is active, ``engine_idle`` is high and
-neither reset is asserted. At that edge it copies the next frame's values
+neither reset is asserted. ``ipe`` drives ``engine_idle`` from a register
+that holds the units' idle flags of the cycle before, gated with the input
+buffer's ``beat_valid``. A unit leaves idle only on a beat or a frame
+start, so the engine is idle in any cycle in which that input is high. At that edge it copies the next frame's values
 into ``frame`` and ``refs``, sets ``frame_active``, pulses ``frame_start``
 for one cycle and raises the acknowledge. ``frame_start`` is therefore high
 in the first cycle that ``frame`` holds the new values. With the engine
@@ -169,4 +172,6 @@ Timing
 The paths between the domains are one core cycle. The widest is the start
 enable, which drives the load enable of about 600 active-copy flops from
 the start request, the acknowledge, ``frame_active``, ``engine_idle`` and
-both resets.
+both resets, each a register output or one gate from one. With the units'
+idle flags combined in the same cycle, that enable missed setup at SS
+(r08c).

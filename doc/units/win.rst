@@ -25,7 +25,8 @@ Structure
    * - ``gen_align[r].u_align`` (``ipe_win_align``)
      - Half select, bank rotation, pixel shift and the aligned row register
    * - ``gen_vcoef[r].u_coef``
-     - Vertical coefficients, shared by the four lanes
+     - Vertical coefficients, one copy for lanes 0 and 1 and one, stored
+       inverted, for lanes 2 and 3
    * - ``gen_lane[j].u_lane`` (``ipe_lane``)
      - Two pipes ``gen_ref[r].u_pipe`` (``ipe_lane_pipe``), each a
        horizontal filter, an eight-row history and a vertical filter
@@ -37,6 +38,13 @@ Each filter (``ipe_lane_filter``) multiplies its taps in pairs, one large
 and one small coefficient to a pair, registers the four pair sums and then
 adds, rounds and clips them in the next cycle. The coefficient table is in
 ``ipe_lane_coef``.
+
+Each pipe holds its tap offset one-hot, so a select bit drives 64 AND
+inputs where a binary offset's low bit drove 256 mux inputs. The vertical
+coefficients are held twice, one copy for each pair of lanes, to halve
+their fan-out. Synthesis merges equal registers, so the second copy is
+stored inverted and inverted again at its lanes. Both changes follow the
+setup misses of r08c at SS.
 
 Pipeline
 --------
@@ -60,7 +68,8 @@ slot's controls travel with it through these stages:
      - SRAM data, half select, rotation and shift into the aligned row.
        The lanes take the strip's phases and offsets
    * - A
-     - Each lane picks its eight taps and multiplies
+     - Each lane picks its eight taps with its one-hot offset and
+       multiplies
    * - H1
      - Horizontal sum, round and clip, shifted into the history. The
        vertical coefficients are looked up
