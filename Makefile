@@ -98,10 +98,17 @@ cts-resume:
 	@$(PYTHON) scripts/stamp.py $(STAMPS)/cts.hash $(CTS_INPUTS)
 	touch $(STAMPS)/cts.done
 
-# Global and detailed routing, filler cells
+# Global routing, judged before detailed routing starts
+.PHONY: global-route
+global-route: $(STAMPS)/global_route.done
+$(STAMPS)/global_route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+	touch $@
+
+# Detailed routing and filler cells
 route: $(STAMPS)/route.done
-$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
-	$(ORFS) do-route
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/global_route.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final database, DEF, netlist and GDS
@@ -122,7 +129,7 @@ close: $(STAMPS)/finish.done
 	  ln -f $(RESULTS)/6_final.spef $(CLOSE_SPEF_DIR)/$$corner.spef; done
 	$(MAKE) --no-print-directory eco-close ECO_VARIANT=closed ECO_WORK_HOME=$(WORK_HOME) ECO_AFTER= \
 	  ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc ECO_SPEF_DIR=$(CLOSE_SPEF_DIR) ECO_LIB_DIR= ECO_TCL= \
-	  ECO_BASELINE=SS:func ECO_PASSES="FF:shift FF:func TT:shift TT:func SS:func" ECO_REPAIRS="clock slew hold setup"
+	  ECO_BASELINE=SS:func ECO_PASSES="FF:shift FF:func TT:shift TT:func SS:func" ECO_REPAIRS="clock port slew hold setup"
 
 # Global placement without the timing loop, for CI; make place runs every placement step again
 $(STAMPS)/global_place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done

@@ -31,8 +31,17 @@ Results go to ``build/ipe`` (``BUILD`` moves them), in the flow's usual
      - Global placement, pin placement, resizing and detailed placement
    * - ``cts``
      - Scan stitching, clock tree and timing repair with the built tree
+   * - ``global-route``
+     - Global routing, to be judged before detailed routing starts
    * - ``route``
-     - Global routing with repair, detailed routing and filler cells
+     - Detailed routing and filler cells
+   * - ``close``
+     - The routed ECO round: clock-pin slew, port-register skew, slew and
+       hold at FF and TT, setup by sizing at SS with a 20 ps margin, one
+       corner an OpenROAD session with the extracted parasitics, then the
+       changed nets routed again. Nets that the repairs add are timed with
+       the placement estimate before the session ends, and those over the
+       slew limit are split
    * - ``finish``
      - Final database, DEF, netlist, parasitics and GDS
    * - ``signoff``

@@ -258,8 +258,8 @@ derived rules once for all three corners, and then runs the ECO round of
 ``flow/eco.mk`` with the derived Liberty. The first session reads the start,
 sources ``flow/kit_eco.tcl`` to replace every banned instance, and times the
 result at FF, TT and SS, one corner a session. The repair sessions follow as
-in ``make close``: clock-pin slew, slew, hold and, at SS, setup by sizing
-and Vt swap. The route session then places the new and resized cells with
+in ``make close``: clock-pin slew, port-register skew, slew, hold and, at
+SS, setup by sizing and Vt swap with a 20 ps margin. The route session then places the new and resized cells with
 every other cell locked, drops the wires of the changed nets only, routes
 them again, fills and connects the supplies, and the flow writes the final
 database, DEF, netlist, SPEF and GDS into

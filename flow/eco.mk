@@ -30,6 +30,13 @@ ECO_HOLD_MARGIN ?= 10
 ECO_CLOCK_SLEW ?= FF:55 TT:57
 ECO_CLOCK_REACH ?= 20
 
+# Port-register skew targets, in ps, by corner, when ECO_REPAIRS names port. The limit is 50 ps (5% of
+# the period) from the mean at every corner, and r08c read 50.9 ps at FF. Moves are made only where hold
+# is repaired after them in the same session. A register moves to a leaf buffer of its own clock gate
+# within ECO_PORT_REACH um: on r08, the register 54.4 ps late at FF had none within 20 um.
+ECO_PORT_SKEW ?= FF:44 TT:44
+ECO_PORT_REACH ?= 40
+
 # Setup slack at the baseline's corner, in ps, under which a net is kept out of hold repair at the
 # other corners. A hold buffer that FF repair put on bp_data[39] cost 42 ps at SS and took setup
 # there from -54.6 to -67.6 ps.
@@ -52,6 +59,10 @@ ECO_SLEW_MARGIN ?= 20
 ECO_SETUP_SEQUENCE ?= sizeup,vt_swap
 ECO_SLVT_SHARE ?= 28
 
+# Setup margin of that repair, in ps. Routing the changed nets took 6.4 ps back from r08's round, and
+# 27.6 ps from the kit-update ECO, whose sizing had stopped at 0.0 ps.
+ECO_SETUP_MARGIN ?= 20
+
 # The route session stops after global routing with 0, which leaves 6_1_fill.odb without detailed
 # wires, and the round then writes no final views
 ECO_DETAIL_ROUTE ?= 1
@@ -69,14 +80,14 @@ ECO_INPUTS = $(ECO_ODB) $(ECO_SDC) $(addprefix $(ECO_SPEF_DIR)/,SS.spef TT.spef 
   flow/dont_use.mk flow/route_layers.tcl flow/global_route.tcl flow/final_report.tcl
 ECO_SETTINGS = $(ECO_VARIANT) $(ECO_LIB_DIR) $(ECO_BASELINE) $(ECO_PASSES) $(ECO_REPAIRS) $(ECO_HOLD_MARGIN) \
   $(ECO_CLOCK_SLEW) $(ECO_CLOCK_REACH) $(ECO_SETUP_GUARD) $(ECO_SLEW_BUFFER) $(ECO_SLEW_MARGIN) $(ECO_DELAY_CELL) $(ECO_DELAY_COST) \
-  $(ECO_SETUP_SEQUENCE) $(ECO_SLVT_SHARE) $(ECO_DETAIL_ROUTE)
+  $(ECO_SETUP_SEQUENCE) $(ECO_SLVT_SHARE) $(ECO_SETUP_MARGIN) $(ECO_PORT_SKEW) $(ECO_PORT_REACH) $(ECO_DETAIL_ROUTE)
 ECO_ORFS = $(ORFS) WORK_HOME=$(abspath $(ECO_WORK_HOME)) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 ECO_ENV = ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_LIB_DIR=$(if $(ECO_LIB_DIR),$(abspath $(ECO_LIB_DIR))) \
   ECO_REPAIRS="$(ECO_REPAIRS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW="$(ECO_CLOCK_SLEW)" \
   ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) ECO_GUARD=$(abspath $(ECO_RESULTS))/6_eco_guard.txt \
   ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DELAY_COST=$(ECO_DELAY_COST) ECO_ORIGINAL=$(abspath $(ECO_ODB)) \
   ECO_NETS=$(abspath $(ECO_RESULTS))/6_eco_nets.txt ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) \
-  ECO_DETAIL_ROUTE=$(ECO_DETAIL_ROUTE)
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PORT_SKEW="$(ECO_PORT_SKEW)" ECO_PORT_REACH=$(ECO_PORT_REACH) ECO_DETAIL_ROUTE=$(ECO_DETAIL_ROUTE)
 
 .PHONY: eco-close eco-round eco-session eco-selftest
 
@@ -88,7 +99,7 @@ ECO_ENV = ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_LIB_DIR=$(if $(ECO_LIB_DIR
 #   ECO_SPEF_DIR  SS.spef, TT.spef and FF.spef of ECO_ODB, as the sign-off extracts them
 #   ECO_LIB_DIR   cell views of the corners under their platform names (empty: the platform's NLDM files)
 #   ECO_TCL       Tcl sourced right after the first session reads the database, such as a kit update's swaps
-#   ECO_REPAIRS   any of clock, slew, hold and setup (with hold); the settings above give their targets and cells
+#   ECO_REPAIRS   any of clock, port, slew, hold and setup (with hold); the settings above give their targets and cells
 #   ECO_GUARD     nets that the baseline finds short of setup slack, which hold repair leaves alone
 # ECO_AFTER is the stage that writes ECO_ODB; leave it empty for a copy.
 eco-close:

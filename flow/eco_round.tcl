@@ -19,6 +19,30 @@ proc ps {seconds} {
   return [format %.2f [expr {$seconds * 1e12}]]
 }
 
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# First clock gate or port above a clock buffer, through the buffers of the tree
+proc clock_root {inst} {
+  if {[dict exists $::roots $inst]} {
+    return [dict get $::roots $inst]
+  }
+  set start $inst
+  while {[set input [$inst findITerm A]] ne "NULL"} {
+    set net [$input getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      set root [expr {$net eq "NULL" ? "" : [$net getName]}]
+      dict set ::roots $start $root
+      return $root
+    }
+    set inst [[$net getFirstOutput] getInst]
+  }
+  dict set ::roots $start [$inst getName]
+  return [$inst getName]
+}
+set roots [dict create]
+
 proc db_location {pin} {
   set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
   lassign [$iterm getAvgXY] found x y
@@ -54,9 +78,9 @@ proc find_net {name} {
   return $net
 }
 
-# Pins over the slew limit as {pin net limit}, without the nets that a split has touched, which keep
-# their old extraction until they are routed
-proc slew_violators {} {
+# Pins over the slew limit as {pin net limit}. Without a list of nets to judge, the nets that a split has
+# touched are left out, since they keep their old extraction until they are routed.
+proc slew_violators {{judged {}}} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -digits 1
   set text [sta::redirect_string_end]
@@ -67,11 +91,26 @@ proc slew_violators {} {
     }
     set pin [find_pin $name]
     set net [expr {[$pin is_top_level_port] ? [get_nets -quiet [get_name $pin]] : [get_nets -quiet -of_objects $pin]}]
-    if {$net ne "" && ![llength [get_pins -quiet -of_objects $net -filter "full_name =~ eco_slew*"]]} {
+    if {$net in {"" NULL}} {
+      continue
+    }
+    if {[llength $judged]} {
+      if {[get_full_name $net] in $judged} {
+        lappend found [list $pin $net $limit]
+      }
+    } elseif {![llength [get_pins -quiet -of_objects $net -filter "full_name =~ eco_slew*"]]} {
       lappend found [list $pin $net $limit]
     }
   }
   return $found
+}
+
+# Drivers that the extraction does not cover, by the names that the annotation report prints
+proc unannotated_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  return [lsort -unique [lmap name [regexp -all -inline -line {^ \S+$} $text] {string trim $name}]]
 }
 
 # Count the delay cells that earlier sessions put in front of an endpoint
@@ -195,11 +234,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 proc net_pins {net} {
   return [lsort [concat [lmap term [$net getITerms] {$term getName}] [lmap term [$net getBTerms] {$term getName}]]]
 }
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set text [sta::redirect_string_end]
-set drivers [regexp -all -inline -line {^ \S+$} $text]
-set drivers [lsort -unique [lmap name $drivers {string trim $name}]]
+set drivers [unannotated_drivers]
 set dropped 0
 if {$role eq "base"} {
   set stream [open $::env(ECO_NETS) w]
@@ -362,17 +397,112 @@ if {"clock" in $repairs && [dict exists $targets $corner]} {
   fact repair clock_pins_moved $moved
 }
 
-# Repair slew and capacitance
-if {"slew" in $repairs} {
-  repair_design
+# Move each port register whose clock arrives over the corner's target from the mean of its clock's port
+# registers to the leaf buffer of the same clock gate, within reach, that brings it nearest that mean
+set targets [dict create {*}[string map {: { }} $::env(ECO_PORT_SKEW)]]
+if {"port" in $repairs && [dict exists $targets $corner]} {
+  set target [dict get $targets $corner]
+  set reach [ord::microns_to_dbu $::env(ECO_PORT_REACH)]
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name [$pin instance]] $pin
+  }
 
-  # Split the nets that repair_design, which sizes by its own estimate, leaves over the limit on their
-  # extracted wires: a buffer halfway to the late loads takes them over. Loads within ECO_SLEW_MARGIN
-  # percent of the limit go with them, since the new wires are not known yet.
+  # Collect the registers at the ends of the port paths, by clock
+  set groups [dict create]
+  foreach port [all_inputs -no_clocks] {
+    foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+      set inst [get_full_name [[$path pin] instance]]
+      if {![[$path pin] is_top_level_port] && [dict exists $clock_pins $inst]} {
+        dict set groups [get_name [get_property $path endpoint_clock]] $inst 1
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach path [find_timing_paths -to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      if {![$start is_top_level_port] && [dict exists $clock_pins [get_full_name [$start instance]]]} {
+        dict set groups [get_name [get_property $path startpoint_clock]] [get_full_name [$start instance]] 1
+      }
+    }
+  }
+
+  # Leaf buffers of the tree
+  set leaves {}
+  foreach pin [dict values $clock_pins] {
+    set net [[[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]] getNet]
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      lappend leaves [[$net getFirstOutput] getInst]
+    }
+  }
+  set leaves [lsort -unique $leaves]
+
+  set moved 0
+  dict for {clock registers} $groups {
+    set total 0.0
+    dict for {inst unused} $registers {
+      set total [expr {$total + [get_property [dict get $clock_pins $inst] arrival_max_rise]}]
+    }
+    set mean [expr {$total / [dict size $registers]}]
+    puts [format "eco: %d port registers on %s, mean clock arrival %.1f ps" [dict size $registers] $clock $mean]
+    dict for {inst unused} $registers {
+      set pin [dict get $clock_pins $inst]
+      set arrival [get_property $pin arrival_max_rise]
+      if {abs($arrival - $mean) <= $target} {
+        continue
+      }
+      set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+      set leaf [[$iterm getNet] getFirstOutput]
+      if {$leaf eq "NULL" || [[$leaf getInst] findITerm A] eq "NULL"} {
+        puts "eco: port register $inst hangs on no leaf buffer, left at [format %.1f $arrival] ps"
+        continue
+      }
+
+      # Keep the register's own wire delay and take the other leaf's arrival
+      set wire [expr {$arrival - [get_property [find_pin [plain_name [$leaf getInst]]/Y] arrival_max_rise]}]
+      set root [clock_root [$leaf getInst]]
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      foreach other $leaves {
+        if {$other eq [$leaf getInst] || [$other getMaster] ne [[$leaf getInst] getMaster] || [clock_root $other] ne $root} {
+          continue
+        }
+        lassign [$other getLocation] left bottom
+        set distance [expr {abs($left - $x) + abs($bottom - $y)}]
+        if {$distance > $reach} {
+          continue
+        }
+        set estimate [expr {[get_property [find_pin [plain_name $other]/Y] arrival_max_rise] + $wire}]
+        if {$best eq "" || abs($estimate - $mean) < abs([lindex $best 0] - $mean)} {
+          set best [list $estimate $other $distance]
+        }
+      }
+      if {$best eq "" || abs([lindex $best 0] - $mean) > abs($arrival - $mean) - 2.0} {
+        puts [format "eco: port register %s at %.1f ps, %.1f ps from the mean, has no better leaf buffer" $inst \
+          $arrival [expr {$arrival - $mean}]]
+        continue
+      }
+      lassign $best estimate other distance
+      puts [format "eco: port register %s moved from %s to %s, %.1f um away, %.1f ps from the mean, about %.1f ps after" \
+        $inst [[$leaf getInst] getName] [$other getName] [ord::dbu_to_microns $distance] [expr {$arrival - $mean}] \
+        [expr {$estimate - $mean}]]
+      $iterm disconnect
+      $iterm connect [[$other findITerm Y] getNet]
+      incr moved
+    }
+  }
+  fact repair port_registers_moved $moved
+}
+
+# Split the nets over the slew limit: a buffer halfway to the late loads takes them over. Loads within
+# ECO_SLEW_MARGIN percent of the limit go with them, since the new wires are not known yet. A list of
+# nets restricts the judgement to them.
+proc split_late_nets {{judged {}}} {
   set split 0
+  set earlier [lmap cell [get_cells -quiet eco_slew*] {get_full_name $cell}]
   for {set round 1} {$round <= 2} {incr round} {
     set late [dict create]
-    foreach item [slew_violators] {
+    foreach item [slew_violators $judged] {
       lassign $item pin net limit
       if {[sta::is_clock $pin] || [dict exists $late [get_full_name $net]]} {
         continue
@@ -415,7 +545,24 @@ if {"slew" in $repairs} {
         -buffer_name eco_slew -net_name eco_slew_net
       incr split
     }
+
+    # Judge the new buffers' nets in the next round too
+    if {[llength $judged]} {
+      foreach cell [get_cells -quiet eco_slew*] {
+        if {[get_full_name $cell] ni $earlier} {
+          lappend judged [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+        }
+      }
+    }
   }
+  return $split
+}
+
+# Repair slew and capacitance
+if {"slew" in $repairs} {
+  repair_design
+
+  set split [split_late_nets]
   fact repair slew_buffers [rsz::repair_design_buffer_count] $split
 }
 
@@ -498,8 +645,8 @@ proc slvt_cells {} {
 }
 if {"setup" in $repairs && [dict exists $guarded step $corner] && [dict get $guarded step $corner] eq $mode} {
   lassign [slvt_cells] slvt_before cells sequential_before
-  repair_timing -setup -sequence $::env(ECO_SETUP_SEQUENCE) -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning \
-    -skip_last_gasp
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_SEQUENCE) -skip_pin_swap \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
   lassign [slvt_cells] slvt cells sequential
   puts [format "eco: SLVT on %d of %d cells before setup repair, %d after (%.2f%%), %d of them sequential" \
     $slvt_before $cells $slvt [expr {100.0 * $slvt / $cells}] $sequential]
@@ -523,6 +670,26 @@ if {[dict exists $guarded step $corner] && [dict get $guarded step $corner] eq $
     }
   }
   fact repair setup_lost $lost
+}
+
+# Time the nets that the repairs added, which the extraction lacks, with the placement estimate, and split
+# those over the slew limit. Timed with no wire, a repair buffer of r08c's round read clean and drove 72
+# loads at 349 ps once routed.
+if {"slew" in $repairs} {
+  set added [unannotated_drivers]
+  estimate_parasitics -placement
+  read_spef $spef
+  set nets {}
+  foreach name $added {
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+    if {$net ni {"" NULL}} {
+      lappend nets [get_full_name $net]
+    }
+  }
+  puts "eco: [llength $nets] nets without extraction timed with the placement estimate"
+  fact repair estimated_nets [llength $nets]
+  fact repair estimated_slew_buffers [split_late_nets $nets]
 }
 
 if {[llength $repairs]} {

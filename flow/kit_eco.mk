@@ -20,7 +20,7 @@ KIT_ECO_FLOORPLAN ?= $(WORK_HOME)/results/asap7/ipe/base/2_floorplan.odb
 # every session and source the edits in each. RCX_RULES must be on the command line to reach the final
 # report over the platform's own setting.
 KIT_ECO_ROUND = ECO_WORK_HOME=$(KIT_ECO_HOME) ECO_VARIANT=$(KIT_ECO_VARIANT) ECO_ODB=$(KIT_ECO_START) \
-  ECO_BASELINE=SS:func ECO_REPAIRS="clock slew hold setup" \
+  ECO_BASELINE=SS:func ECO_REPAIRS="clock port slew hold setup" \
   ECO_SDC=$(dir $(KIT_ECO_START))6_final.sdc ECO_SPEF_DIR=$(KIT_ECO_SPEF) ECO_LIB_DIR=$(KIT_UPDATE)/lib \
   ECO_TCL=$(CURDIR)/flow/kit_eco.tcl ECO_AFTER= ECO_BANNED=$(KIT_UPDATE)/banned_cells.txt \
   KIT=$(KIT_UPDATE) KIT_ECO_SDC=$(CURDIR)/constraints/ipe_func.sdc
