@@ -36,7 +36,7 @@ ORFS_ENV = FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) DESIGN_CONFIG=$(abspath
   RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(REPORTS) PROJECT_DIR=$(CURDIR)
 
 SYNTH_INPUTS = $(VERILOG_FILES) constraints/ipe_func.sdc flow/config.mk flow/dont_use.mk
-FLOORPLAN_INPUTS = $(STAMPS)/synth.hash scripts/core_area.tcl flow/config.mk flow/dont_use.mk \
+FLOORPLAN_INPUTS = $(STAMPS)/synth.hash scripts/core_area.tcl signoff/ipe.limits.toml flow/config.mk flow/dont_use.mk \
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl flow/route_layers.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.hash flow/pins.tcl flow/connect_supplies.tcl flow/config.mk flow/dont_use.mk
 CTS_INPUTS = $(STAMPS)/place.hash flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl flow/scan_stitch.tcl constraints/ipe_func.sdc
@@ -66,17 +66,24 @@ synth: $(STAMPS)/synth.done
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 	@echo "synth: yosys"
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	@echo "synth: core outline"
-	$(ORFS_ENV) CORE_UTILIZATION=53 PLACE_SITE=asap7sc7p5t CORE_AREA_FILE=$(CORE_AREA_FILE) \
-	  $(OPENROAD) -no_init -exit scripts/core_area.tcl
 	touch $@
 
-# Floorplan, macros, taps, power grid and scan swap
+# Core outline from the synthesized area, at most the locked die area of signoff/ipe.limits.toml
+DIE_AREA_MAX := $(shell awk '/figure = "die_area_um2"/ {found = 1} found && $$1 == "max" {print $$3; exit}' signoff/ipe.limits.toml)
+
+# Floorplan, macros, taps, power grid and scan swap; the flow is called again to read the new outline
 floorplan: $(STAMPS)/floorplan.done
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	@echo "floorplan: core outline"
+	$(ORFS_ENV) CORE_UTILIZATION=53 DIE_AREA_MAX=$(DIE_AREA_MAX) PLACE_SITE=asap7sc7p5t CORE_AREA_FILE=$(CORE_AREA_FILE) \
+	  $(OPENROAD) -no_init -exit scripts/core_area.tcl
 	@echo "floorplan: $$(cat $(CORE_AREA_FILE) | tr '\n' ' ')"
-	$(ORFS) do-floorplan
+	$(MAKE) --no-print-directory floorplan-flow
 	touch $@
+
+.PHONY: floorplan-flow
+floorplan-flow:
+	$(ORFS) do-floorplan
 
 # Global placement, pins and detailed placement
 place: $(STAMPS)/place.done

@@ -29,16 +29,27 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
-set height [expr {sqrt($core_area / 2.0)}]
-set rows [expr {2 * round($height / $row_height / 2.0)}]
-set height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $height / $site_width)}]
-set width [expr {$sites * $site_width}]
-
-# Leave a margin of whole rows and sites between die and core
 set margin_y [expr {8 * $row_height}]
 set margin_x [expr {round($margin_y / $site_width) * $site_width}]
+set core_area [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
+
+# Shrink the core in steps of 0.1% while the die, with a margin of whole rows and sites, exceeds the
+# locked area
+if {![string is double -strict $::env(DIE_AREA_MAX)]} {
+  puts "core_area: FAIL, no locked die area (DIE_AREA_MAX '$::env(DIE_AREA_MAX)')"
+  exit 1
+}
+while {1} {
+  set height [expr {sqrt($core_area / 2.0)}]
+  set rows [expr {2 * round($height / $row_height / 2.0)}]
+  set height [expr {$rows * $row_height}]
+  set sites [expr {round($core_area / $height / $site_width)}]
+  set width [expr {$sites * $site_width}]
+  if {(2 * $margin_x + $width) * (2 * $margin_y + $height) <= $::env(DIE_AREA_MAX)} {
+    break
+  }
+  set core_area [expr {$core_area * 0.999}]
+}
 set core [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 set die [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
 
