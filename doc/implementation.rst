@@ -113,7 +113,10 @@ that replaces it at the floorplan, and sets
    W = \sqrt{2 (A_{cells} + A_{macros}) / 0.53}, \qquad H = W / 2
 
 rounded to whole sites (0.054 um) and to an even number of rows (0.27 um).
-The die adds 8 rows (2.16 um) on every side.
+The die adds 8 rows (2.16 um) on every side, or as few as 4 where 8 would
+take it over the locked 61,060 um\ :sup:`2` of ``signoff/ipe.limits.toml``.
+Beyond 4 rows the core shrinks in steps of 0.1%. r09's netlist keeps 53.0%
+with 6 rows (1.62 um), a die of 347.382 x 174.960 um.
 
 The macros take 20 x 702.24 um\ :sup:`2` (``fakeram_256x64``, 16.72 x 42.0 um)
 and 3 x 361.15 um\ :sup:`2` (``fakeram7_128x64``, 16.72 x 21.6 um), which is
