@@ -23,6 +23,16 @@ proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
 
+# Database terminal of a register's clock pin, and the leaf buffer that drives it or nothing
+proc clock_leaf {pin} {
+  set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+  set leaf [[$iterm getNet] getFirstOutput]
+  if {$leaf eq "NULL" || [[$leaf getInst] findITerm A] eq "NULL"} {
+    return [list $iterm ""]
+  }
+  return [list $iterm $leaf]
+}
+
 # First clock gate or port above a clock buffer, through the buffers of the tree
 proc clock_root {inst} {
   if {[dict exists $::roots $inst]} {
@@ -364,9 +374,8 @@ if {"clock" in $repairs && [dict exists $targets $corner]} {
     if {max([$vertex slew rise max], [$vertex slew fall max]) <= $target} {
       continue
     }
-    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-    set leaf [[$iterm getNet] getFirstOutput]
-    if {$leaf eq "NULL" || [[$leaf getInst] findITerm A] eq "NULL"} {
+    lassign [clock_leaf $pin] iterm leaf
+    if {$leaf eq ""} {
       puts "eco: [get_full_name $pin] hangs on no leaf buffer, left as it is"
       continue
     }
@@ -451,9 +460,8 @@ if {"port" in $repairs && [dict exists $targets $corner]} {
       if {abs($arrival - $mean) <= $target} {
         continue
       }
-      set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-      set leaf [[$iterm getNet] getFirstOutput]
-      if {$leaf eq "NULL" || [[$leaf getInst] findITerm A] eq "NULL"} {
+      lassign [clock_leaf $pin] iterm leaf
+      if {$leaf eq ""} {
         puts "eco: port register $inst hangs on no leaf buffer, left at [format %.1f $arrival] ps"
         continue
       }
