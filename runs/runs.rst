@@ -154,6 +154,16 @@ Runs
      - 0
      - 17,763
      - 133,027 placed, 11,223 hold buffers
+   * - r09
+     - detailed placement, RTL for setup at SS (``643bac2``)
+     - +14.9 (SS, placement parasitics)
+     - 0
+     - +566.1
+     - +18.0 (SS)
+     - not routed
+     - not run
+     - 30,019 with macros (synthesis)
+     - 123,469 (synthesis)
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
@@ -169,4 +179,5 @@ one corner a session, with global-route parasitics
 routed database, and the flow's for the ECO round, one corner a session with
 the extraction (``runs/r08_route_close.rst``). Those of r08c are sign-off's
 on the closed database (same record), and those of r08e sign-off's with
-the derived kit (``runs/r08e_kit_eco.rst``).
+the derived kit (``runs/r08e_kit_eco.rst``). Those of r09 are from ``make
+placed-timing`` with ideal clocks (``runs/r09_setup_rtl.rst``).

@@ -4,15 +4,17 @@ Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder 
 
 ![Routed design of run r08c (the closed design), with the supply straps above M4 hidden and the clock wiring in black: macro rows north and south, the logic band between, the clock entering at the southwest corner](runs/route.png)
 
-The design is **not signed off**, and release 1.0 is not declared. The current RTL (commit `9127688`, every input registered at the boundary) was routed, repaired by the routed ECO round of `make close` and signed off as run r08c (`runs/r08_route_close.rst`): 25 checks pass, DRC and LVS among them, and hold is met at every corner in both modes. Setup at SS (-13.4 ps, 30 endpoints), slew on one scan-enable net (35 pins, worst 349 ps) and one port register's skew at FF (50.9 ps against 50) remain, each in `signoff/pending` with its cause. The kit-update ECO of r08c (r08e, `runs/r08e_kit_eco.rst`) replaced no cell, since the frozen design holds none of the banned ones, repaired the raised wire capacitance in one routed round (233 cells changed, 0.17%) and was signed off with the derived kit: 26 checks pass, the outline, pins, ports and logic equal the frozen design's, and setup at SS (-27.6 ps, 22 endpoints), slew at SS (2 pins, 325 ps) and the same port register's skew at FF (51.2 ps) remain. Both levels' misses, insertion and skew above the specification's limits (no clock trunk is built) and the one-chain run from a clean checkout stand between the design and release 1.0.
+The design is **not signed off**, and release 1.0 is not declared. The last routed and signed-off build is r08c (RTL `9127688`), repaired by the routed ECO round of `make close` (`runs/r08_route_close.rst`): 25 checks pass, DRC and LVS among them, and hold is met at every corner in both modes. Setup at SS (-13.4 ps, 30 endpoints), slew on one scan-enable net (35 pins, worst 349 ps) and one port register's skew at FF (50.9 ps against 50) remain, each in `signoff/pending` with its cause. The kit-update ECO of r08c (r08e, `runs/r08e_kit_eco.rst`) replaced no cell, since the frozen design holds none of the banned ones, repaired the raised wire capacitance in one routed round (233 cells changed, 0.17%) and was signed off with the derived kit: 26 checks pass, the outline, pins, ports and logic equal the frozen design's, and setup at SS (-27.6 ps, 22 endpoints), slew at SS (2 pins, 325 ps) and the same port register's skew at FF (51.2 ps) remain.
+
+The RTL has since changed for setup at SS (commit `643bac2`, run r09, `runs/r09_setup_rtl.rst`), with r08c's sign-off as the reason, and the round of `make close` now moves port registers for skew, splits the nets it adds that the placement estimate puts over the slew limit, and sizes for setup with a 20 ps margin. r09 has been placed, not yet routed: on a 53.0% core whose die margin narrows to 6 rows to stay within the lock, placed setup at SS is +14.9 ps with no failing endpoint (r08: -30.4 ps), after two placements of a 53.3% core had put the window read multiplexers at the west edge (-374.9 and -416.2 ps). Both levels' misses, insertion and skew above the specification's limits (no clock trunk is built) and the one-chain run from a clean checkout stand between the design and release 1.0.
 
 ## RTL freeze
 
-The RTL was frozen at commit `b51fd86` (run r03). The one change since, commit `9127688`, registers every input at the boundary as the interface requires, because r07's worst setup paths started at `bp_valid` and `m_axi_wready`. An RTL change needs a reason from a report, a review finding or a failing test. At 53% starting utilization the RTL of `9127688` gives a core of 343.278 x 171.180 um (`CORE_AREA 2.160 2.160 345.438 173.340`) and a die of 347.598 x 175.500 um (61,003 um2, within the locked 61,060).
+The RTL was frozen at commit `b51fd86` (run r03). Commit `9127688` registers every input at the boundary as the interface requires, because r07's worst setup paths started at `bp_valid` and `m_axi_wready`. Commit `643bac2` takes the start enable's idle from a register, keeps the room left in each window half beside its fill, holds the lanes' tap offset one-hot and gives lanes 2 and 3 their own vertical coefficients, because r08c's sign-off missed setup at SS on those paths. An RTL change needs a reason from a report, a review finding or a failing test. At 53% starting utilization the RTL of `9127688` gives a core of 343.278 x 171.180 um (`CORE_AREA 2.160 2.160 345.438 173.340`) and a die of 347.598 x 175.500 um (61,003 um2, within the locked 61,060). That of `643bac2` gives a core of 344.142 x 171.720 um, and the die margin narrows to 6 rows to stay within the lock (347.382 x 174.960 um, 60,778 um2).
 
 ## Targets and measured results
 
-Figures name their run. r08c is the frozen design: the current RTL routed, repaired by the routed ECO round of `make close` and signed off (`runs/r08_route_close.rst`). r08e is the kit-update ECO of r08c, signed off with `signoff/ipe_eco.toml` (`runs/r08e_kit_eco.rst`). r08 is the same build as the flow leaves it, before the round. Both sign-offs ran with `make signoff RECORD=1 SIGNOFF_JOBS=10` at commit `64c9025`, which gave the same r08c figures as the first run at `a68d4ce`.
+Figures name their run, and all of them are of the RTL of `9127688`; r09's figures, of the current RTL, are in `runs/r09_setup_rtl.rst`. r08c is the frozen design: the current RTL routed, repaired by the routed ECO round of `make close` and signed off (`runs/r08_route_close.rst`). r08e is the kit-update ECO of r08c, signed off with `signoff/ipe_eco.toml` (`runs/r08e_kit_eco.rst`). r08 is the same build as the flow leaves it, before the round. Both sign-offs ran with `make signoff RECORD=1 SIGNOFF_JOBS=10` at commit `64c9025`, which gave the same r08c figures as the first run at `a68d4ce`.
 
 | Target | Required | Frozen design (r08c) | Kit-update ECO (r08e) |
 | --- | --- | --- | --- |
