@@ -14,12 +14,14 @@ page.
 
 Each figure below names the run that produced it. r07 is the last full
 sign-off, made on the RTL before the boundary registers. r07t is the flow's
-timing of that routed layout. r08 is the current RTL, with every input
-registered at the boundary (commit ``9127688``), routed and signed off as the
-flow leaves it, before the routed ECO round of ``make close``. r08c is the
+timing of that routed layout. r08 is the RTL with every input registered
+at the boundary (commit ``9127688``), routed and signed off as the flow
+leaves it, before the routed ECO round of ``make close``. r08c is the
 same build after that round, routed and signed off: the frozen design that
 the views describe. r08e is the kit-update ECO of r08c. The outline and the
-pins below are those of r08, which the round and the ECO keep.
+pins below are those of r08, which the round and the ECO keep. The current
+RTL (``643bac2``, run r09) is placed but not yet routed, and its die of
+347.382 x 174.960 um will replace these figures once it is signed off.
 
 Outline
 -------

@@ -14,7 +14,7 @@ The RTL was frozen at commit `b51fd86` (run r03). Commit `9127688` registers eve
 
 ## Targets and measured results
 
-Figures name their run, and all of them are of the RTL of `9127688`; r09's figures, of the current RTL, are in `runs/r09_setup_rtl.rst`. r08c is the frozen design: the current RTL routed, repaired by the routed ECO round of `make close` and signed off (`runs/r08_route_close.rst`). r08e is the kit-update ECO of r08c, signed off with `signoff/ipe_eco.toml` (`runs/r08e_kit_eco.rst`). r08 is the same build as the flow leaves it, before the round. Both sign-offs ran with `make signoff RECORD=1 SIGNOFF_JOBS=10` at commit `64c9025`, which gave the same r08c figures as the first run at `a68d4ce`.
+Figures name their run, and all of them are of the RTL of `9127688`; r09's figures, of the current RTL, are in `runs/r09_setup_rtl.rst`. r08c is the frozen design of that RTL: routed, repaired by the routed ECO round of `make close` and signed off (`runs/r08_route_close.rst`). r08e is the kit-update ECO of r08c, signed off with `signoff/ipe_eco.toml` (`runs/r08e_kit_eco.rst`). r08 is the same build as the flow leaves it, before the round. Both sign-offs ran with `make signoff RECORD=1 SIGNOFF_JOBS=10` at commit `64c9025`, which gave the same r08c figures as the first run at `a68d4ce`.
 
 | Target | Required | Frozen design (r08c) | Kit-update ECO (r08e) |
 | --- | --- | --- | --- |
