@@ -1,5 +1,5 @@
-r09: RTL for setup at SS, to placement
-======================================
+r09: RTL for setup at SS, to global routing
+===========================================
 
 r09 is the first build of the RTL changed for setup at SS (commit
 ``643bac2``), on an outline held within the locked die area (``413802f``,
@@ -67,6 +67,19 @@ Figures
    * - Placed setup WNS / TNS at SS (``make placed-timing``)
      - -30.4 / -361 ps
      - +14.9 / 0 ps
+   * - Tree stage: setup WNS after repair, two corners
+     - -0.6 ps
+     - +0.0 ps (147 cells resized)
+   * - Tree stage: hold buffers, worst hold left (two corners)
+     - 10,688
+     - 11,570, -141.8 ps at a ``u_regs/u_base`` scan input on the control
+       clock, the two-corner artefact of ``runs/r07t_timing_correlation.rst``
+   * - ``clk_core`` mean arrival after the trim and pads (placement parasitics)
+     - 447.8 ps
+     - 465.5 ps (7 delay buffers trimmed, 66 pads added)
+   * - Global routing: overflow, usage, wire
+     - 0, 20.44%, 1,050,063 um
+     - 0, 20.51%, 1,051,570 um (``make global-route``, 37 minutes with the tree)
 
 The first outline, from 53% without a cap, gave a die of 348.462 x 176.040
 um (61,343 um2), over the locked 61,060 um2, and that build was stopped at

@@ -155,12 +155,12 @@ Runs
      - 17,763
      - 133,027 placed, 11,223 hold buffers
    * - r09
-     - detailed placement, RTL for setup at SS (``643bac2``)
+     - global routing, RTL for setup at SS (``643bac2``)
      - +14.9 (SS, placement parasitics)
      - 0
      - +566.1
      - +18.0 (SS)
-     - not routed
+     - 0
      - not run
      - 30,019 with macros (synthesis)
      - 123,469 (synthesis)
