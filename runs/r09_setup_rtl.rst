@@ -80,6 +80,12 @@ Figures
    * - Global routing: overflow, usage, wire
      - 0, 20.44%, 1,050,063 um
      - 0, 20.51%, 1,051,570 um (``make global-route``, 37 minutes with the tree)
+   * - Setup WNS / TNS at SS, global-route parasitics (``scripts/stage_timing.tcl``)
+     - -49.6 ps / -9,395 ps
+     - -52.5 ps / -3,145 ps, 219 endpoints; window read path +26.9 ps
+   * - Hold WNS at SS, global-route parasitics
+     - -0.1 ps
+     - -12.3 ps, 6 endpoints
 
 The first outline, from 53% without a cap, gave a die of 348.462 x 176.040
 um (61,343 um2), over the locked 61,060 um2, and that build was stopped at
@@ -138,3 +144,6 @@ from that placement (``89bc6bf``). Global placement took 48 minutes and the
 whole placement stage about an hour on 8 threads. Placed hold at SS is
 +18.0 ps on ``clk_core`` and +22.1 ps on ``clk_ctrl``, and ``clk_ctrl``
 setup +566.1 ps.
+
+At global routing the worst endpoints were not yet grouped by cause; the
+next run reads them before detailed routing starts.

@@ -156,10 +156,10 @@ Runs
      - 133,027 placed, 11,223 hold buffers
    * - r09
      - global routing, RTL for setup at SS (``643bac2``)
-     - +14.9 (SS, placement parasitics)
-     - 0
-     - +566.1
-     - +18.0 (SS)
+     - -52.5 (SS, global-route parasitics)
+     - -3,145
+     - +307.0
+     - -12.3 (SS)
      - 0
      - not run
      - 30,019 with macros (synthesis)
@@ -179,5 +179,5 @@ one corner a session, with global-route parasitics
 routed database, and the flow's for the ECO round, one corner a session with
 the extraction (``runs/r08_route_close.rst``). Those of r08c are sign-off's
 on the closed database (same record), and those of r08e sign-off's with
-the derived kit (``runs/r08e_kit_eco.rst``). Those of r09 are from ``make
-placed-timing`` with ideal clocks (``runs/r09_setup_rtl.rst``).
+the derived kit (``runs/r08e_kit_eco.rst``). Those of r09 are the flow's at SS with global-route parasitics
+(``runs/r09_setup_rtl.rst``).

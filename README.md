@@ -6,7 +6,7 @@ Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder 
 
 The design is **not signed off**, and release 1.0 is not declared. The last routed and signed-off build is r08c (RTL `9127688`), repaired by the routed ECO round of `make close` (`runs/r08_route_close.rst`): 25 checks pass, DRC and LVS among them, and hold is met at every corner in both modes. Setup at SS (-13.4 ps, 30 endpoints), slew on one scan-enable net (35 pins, worst 349 ps) and one port register's skew at FF (50.9 ps against 50) remain, each in `signoff/pending` with its cause. The kit-update ECO of r08c (r08e, `runs/r08e_kit_eco.rst`) replaced no cell, since the frozen design holds none of the banned ones, repaired the raised wire capacitance in one routed round (233 cells changed, 0.17%) and was signed off with the derived kit: 26 checks pass, the outline, pins, ports and logic equal the frozen design's, and setup at SS (-27.6 ps, 22 endpoints), slew at SS (2 pins, 325 ps) and the same port register's skew at FF (51.2 ps) remain.
 
-The RTL has since changed for setup at SS (commit `643bac2`, run r09, `runs/r09_setup_rtl.rst`), with r08c's sign-off as the reason, and the round of `make close` now moves port registers for skew, splits the nets it adds that the placement estimate puts over the slew limit, and sizes for setup with a 20 ps margin. r09 has been placed, not yet routed: on a 53.0% core whose die margin narrows to 6 rows to stay within the lock, placed setup at SS is +14.9 ps with no failing endpoint (r08: -30.4 ps), after two placements of a 53.3% core had put the window read multiplexers at the west edge (-374.9 and -416.2 ps). Both levels' misses, insertion and skew above the specification's limits (no clock trunk is built) and the one-chain run from a clean checkout stand between the design and release 1.0.
+The RTL has since changed for setup at SS (commit `643bac2`, run r09, `runs/r09_setup_rtl.rst`), with r08c's sign-off as the reason, and the round of `make close` now moves port registers for skew, splits the nets it adds that the placement estimate puts over the slew limit, and sizes for setup with a 20 ps margin. r09 has been placed, not yet routed: on a 53.0% core whose die margin narrows to 6 rows to stay within the lock, placed setup at SS is +14.9 ps with no failing endpoint (r08: -30.4 ps), after two placements of a 53.3% core had put the window read multiplexers at the west edge (-374.9 and -416.2 ps). At global routing (0 overflow) setup at SS reads -52.5 ps at 219 endpoints (TNS -3.1 ns, r08: -49.6 ps and -9.4 ns), for the routed round to take on after detailed routing. Both levels' misses, insertion and skew above the specification's limits (no clock trunk is built) and the one-chain run from a clean checkout stand between the design and release 1.0.
 
 ## RTL freeze
 
