@@ -112,10 +112,11 @@ $(STAMPS)/global_route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-5_1_grt
 	touch $@
 
-# Detailed routing and filler cells
+# Detailed routing and filler cells, on a pinned thread count (about 47 GB at its peak, nothing large beside it)
+ROUTE_THREADS ?= 14
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/global_route.done
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final database, DEF, netlist and GDS
@@ -129,12 +130,14 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
 # rules and its SPEF equals the sign-off's.
 CLOSED := $(WORK_HOME)/results/asap7/ipe/closed
 CLOSE_SPEF_DIR := $(WORK_HOME)/parasitics
+# Threads of the round's sessions, pinned so that the round repeats exactly
+CLOSE_THREADS ?= 14
 .PHONY: close
 close: $(STAMPS)/finish.done
 	mkdir -p $(CLOSE_SPEF_DIR)
 	for corner in SS TT FF; do cmp -s $(RESULTS)/6_final.spef $(CLOSE_SPEF_DIR)/$$corner.spef || \
 	  ln -f $(RESULTS)/6_final.spef $(CLOSE_SPEF_DIR)/$$corner.spef; done
-	$(MAKE) --no-print-directory eco-close ECO_VARIANT=closed ECO_WORK_HOME=$(WORK_HOME) ECO_AFTER= \
+	$(MAKE) --no-print-directory eco-close ECO_VARIANT=closed ECO_WORK_HOME=$(WORK_HOME) ECO_AFTER= ECO_THREADS=$(CLOSE_THREADS) \
 	  ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc ECO_SPEF_DIR=$(CLOSE_SPEF_DIR) ECO_LIB_DIR= ECO_TCL= \
 	  ECO_BASELINE=SS:func ECO_PASSES="FF:shift FF:func TT:shift TT:func SS:func" ECO_REPAIRS="clock port slew hold setup"
 

@@ -73,7 +73,9 @@ alone. Each stage keeps a stamp under ``build/ipe/stamps`` that holds a hash
 of its input files and of the stamp of the stage before it. The stamp is
 rewritten only when the hash changes, so a fresh clone reruns nothing that
 is already built. The flow runs on a fixed 8 threads with the placers' fixed
-seeds, which keeps runs of the same inputs repeatable.
+seeds, which keeps runs of the same inputs repeatable; detailed routing and
+the sessions of the routed ECO round run on a fixed 14 (``ROUTE_THREADS``,
+``CLOSE_THREADS``).
 
 The flow checks of ``ci-flow`` fail the run on any of the following:
 
