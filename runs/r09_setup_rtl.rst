@@ -145,5 +145,6 @@ whole placement stage about an hour on 8 threads. Placed hold at SS is
 +18.0 ps on ``clk_core`` and +22.1 ps on ``clk_ctrl``, and ``clk_ctrl``
 setup +566.1 ps.
 
-At global routing the worst endpoints were not yet grouped by cause; the
-next run reads them before detailed routing starts.
+At global routing the worst endpoints were not grouped by cause. Detailed
+routing started without that, and the endpoints were grouped on the routed
+design instead (``runs/r09_route_close.rst``).

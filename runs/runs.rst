@@ -164,6 +164,26 @@ Runs
      - not run
      - 30,019 with macros (synthesis)
      - 123,469 (synthesis)
+   * - r09 routed
+     - detailed routing (0 violations) and final report, then the ECO round's timing sessions
+     - -46.1 (SS, flow with the extraction); +20.1 after the round's sizing (flow)
+     - -875
+     - not reported
+     - -10.7 (SS), -47.1 (FF shift); +10.2 at FF after the round (flow)
+     - 0
+     - 0
+     - not reported
+     - 11,867 hold buffers before the round
+   * - r09 closed (r09c)
+     - the ECO round routed (0 violations), final report, GDS and sign-off
+     - +12.3 (SS, sign-off)
+     - 0
+     - +296.3
+     - +26.4 (SS), +19.3 (TT), +3.8 (FF)
+     - 0
+     - 0
+     - 17,868
+     - 133,556 placed, 12,117 hold buffers
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
@@ -180,4 +200,6 @@ routed database, and the flow's for the ECO round, one corner a session with
 the extraction (``runs/r08_route_close.rst``). Those of r08c are sign-off's
 on the closed database (same record), and those of r08e sign-off's with
 the derived kit (``runs/r08e_kit_eco.rst``). Those of r09 are the flow's at SS with global-route parasitics
-(``runs/r09_setup_rtl.rst``).
+(``runs/r09_setup_rtl.rst``). Those of r09 routed are the flow's, one corner
+a session with the extraction, and those of r09c sign-off's on the closed
+database (``runs/r09_route_close.rst``).

@@ -4,9 +4,9 @@ Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder 
 
 ![Routed design of run r08c (the closed design), with the supply straps above M4 hidden and the clock wiring in black: macro rows north and south, the logic band between, the clock entering at the southwest corner](runs/route.png)
 
-The design is **not signed off**, and release 1.0 is not declared. The last routed and signed-off build is r08c (RTL `9127688`), repaired by the routed ECO round of `make close` (`runs/r08_route_close.rst`): 25 checks pass, DRC and LVS among them, and hold is met at every corner in both modes. Setup at SS (-13.4 ps, 30 endpoints), slew on one scan-enable net (35 pins, worst 349 ps) and one port register's skew at FF (50.9 ps against 50) remain, each in `signoff/pending` with its cause. The kit-update ECO of r08c (r08e, `runs/r08e_kit_eco.rst`) replaced no cell, since the frozen design holds none of the banned ones, repaired the raised wire capacitance in one routed round (233 cells changed, 0.17%) and was signed off with the derived kit: 26 checks pass, the outline, pins, ports and logic equal the frozen design's, and setup at SS (-27.6 ps, 22 endpoints), slew at SS (2 pins, 325 ps) and the same port register's skew at FF (51.2 ps) remain.
+The design is **not signed off**, and release 1.0 is not declared. The frozen design is r09c: the RTL of `643bac2` (run r09), routed and repaired by the routed ECO round of `make close` (`runs/r09_route_close.rst`). Its sign-off meets setup and hold at every corner in both modes (setup +12.3 ps at SS, hold +3.8 ps at FF), the port-register skew, the clock-pin slew, the static drop, DRC and LVS. One item stays open in `signoff/pending`: 10 pins of one scan-enable net are over the 320 ps slew limit at FF (worst 322.8 ps). The insertion delay and the skew at every sink, which the project's own clock check measures, stay over the specification's limits, because the planned clock trunk is not built.
 
-The RTL has since changed for setup at SS (commit `643bac2`, run r09, `runs/r09_setup_rtl.rst`), with r08c's sign-off as the reason, and the round of `make close` now moves port registers for skew, splits the nets it adds that the placement estimate puts over the slew limit, and sizes for setup with a 20 ps margin. r09 has been placed, not yet routed: on a 53.0% core whose die margin narrows to 6 rows to stay within the lock, placed setup at SS is +14.9 ps with no failing endpoint (r08: -30.4 ps), after two placements of a 53.3% core had put the window read multiplexers at the west edge (-374.9 and -416.2 ps). At global routing (0 overflow) setup at SS reads -52.5 ps at 219 endpoints (TNS -3.1 ns, r08: -49.6 ps and -9.4 ns), for the routed round to take on after detailed routing. Both levels' misses, insertion and skew above the specification's limits (no clock trunk is built) and the one-chain run from a clean checkout stand between the design and release 1.0.
+The kit-update ECO column below is still r08e, the ECO of the previous frozen design r08c (RTL `9127688`, `runs/r08e_kit_eco.rst`), until the ECO of r09c is signed off. r08e replaced no cell, since the frozen design holds none of the banned ones, repaired the raised wire capacitance in one routed round (233 cells changed, 0.17%), and kept setup at SS (-27.6 ps), slew at SS (2 pins) and one port register's skew (51.2 ps) open.
 
 ## RTL freeze
 
@@ -14,41 +14,41 @@ The RTL was frozen at commit `b51fd86` (run r03). Commit `9127688` registers eve
 
 ## Targets and measured results
 
-Figures name their run, and all of them are of the RTL of `9127688`; r09's figures, of the current RTL, are in `runs/r09_setup_rtl.rst`. r08c is the frozen design of that RTL: routed, repaired by the routed ECO round of `make close` and signed off (`runs/r08_route_close.rst`). r08e is the kit-update ECO of r08c, signed off with `signoff/ipe_eco.toml` (`runs/r08e_kit_eco.rst`). r08 is the same build as the flow leaves it, before the round. Both sign-offs ran with `make signoff RECORD=1 SIGNOFF_JOBS=10` at commit `64c9025`, which gave the same r08c figures as the first run at `a68d4ce`.
+Figures name their run. r09c is the frozen design of the RTL of `643bac2`: routed, repaired by the routed ECO round of `make close` and signed off with `make signoff RECORD=1` at commit `ba34cc1` (`runs/r09_route_close.rst`). r08e is the kit-update ECO of r08c, the frozen design of the RTL of `9127688`, signed off with `signoff/ipe_eco.toml` (`runs/r08e_kit_eco.rst`).
 
-| Target | Required | Frozen design (r08c) | Kit-update ECO (r08e) |
+| Target | Required | Frozen design (r09c) | Kit-update ECO (r08e, of r08c) |
 | --- | --- | --- | --- |
 | Throughput, design mix | 747 pixels per 1,000 cycles | 935 | 935 (no RTL change) |
 | Fetch-bound rate (8x8 compound) | reported | 492 | 492 |
 | Bench on RTL | all runs pass | 15 of 15 items | 15 of 15 |
 | Flag bound on `bp_hp_valid` (interface) | within 384 counted cycles | worst 55, checked in every run | same RTL |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 20 of 20 | same |
-| Coverage | 90% lines and branches | 99.65% lines, 99.40% branches | same |
-| Planned size by unit (specification, +10%) | every unit and the flat netlist within limit | pass: flat 113,357 against 113,700; statement of work's estimate 50,000 | same netlist |
-| Setup WNS at SS, func | 0 ps | -13.4 ps, 30 endpoints, -0.134 ns (r08: -70.2 ps, 180) | -27.6 ps, 22 endpoints, -0.197 ns |
-| Setup WNS at TT / FF, func | 0 ps | +123.0 / +172.2 ps | +125.5 / +168.9 ps |
-| Hold WNS at SS / TT / FF, func and shift | 0 ps | +32.9 / +20.8 / +9.7 ps (r08: +3.5 / -20.6 / -34.6 ps) | +35.0 / +20.9 / +10.0 ps |
-| Hold buffers | reported | 11,000 after the tree, 11,218 after the round | 11,223 |
-| Slew (Liberty, 320 ps) | no pin over | 35 pins at each corner, worst 349 ps at FF, one scan-enable net (r08: 142 to 194 pins) | 2 pins at SS, worst 325 ps; 0 at TT and FF |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 20 of 20 | 28 of 30, 20 of 20 |
+| Coverage | 90% lines and branches | 99.65% lines, 99.41% branches | 99.65% lines, 99.40% branches |
+| Planned size by unit (specification, +10%) | every unit and the flat netlist within limit | pass: flat 113,834 against 125,070 (plan 113,700); statement of work's estimate 50,000 | pass: flat 113,357 (RTL of `9127688`) |
+| Setup WNS at SS, func | 0 ps | +12.3 ps (r09 before the round: -46.1 ps, 67 endpoints) | -27.6 ps, 22 endpoints, -0.197 ns |
+| Setup WNS at TT / FF, func | 0 ps | +135.0 / +186.7 ps | +125.5 / +168.9 ps |
+| Hold WNS at SS / TT / FF, func and shift | 0 ps | +26.4 / +19.3 / +3.8 ps (shift +27.2 / +19.3 / +4.6) | +35.0 / +20.9 / +10.0 ps |
+| Hold buffers | reported | 11,867 before the round, 12,117 after | 11,223 |
+| Slew (Liberty, 320 ps) | no pin over | 10 pins at FF on one scan-enable net, worst 322.8 ps; 0 at SS and TT | 2 pins at SS, worst 325 ps; 0 at TT and FF |
 | Capacitance (Liberty) | no pin over | 0 | 0 |
-| Clock-pin slew at TT | at most 60 ps | 40.2 ps | 41.8 ps |
-| Port-register skew, `clk_core` | at most 50 ps | 42.5 / 46.3 / 50.9 ps at SS / TT / FF | 42.6 / 46.5 / 51.2 ps |
-| Insertion delay, `clk_core` (specification) | at most 350 ps | 366.5 to 469.9 ps at SS, 294.0 to 386.7 at TT, 256.8 to 347.5 at FF | 371.0 to 475.1 / 297.7 to 390.9 / 260.1 to 351.1 ps |
-| Insertion delay, `clk_ctrl` | at most 420 ps | 429.9 to 443.1 ps at SS | 435.2 to 448.7 ps |
-| Skew, every sink, SRAM pins included | at most 80 ps | 103.4 / 92.7 / 90.7 ps at SS / TT / FF | 104.1 / 93.2 / 91.1 ps |
-| IR drop | at most 3% per rail | VDD 1.22%, VSS 1.26% | VDD 1.22%, VSS 1.26% |
-| Power, workload at TT | reported | 162.4 mW (clock 13.5, leakage 3.3) | 162.7 mW (clock 13.6, leakage 3.3) |
+| Clock-pin slew at TT | at most 60 ps | 32.2 ps | 41.8 ps |
+| Port-register skew, `clk_core` | at most 50 ps | 22.3 / 27.1 / 31.9 ps at SS / TT / FF | 42.6 / 46.5 / 51.2 ps |
+| Insertion delay, `clk_core` (specification) | at most 350 ps | 406.7 to 488.5 ps at SS, 320.9 to 400.8 at TT, 276.6 to 359.3 at FF | 371.0 to 475.1 / 297.7 to 390.9 / 260.1 to 351.1 ps |
+| Insertion delay, `clk_ctrl` | at most 420 ps | 444.6 to 454.5 ps at SS | 435.2 to 448.7 ps |
+| Skew, every sink, SRAM pins included | at most 80 ps | 81.8 / 79.9 / 82.7 ps at SS / TT / FF | 104.1 / 93.2 / 91.1 ps |
+| IR drop | at most 3% per rail | VDD 1.22%, VSS 1.27% | VDD 1.22%, VSS 1.26% |
+| Power, workload at TT | reported | 162.8 mW (clock 13.8, leakage 3.3) | 162.7 mW (clock 13.6, leakage 3.3) |
 | DRC (kit deck) / LVS | clean | 0 violations / pass | 0 violations / pass |
-| Banned instances left | 0 | 0 (synthesis keeps them out) | 0 of 0 found, read from the derived kit's list |
-| Outline, pins, pin order, ports, logic against the frozen design | equal | | equal (`[frozen]` in sign-off; `make eco-checks`: outline, 699 pins, 23 macros) |
+| Banned instances left | 0 | 0 (synthesis keeps them out; `make trial-eco` finds none) | 0 of 0 found, read from the derived kit's list |
+| Outline, pins, pin order, ports, logic against the frozen design | equal | | equal to r08c (`[frozen]` in sign-off; `make eco-checks`: outline, 699 pins, 23 macros) |
 | Cells changed besides replacements | under 10% | | 233 of 139,763 (0.17%): 8 added, 225 resized, 0 moved |
-| Flow timing against sign-off, one corner a session | within about 10 ps | equal at SS (setup -13.4 ps, hold +32.9 ps) | round's estimate 0.0 ps, sign-off -27.6 ps after routing |
-| Detailed routing | 0 violations | 0, 836,419 um, 1,291,864 vias (round: 1,505 nets, 61 min on 14 threads) | 0, 836,447 um, 1,292,119 vias (663 nets, 58 min on 14 threads) |
-| Detailed routing peak memory | within the machine's 48 GB | 47.8 GB (DRT's own peak), some in swap | 47.8 GB, about 3 GB in swap |
-| Outline | within 61,060 um2, 2:1 | die 347.598 x 175.500 um (61,003 um2) | same |
-| SLVT share | at most 28% | 12.1% of standard cells (16,132 of 132,976); 10.9% of all instances | 12.2% (16,253 of 132,984); 11.0% of all instances |
-| Trial ECO under the derived kit (DR-6) | recorded | -20.6 ps setup at SS, -13.9 ps on the window read path (`make trial-eco` on r08c) | the ECO itself: -20.5 ps before repair |
-| Hand-off views | written, one corner a session | GDS, LEF, netlists, Liberty and SPEF at SS / TT / FF, SDC per mode; `views_check` PASS | the same set with the derived Liberty and the ECO's extraction; `views_check` PASS |
+| Flow timing against sign-off, one corner a session | within about 10 ps | round's estimate +20.1 ps at SS, sign-off +12.3 ps after routing the changed nets | round's estimate 0.0 ps, sign-off -27.6 ps after routing |
+| Detailed routing | 0 violations | 0, 835,763 um, 1,303,240 vias (base: 89 min on 14 threads; round: 1,718 nets, 57 min) | 0, 836,447 um, 1,292,119 vias (663 nets, 58 min on 14 threads) |
+| Detailed routing peak memory | within the machine's 48 GB | 46.6 GiB resident at the base route's peak (about 1 GB in swap); round 46.6 GB | 47.8 GB, about 3 GB in swap |
+| Outline | within 61,060 um2, 2:1 | die 347.382 x 174.960 um (60,778 um2) | 347.598 x 175.500 um (r08c) |
+| SLVT share | at most 28% | 12.9% of standard cells (17,178 of 133,513, the round's count); 11.5% of all instances with fill | 12.2% (16,253 of 132,984); 11.0% of all instances |
+| Trial ECO under the derived kit (DR-6) | recorded | -7.4 ps setup at SS (+12.3 to +5.0), -10.8 ps on the window read path (`make trial-eco` on r09c) | the ECO itself: -20.5 ps before repair |
+| Hand-off views | written, one corner a session | written by the chain after the ECO; r08c's set passed `views_check` | the same set with the derived Liberty and the ECO's extraction; `views_check` PASS |
 
 Because `ipe` is one flat level, flat timing across a hierarchy does not apply.
 
@@ -93,8 +93,8 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 
 ## Open
 
-- Setup at SS: -13.4 ps in r08c (30 endpoints). 21 paths run from `u_fetch/axi_error` through a wide AND reduction into the write enable of `u_regs/u_core/refs`, and 9 from the lanes' tap offset and vertical coefficient registers into the filter pipes. Sizing and Vt swap took the block from -70.2 ps; the rest needs those enables registered or the registers duplicated in the RTL, and a new build. The ECO misses by -27.6 ps (22 endpoints): its sizing reached 0.0 ps in the estimate without margin, and routing gave the rest back.
-- Slew: one scan-enable net of r08c (35 pins, 349 ps at FF) whose repair buffer the round timed with the placement estimate; the ECO splits it and leaves 2 pins at SS (325 ps).
-- Port-register skew at FF: 50.9 ps at one register against 50 (51.2 ps in the ECO); the round moves no clock pin for skew.
-- Clock tree: the planned M5/M6 trunk is not built, and the builder puts nine delay buffers (about 85 ps) ahead of the register tree. `clk_core` insertion reaches 469.9 ps at SS (350 allowed), skew 103.4 ps (80), and `clk_ctrl` 443.1 ps (420).
+- Slew at FF: 10 pins of one scan-enable net of r09c (64 loads, worst 322.8 ps). The round split the net behind a new buffer and timed it with the placement estimate, which put it under its 20% margin, and routing gave 2.8 ps more than the limit. Nets this wide need splitting to fewer loads in the round.
+- Clock tree: the planned M5/M6 trunk is not built, and the builder puts delay buffers ahead of the register tree. `clk_core` insertion reaches 488.5 ps at SS (350 allowed), skew 81.8 ps at SS and 82.7 ps at FF (80), and `clk_ctrl` 454.5 ps (420).
+- Kit-update ECO: r08e's misses (setup -27.6 ps at SS, 2 slew pins, 51.2 ps port skew) stand until the ECO of r09c is built and signed off.
+- Window read path: it meets setup on r09's placement, but two placements of a slightly smaller core put its multiplexers at the west edge (`runs/r09_setup_rtl.rst`). The path depends on the placement, with no region or register stage to hold it.
 - `make signoff` as one chain from a clean checkout (synthesis to both sign-offs and the views) has not run: the stages ran as `make` targets across sessions, and the chain from the closed design ran once (6,835 s with the ECO already built). Release 1.0 waits on it and on the misses above.
