@@ -12,22 +12,22 @@ connect it and time it against its neighbours. The ports and their behaviour
 are in the interface page, and the floorplan is derived in the implementation
 page.
 
-Each figure below names the run that produced it. r07 is the last full
-sign-off, made on the RTL before the boundary registers. r07t is the flow's
-timing of that routed layout. r08 is the RTL with every input registered
-at the boundary (commit ``9127688``), routed and signed off as the flow
-leaves it, before the routed ECO round of ``make close``. r08c is the
-same build after that round, routed and signed off: the frozen design that
-the views describe. r08e is the kit-update ECO of r08c. The outline and the
-pins below are those of r08, which the round and the ECO keep. The current
-RTL (``643bac2``, run r09) is placed but not yet routed, and its die of
-347.382 x 174.960 um will replace these figures once it is signed off.
+Each figure below names the run that produced it. r07 is the sign-off of
+the RTL before the boundary registers, and r07t is the flow's timing of that
+routed layout. r08 is the RTL with every input registered at the boundary
+(commit ``9127688``), and r08c is the same build after the routed ECO round
+of ``make close``. r08e is the kit-update ECO of r08c. r09 is the RTL of
+commit ``643bac2``, routed as the flow leaves it. r09c is the same build
+after the routed ECO round of ``make close``, run through sign-off with one
+item left open, and replaces r08c as the frozen design. r08e remains the
+last kit-update ECO until the ECO of r09c has run through sign-off. The outline and the pins below are those of r09,
+which the round keeps.
 
 Outline
 -------
 
 The block is a 2:1 rectangle with its origin at the southwest corner. The
-core stands 2.16 um (eight rows) inside the die on all four sides.
+core stands 1.62 um (six rows) inside the die on all four sides.
 
 .. list-table::
    :header-rows: 1
@@ -37,30 +37,34 @@ core stands 2.16 um (eight rows) inside the die on all four sides.
      - Value
      - Run
    * - Die
-     - (0, 0) to (347.598, 175.500) um, 61,003 um\ :sup:`2`
-     - r08
+     - (0, 0) to (347.382, 174.960) um, 60,778 um\ :sup:`2`
+     - r09
    * - Core
-     - (2.160, 2.160) to (345.438, 173.340) um, 343.278 x 171.180 um
-     - r08
+     - (1.620, 1.620) to (345.762, 173.340) um, 344.142 x 171.720 um
+     - r09
    * - South macro row
-     - y = 2.160 to 44.160 um
-     - r08
+     - y = 1.632 to 43.632 um
+     - r09
    * - North macro row
      - y = 131.328 to 173.328 um
-     - r08
+     - r09
    * - Logic band between the rows
-     - y = 44.160 to 131.328 um
-     - r08
+     - y = 43.632 to 131.328 um
+     - r09
    * - Clock entry, west of the south row
-     - x = 2.160 to 42.653 um along the south edge
+     - x = 1.620 to 42.257 um along the south edge
+     - r09
+   * - Die of r08, r08c and r08e
+     - 347.598 x 175.500 um, core 343.278 x 171.180 um
      - r08
-   * - Die of the last sign-off
+   * - Die of r07
      - 346.842 x 176.040 um, core 342.522 x 171.720 um
      - r07
 
-The die stays within the locked 61,060 um\ :sup:`2`. Note that r07's die
-differs from r08's in both dimensions, so a layout or abstract of r07 does not
-fit the place of r08.
+The die stays within the locked 61,060 um\ :sup:`2`. Note that r09's die is
+0.216 um narrower and 0.540 um shorter than r08's, and r07's die differs from
+both, so a layout or abstract of r08c, r08e or r07 does not fit the place of
+r09c.
 
 Pins
 ----
@@ -70,8 +74,8 @@ at the west and east edges and on M5 at the north and south edges.
 ``flow/pins.tcl`` sets the side and the region of each group, and the pin
 placer then orders the pins within their region by the placed cells. The
 order and the exact positions can therefore change from one run to the next,
-while the sides and layers stay. The positions below are those of r08's
-placed database.
+while the sides and layers stay. The positions below are those of r09's
+placed database, which r09c keeps.
 
 .. list-table::
    :header-rows: 1
@@ -88,61 +92,61 @@ placed database.
      - West
      - M4
      - 130
-     - y = 118.860 to 131.244
+     - y = 118.572 to 131.244
    * - High-precision flags
      - ``bp_hp_valid``, ``bp_hp[1:0]``
      - West
      - M4
      - 3
-     - y = 103.596 to 117.228
+     - y = 119.340 to 121.932
    * - Prediction
      - ``pred_valid``, ``pred_ready``, ``pred_data[63:0]``, ``pred_last``
      - East
      - M4
      - 67
-     - y = 77.868 to 95.532
+     - y = 56.844 to 93.036
    * - AXI4 master
      - ``m_axi_*``
      - North
      - M5
      - 352
-     - x = 0.780 to 187.788
+     - x = 0.780 to 174.540
    * - Clock
      - ``clk``
      - South
      - M5
      - 1
-     - x = 2.316
+     - x = 2.412
    * - Control clock phase
      - ``ctrl_clken``
      - South
      - M5
      - 1
-     - x = 40.044
+     - x = 40.812
    * - Resets
      - ``core_rst_n``, ``ctrl_rst_n``
      - South
      - M5
      - 2
-     - x = 39.948 and 40.812
+     - x = 40.908 and 39.852
    * - AXI4-Lite slave
      - ``s_axil_*``
      - South
      - M5
      - 106
-     - x = 2.412 to 42.636
+     - x = 2.508 to 42.252
    * - Interrupt
      - ``ctrl_irq``
      - South
      - M5
      - 1
-     - x = 42.156
+     - x = 39.660
    * - Test mode
      - ``scan_mode``, ``scan_en``
      - South
      - M5
      - 2
-     - x = 32.748 and 2.892
+     - x = 19.980 and 3.852
    * - Scan chain inputs
      - ``scan_in[15:0]``
      - South
@@ -154,13 +158,13 @@ placed database.
      - South
      - M5
      - 16
-     - x = 3.180 to 9.324
+     - x = 2.316 to 5.676
    * - Supply
      - ``VDD``, ``VSS``
      - Top face
      - M9
      - 64 and 63 straps
-     - x = 3.360 to 345.160
+     - x = 2.820 to 344.620
 
 The block has 697 signal pins. The west and east pins stay within the logic
 band, so their wires reach the logic without crossing a macro row. The AXI4
@@ -192,12 +196,12 @@ block on no metal layer from M1 to M9, and each signal must reach its pin
 from outside the die edge. Only the bump pads on the pad layer above M9 lie
 over the block.
 
-The specification sets no halo around the block. The margin of 2.16 um
+The specification sets no halo around the block. The margin of 1.62 um
 between the die edge and the core holds no cells. Apart from the pins and
 the wires that leave them, only the ends of the supply straps reach into it,
-by less than 0.03 um (r08). The soft placement blockages over the 11 pin channels of the macro
-rows and the 2 um halo around each SRAM lie inside the core and do not
-concern the top.
+by less than 0.03 um (r09c). The soft placement blockages over the 11 pin
+channels of the macro rows and the 2 um halo around each SRAM lie inside the
+core and do not concern the top.
 
 Supply
 ------
@@ -229,15 +233,17 @@ die edge. VDD is 0.7 V. The specification states the bump array as follows.
      - Each pad's vias land on every M9 strap of its own net whose centre
        line runs under the pad
 
-The specification works the rule out on r07's die (346.842 x 176.040 um),
-which gives 9 columns from x = 13.421 um and 5 rows from y = 8.020 um. On
-r08's die (347.598 x 175.500 um) the same rule gives 9 columns from
-x = 13.799 um and 5 rows from y = 7.750 um. Both give 45 bumps, 23 of them
-VDD (the four corner bumps among them) and 22 VSS.
+The specification works the rule out on r08's die (347.598 x 175.500 um),
+which gives 9 columns from x = 13.799 um and 5 rows from y = 7.750 um. On
+r09's die (347.382 x 174.960 um) the same rule gives 9 columns from
+x = 13.691 um and 5 rows from y = 7.480 um, and on r07's die
+(346.842 x 176.040 um) 9 columns from x = 13.421 um and 5 rows from
+y = 8.020 um. Each die gets 45 bumps, 23 of them VDD (the four corner bumps
+among them) and 22 VSS.
 
 The supply pins are vertical M9 straps, 1.6 um wide, 5.4 um apart for each
-net, with VDD and VSS alternating 2.7 um apart. r08 has 64 VDD and 63 VSS
-straps, each running from y = 2.151 to 173.349 um. A pad must land on its
+net, with VDD and VSS alternating 2.7 um apart. r09 has 64 VDD and 63 VSS
+straps, each running from y = 1.611 to 173.349 um. A pad must land on its
 own net wherever it falls, so the straps of each net must lie less than
 20 um apart, which the 5.4 um pitch meets with room to spare. Pads that
 overhang the die edge feed the block only through the straps under them.
@@ -250,27 +256,27 @@ overhang the die edge feed the block only through the straps under them.
      - Value
      - Run
    * - Power, workload at TT
-     - 161.9 mW (SRAMs 130.6, clock 12.8, leakage 3.3)
-     - r07
-   * - Current per rail (161.9 mW at 0.7 V)
-     - 231.2 mA into VDD, and the same out of VSS
-     - r07
+     - 162.8 mW (SRAMs 130.6, clock 13.8, leakage 3.3)
+     - r09c
+   * - Current per rail (162.8 mW at 0.7 V)
+     - 232.6 mA into VDD, and the same out of VSS
+     - r09c
    * - Static drop, 3% allowed on each net
+     - VDD 1.22% (8.54 mV), VSS 1.27% (8.90 mV)
+     - r09c
+   * - Static drop with an older set of 32 feed points on each net
      - VDD 2.63% (18.4 mV), VSS 3.70% (25.9 mV)
-     - r07
-   * - Static drop with the bump model and the denser mesh
-     - VDD 1.27%, VSS 1.25%, an estimate on r07's placement
      - r07
 
 The current is conservative. Sign-off adds the specification's SRAM power
 (3 mW for each ``fakeram_256x64`` and 2 mW for each ``fakeram7_128x64``,
 66 mW in all) to the SRAMs' own Liberty power, which is about as large, so
-the SRAM current is counted about twice. r07 was signed off with an older
-set of 32 feed points on each net, and its worst VSS drop lies at the
-northwest ``u_mvp`` SRAM (``u_mvp/gen_prev[0].u_sram/u_mem``). r08, signed
-off with the bump model of the specification and the denser mesh, drew
-162.4 mW (232.0 mA a rail) and dropped 1.22% on VDD (8.56 mV, at
-``u_mvp/u_wb/u_mem``) and 1.25% on VSS (8.79 mV, at the same northwest SRAM).
+the SRAM current is counted about twice. r09c's sign-off feeds the grid
+from the bump model of the specification, over the denser mesh. Its worst
+VDD drop lies at
+the south-row SRAM ``u_mvp/u_wb/u_mem``, and its worst VSS drop at the
+northwest ``u_mvp`` SRAM (``u_mvp/gen_prev[0].u_sram/u_mem``), where r07's
+VSS drop also peaked.
 
 Clocks
 ------
@@ -279,7 +285,7 @@ Clock entry
 ~~~~~~~~~~~
 
 The core clock enters on ``clk``, on M5 at the south edge, within 2 um of
-the southwest core corner (x = 2.316 um in r08). The tree is built from that
+the southwest core corner (x = 2.412 um in r09). The tree is built from that
 point. Sign-off drives the pin with ``BUFx4_ASAP7_75t_R``, as from the end of
 the SoC clock spine. ``clk_ctrl`` is generated inside the block by a clock
 gate on ``clk_core`` and has no pin of its own. In shift mode the same pin
@@ -412,13 +418,16 @@ registers that meet a port in r07, and over 13,156 registers for
 r07's figures are of the routed design with sign-off's extracted
 parasitics. r08's figures are of the tree stage's database with placement
 parasitics, and the mean of ``clk_core`` there is 447.8 ps at SS after the
-tree was trimmed and padded, against 400.4 ps at the same stage of r07. The
-routed sign-off of r08 gives the mean register arrival and the skew at the
-port registers below. Balance the current design against these, not against
-r07's figures. The insertion at every sink of the closed design after
-routing, SRAM clock pins included, is in the table after it.
+tree was trimmed and padded, against 400.4 ps at the same stage of r07 and
+465.5 ps at the same stage of r09. The routed sign-off of r09c gives the
+mean register arrival and the skew at the port registers below, over 1,481
+``clk_core``, 99 ``clk_ctrl`` and 13,243 ``clk_shift`` port registers.
+Balance the current design against these, not against r07's or r08's
+figures. Sign-off allows a port-register skew of 50 ps on ``clk_core``,
+100 ps on ``clk_ctrl`` and 500 ps on ``clk_shift``. The insertion at every
+sink of r09c, SRAM clock pins included, is in the table after it.
 
-.. list-table:: Clock arrival of r08 after routing, in ps (sign-off)
+.. list-table:: Clock arrival of r09c after routing, in ps (sign-off)
    :header-rows: 1
    :widths: 20 10 35 35
 
@@ -428,51 +437,62 @@ routing, SRAM clock pins included, is in the table after it.
      - Skew at the port registers
    * - ``clk_core``
      - SS
-     - 388.7
-     - 42.3
+     - 403.0
+     - 22.3
    * - ``clk_core``
      - TT
-     - 308.0
-     - 46.1
+     - 318.1
+     - 27.1
    * - ``clk_core``
      - FF
-     - 267.1
-     - 50.7 (50 allowed)
+     - 275.1
+     - 31.9
    * - ``clk_ctrl``
      - SS
-     - 403.5
-     - 4.8
+     - 417.3
+     - 3.8
    * - ``clk_ctrl``
      - TT
-     - 318.3
-     - 4.5
+     - 326.3
+     - 3.3
    * - ``clk_ctrl``
      - FF
-     - 274.7
-     - 4.4
+     - 279.1
+     - 3.6
+   * - ``clk_shift``
+     - SS
+     - 403.7
+     - 49.9
+   * - ``clk_shift``
+     - TT
+     - 318.6
+     - 54.1
+   * - ``clk_shift``
+     - FF
+     - 275.3
+     - 59.2
 
-.. list-table:: Insertion and skew at every sink of r08c after routing, in ps (``make check-clocks``, the flow's extraction)
+.. list-table:: Insertion and skew at every sink of r09c after routing, in ps (``make check-clocks``, the flow's extraction)
    :header-rows: 1
    :widths: 14 43 43
 
    * - Corner
-     - ``clk_core``, 12,428 sinks
+     - ``clk_core``, 12,565 sinks
      - ``clk_ctrl``, 705 sinks
    * - SS
-     - 366.5 to 469.9, skew 103.4
-     - 429.9 to 443.1, skew 13.3
+     - 406.7 to 488.5, skew 81.8
+     - 444.6 to 454.5, skew 9.9
    * - TT
-     - 294.0 to 386.7, skew 92.7
-     - 337.1 to 349.6, skew 12.5
+     - 320.9 to 400.8, skew 79.9
+     - 345.7 to 355.5, skew 9.8
    * - FF
-     - 256.8 to 347.5, skew 90.7
-     - 289.6 to 302.2, skew 12.6
+     - 276.6 to 359.3, skew 82.7
+     - 294.4 to 304.7, skew 10.3
 
-The earliest ``clk_core`` sink is an SRAM clock pin of ``u_win`` and the
-latest a flop of ``u_scale``. The round of ``make close`` changes no clock
-buffer, so r08c's mean arrivals equal r08's within 0.2 ps (388.8 / 308.2 /
-267.3 ps for ``clk_core``), and its port-register skew is 42.5 / 46.3 /
-50.9 ps at SS / TT / FF.
+The latest ``clk_core`` sink is a flop of ``u_scale``
+(``u_scale/unit_window[0][88]``) at every corner. The earliest is a flop of
+the ``u_scale`` motion multiplier at SS and TT and a lane coefficient flop of
+``u_win`` at FF.
 
 Control clock phase
 ~~~~~~~~~~~~~~~~~~~
@@ -517,7 +537,8 @@ the removal check.
 A transfer offered before its port opens waits. The AXI4 fabric shares
 ``core_rst_n``, so outstanding AXI4 transactions are abandoned with the
 core. In scan mode both synchronized resets are held inactive. The recovery
-check at the control reset synchronizer had 662.7 ps of slack at SS in r07.
+check at the control reset synchronizer has 627.7 ps of slack at SS in
+r09c.
 
 Port budgets
 ------------
@@ -634,8 +655,9 @@ capture cycles at the shift clock are covered by the same constraints. The
 functional ports keep their functional budgets against ``clk_shift``.
 
 In r07 the worst setup paths at SS started at the ``bp_valid`` and
-``m_axi_wready`` ports. In r08's routed sign-off no failing setup path
-starts at an input port, and the port paths meet setup at every corner.
+``m_axi_wready`` ports. In r09c's routed sign-off every path meets setup at
+every corner in both modes, the port paths among them. The worst output
+path at SS, to ``m_axi_wdata[49]``, has 44.5 ps of slack.
 
 Scan test
 ---------
@@ -680,16 +702,16 @@ pattern inverted. The order of each chain is written to
 
    * - Chains
      - r07
-     - r08
+     - r09c
    * - 15 chains on ``clk_core``
      - 830 or 831 flops
-     - 826 flops (chains 0 and 6) or 827 flops
+     - 836 flops
    * - Chain 11 on ``clk_ctrl``
      - 701 flops
      - 703 flops
    * - Scan shift through all chains of the final netlist
      - 16 of 16 pass
-     - not run
+     - 16 of 16 pass
 
 Hand-off views
 --------------
@@ -804,9 +826,9 @@ and ``scan_en`` and ``scan_mode``, which functional mode holds.
 Not signed off
 --------------
 
-The block is not signed off. r08c, the closed design, is the last full
-sign-off of the frozen design: 25 checks pass, DRC and LVS among them, and
-hold is met at every corner in both modes. The insertion and skew limits
+The block is not signed off. r09c, the closed design, is the last sign-off
+of the frozen design: setup and hold are met at every corner in both modes,
+and 25 checks pass, DRC and LVS among them. The insertion and skew limits
 are those of ``make check-clocks``.
 
 .. list-table::
@@ -817,31 +839,22 @@ are those of ``make check-clocks``.
      - Limit
      - Figure
      - Run
-   * - Setup WNS at SS, func
-     - 0 ps
-     - -13.4 ps, 30 endpoints, -0.134 ns in all
-     - r08c
-   * - Slew
+   * - Slew at FF
      - 320 ps (Liberty)
-     - 35 pins over at every corner, worst 349 ps at FF, all loads of one
-       scan-enable net
-     - r08c
-   * - Port-register skew of ``clk_core`` at FF
-     - 50 ps
-     - 50.9 ps at ``u_scale/unit_window[0][29]``
-     - r08c
+     - 10 pins over, worst 322.8 ps, all loads of one scan-enable net
+     - r09c
    * - ``clk_core`` insertion at SS
      - 350 ps
-     - 366.5 to 469.9 ps at the sinks, mean 388.8 ps at the registers
-     - r08c
+     - 406.7 to 488.5 ps at the sinks, mean 403.0 ps at the registers
+     - r09c
    * - ``clk_ctrl`` insertion at SS
      - 420 ps
-     - 429.9 to 443.1 ps at the sinks
-     - r08c
+     - 444.6 to 454.5 ps at the sinks
+     - r09c
    * - ``clk_core`` skew at SS / TT / FF
      - 80 ps
-     - 103.4 / 92.7 / 90.7 ps, SRAM clock pins included
-     - r08c
+     - 81.8 / 79.9 / 82.7 ps, SRAM clock pins included
+     - r09c
    * - Kit-update ECO
      - signed off
      - not signed off: setup -27.6 ps at SS (22 endpoints), 2 slew pins
@@ -849,7 +862,9 @@ are those of ``make check-clocks``.
        the outline, pins, ports and logic equal r08c's
      - r08e
 
-Hold at SS / TT / FF (+32.9 / +20.8 / +9.7 ps in both modes), the static
-drop (1.22% on VDD, 1.26% on VSS), the clock-pin slew (40.2 ps at TT), DRC
-(0) and LVS meet their limits in r08c, and the scan shift through every
-chain and the four-state reset of the final netlist pass.
+Setup at SS / TT / FF (+12.3 / +135.0 / +186.7 ps), hold at SS / TT / FF
+(+26.4 / +19.3 / +3.8 ps in func mode, +27.2 / +19.3 / +4.6 ps in shift
+mode), the port-register skew (31.9 ps at FF), the static drop (1.22% on
+VDD, 1.27% on VSS), the clock-pin slew (32.2 ps at TT), DRC (0) and LVS
+meet their limits in r09c, and the scan shift through every chain and the
+four-state reset of the final netlist pass.
