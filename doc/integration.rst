@@ -19,9 +19,9 @@ routed layout. r08 is the RTL with every input registered at the boundary
 of ``make close``. r08e is the kit-update ECO of r08c. r09 is the RTL of
 commit ``643bac2``, routed as the flow leaves it. r09c is the same build
 after the routed ECO round of ``make close``, run through sign-off with one
-item left open, and replaces r08c as the frozen design. r08e remains the
-last kit-update ECO until the ECO of r09c has run through sign-off. The outline and the pins below are those of r09,
-which the round keeps.
+item left open, and replaces r08c as the frozen design. r09e is the
+kit-update ECO of r09c. The outline and the pins below are those of r09,
+which the round and the ECO keep.
 
 Outline
 -------
@@ -789,34 +789,34 @@ Note the following limits of the views:
   ``6_final.gds`` references the 23 macros by name and holds no cell for
   them, and r07's DRC and LVS took them as their LEF pins.
 
-The views of r08c (``build/ipe/views/base``, 22 minutes) and of the
-kit-update ECO r08e (``build/ipe/views/eco``, 19 minutes) were written by
-``make signoff`` at commit ``64c9025``, and ``views_check`` passed on both.
+The views of r09c (``build/ipe/views/base``, 19 minutes) and of the
+kit-update ECO r09e (``build/ipe/views/eco``, 20 minutes) were written by
+``make signoff`` at commit ``ba34cc1``, and ``views_check`` passed on both.
 Its probe arcs of the timing models, in ps:
 
 .. list-table:: Probe arcs: setup and hold of ``bp_valid``, clock to ``bp_ready``, clock latency
    :header-rows: 1
 
    * - Corner
-     - r08c setup / hold
-     - r08c clock to output, latency
-     - r08e setup / hold
-     - r08e clock to output, latency
+     - r09c setup / hold
+     - r09c clock to output, latency
+     - r09e setup / hold
+     - r09e clock to output, latency
    * - SS
-     - -76.3 / 194.6
-     - 771.9, 433.3
-     - -78.6 / 197.0
-     - 768.7, 438.0
+     - -99.5 / 219.3
+     - 745.0, 450.1
+     - -102.2 / 222.2
+     - 754.6, 455.2
    * - TT
-     - -98.5 / 184.2
-     - 582.3, 359.5
-     - -100.7 / 186.5
-     - 581.8, 363.4
+     - -116.9 / 203.4
+     - 558.6, 372.5
+     - -119.4 / 206.1
+     - 565.2, 376.7
    * - FF
-     - -115.1 / 182.6
-     - 481.9, 325.0
-     - -117.1 / 184.6
-     - 482.6, 328.4
+     - -131.3 / 199.4
+     - 461.1, 335.9
+     - -133.6 / 201.8
+     - 466.4, 339.7
 
 Each model has no arc on 86 of its 699 pins: the 65 unread input bits and
 19 constant output bits that the design lists (parts of ``bp_data``,
@@ -857,10 +857,10 @@ are those of ``make check-clocks``.
      - r09c
    * - Kit-update ECO
      - signed off
-     - not signed off: setup -27.6 ps at SS (22 endpoints), 2 slew pins
-       at SS (325 ps), port-register skew 51.2 ps at FF; 26 checks pass,
-       the outline, pins, ports and logic equal r08c's
-     - r08e
+     - every measured item of its sign-off passes (setup +19.5 ps at SS,
+       hold +10.0 ps at FF, no slew pin over), and the outline, pins,
+       ports and logic equal r09c's; insertion and skew as in r09c
+     - r09e
 
 Setup at SS / TT / FF (+12.3 / +135.0 / +186.7 ps), hold at SS / TT / FF
 (+26.4 / +19.3 / +3.8 ps in func mode, +27.2 / +19.3 / +4.6 ps in shift

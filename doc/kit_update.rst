@@ -321,73 +321,68 @@ per corner and a ``[frozen]`` table on the start.
 Results
 ~~~~~~~
 
-The ECO ran from the closed design of r08 (r08c) as run r08e
-(``runs/r08e_kit_eco.rst``), with ``make eco ECO_THREADS=14``, and was
-signed off with ``signoff run signoff/ipe_eco.toml``. The frozen design's
-column is its own sign-off (r08c) with the platform kit.
+The ECO ran from the closed design of r09 (r09c) as run r09e
+(``runs/r09e_kit_eco.rst``), built by ``make eco-checks`` on 14 threads
+inside ``make signoff RECORD=1`` and signed off with
+``signoff run signoff/ipe_eco.toml``. The frozen design's column is its own
+sign-off (r09c) with the platform kit.
 
 .. list-table:: Sign-off, in ps unless given
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Frozen design (r08c)
-     - ECO (r08e)
+     - Frozen design (r09c)
+     - ECO (r09e)
    * - Setup WNS at SS / TT / FF, func
-     - -13.4 / +123.0 / +172.2
-     - -27.6 / +125.5 / +168.9
-   * - Setup endpoints failing at SS, total
-     - 30, -0.134 ns
-     - 22, -0.197 ns
-   * - Hold WNS at SS / TT / FF, func and shift
-     - +32.9 / +20.8 / +9.7
-     - +35.0 / +20.9 / +10.0
+     - +12.3 / +135.0 / +186.7
+     - +19.5 / +131.2 / +183.7
+   * - Hold WNS at SS / TT / FF, func
+     - +26.4 / +19.3 / +3.8
+     - +28.8 / +19.7 / +10.0
    * - Slew pins over 320 ps at SS / TT / FF
-     - 35 / 35 / 35, worst 349 at FF
-     - 2 / 0 / 0, worst 325 at SS
+     - 0 / 0 / 10, worst 322.8 at FF
+     - 0 / 0 / 0, worst 314.1 at FF
    * - Clock-pin slew at TT
-     - 40.2
-     - 41.8
+     - 32.2
+     - 33.3
    * - Port-register skew of ``clk_core`` at SS / TT / FF
-     - 42.5 / 46.3 / 50.9
-     - 42.6 / 46.5 / 51.2
+     - 22.3 / 27.1 / 31.9
+     - 22.3 / 27.3 / 32.1
    * - ``clk_core`` insertion at SS, every sink (``check_clocks.tcl``)
-     - 366.5 to 469.9, skew 103.4
-     - 371.0 to 475.1, skew 104.1
+     - 406.7 to 488.5, skew 81.8
+     - 410.5 to 494.2, skew 83.7
    * - ``clk_ctrl`` insertion at SS
-     - 429.9 to 443.1
-     - 435.2 to 448.7
+     - 444.6 to 454.5
+     - 450.0 to 460.0
    * - Static drop, VDD / VSS
-     - 1.22% / 1.26%
-     - 1.22% / 1.26%
+     - 1.22% / 1.27%
+     - 1.22% / 1.27%
    * - Power, workload at TT
-     - 162.4 mW
-     - 162.7 mW
-   * - Total wire capacitance
-     - 138.9 pF
-     - 148.2 pF (+6.7%)
+     - 162.8 mW
+     - 163.1 mW
    * - DRC, LVS
      - 0, pass
      - 0, pass
-   * - Checks passed
-     - 25
-     - 26 (``frozen`` as well)
 
 The measured results of ``make eco-checks``: 0 banned instances found and
 0 left, read from ``banned_cells.txt``; the outline, the 699 pins and the
-23 macros' places and orientations equal the start's; 233 of 139,763
-standard cells changed besides replacements (0.17%: 8 added, 0 removed,
-225 resized, 0 moved); the floorplan checks pass on the ECO's database
-(11.0% SLVT of all instances, 12.2% of the standard cells in the round's
+23 macros' places and orientations equal the start's; 107 of 140,321
+standard cells changed besides replacements (0.08%: 11 added, 0 removed,
+96 resized, 0 moved); the floorplan checks pass on the ECO's database
+(11.5% SLVT of all instances, 12.9% of the standard cells in the round's
 count). Sign-off's ``[frozen]`` check finds no change to the outline, pins,
 pin order, ports or logic.
 
-The update costs 20.5 ps of setup at SS before repair (-13.4 to -33.9 ps),
-close to ``make trial-eco`` (-20.6 ps), and hold moved by less than 1 ps.
-The round's sizing reached 0.0 ps in the flow's estimate, with no margin,
-and routing the 663 changed nets gave 27.6 ps back, against 6.4 ps in the
-frozen design's round: the ECO needs a setup margin in its sizing, which
-``flow/eco_round.tcl`` does not give. Three misses remain, each in
-``signoff/pending`` as an ``ipe_eco:`` row: setup at SS, two slew pins at
-SS and the port register's skew at FF, which the ECO keeps from the frozen
-tree.
+The update costs 7.3 ps of setup at SS before repair (+12.3 to +5.0 ps),
+as ``make trial-eco`` predicted (-7.4 ps). The round sized to its 20 ps
+margin, and routing the 390 changed nets cost 0.7 ps, so the ECO ends with
+more setup slack than the frozen design. Its slew repair at FF split the
+scan-enable net that holds r09c's ten slew pins. Every measured item of the
+ECO's sign-off passes. The insertion and skew at every sink stay over the
+specification's limits, as in the frozen design, since the ECO keeps the
+frozen tree.
+
+The previous ECO, r08e of r08c (``runs/r08e_kit_eco.rst``), changed 233
+cells (0.17%) and missed setup at SS by 27.6 ps, because its round sized
+without a margin and routing gave the slack back.

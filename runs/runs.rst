@@ -184,6 +184,16 @@ Runs
      - 0
      - 17,868
      - 133,556 placed, 12,117 hold buffers
+   * - r09e
+     - kit-update ECO of r09c: one routed round with the derived kit, sign-off
+     - +19.5 (SS, sign-off)
+     - 0
+     - +295.8
+     - +28.8 (SS), +19.7 (TT), +10.0 (FF)
+     - 0
+     - 0
+     - 17,873
+     - 133,567 placed, 12,124 hold buffers
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
@@ -202,4 +212,5 @@ on the closed database (same record), and those of r08e sign-off's with
 the derived kit (``runs/r08e_kit_eco.rst``). Those of r09 are the flow's at SS with global-route parasitics
 (``runs/r09_setup_rtl.rst``). Those of r09 routed are the flow's, one corner
 a session with the extraction, and those of r09c sign-off's on the closed
-database (``runs/r09_route_close.rst``).
+database (``runs/r09_route_close.rst``). Those of r09e are sign-off's with
+the derived kit (``runs/r09e_kit_eco.rst``).

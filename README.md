@@ -2,11 +2,11 @@
 
 Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder SoC, sized for 4K60 Profile 0 (8-bit 4:2:0) and implemented flat on ASAP7 at 1.0 GHz with 23 SRAM macros. It builds each block's motion vectors from its neighbours and the previous frame, fetches reference windows over AXI4 with edge replication, filters them with the VP9 eight-tap filters in four lanes of two pipes each, and sends predicted pixels to reconstruction.
 
-![Routed design of run r08c (the closed design), with the supply straps above M4 hidden and the clock wiring in black: macro rows north and south, the logic band between, the clock entering at the southwest corner](runs/route.png)
+![Routed design of run r09c (the closed design), with the supply straps above M4 hidden and the clock wiring in black: macro rows north and south, the logic band between, the clock entering at the southwest corner](runs/route.png)
 
 The design is **not signed off**, and release 1.0 is not declared. The frozen design is r09c: the RTL of `643bac2` (run r09), routed and repaired by the routed ECO round of `make close` (`runs/r09_route_close.rst`). Its sign-off meets setup and hold at every corner in both modes (setup +12.3 ps at SS, hold +3.8 ps at FF), the port-register skew, the clock-pin slew, the static drop, DRC and LVS. One item stays open in `signoff/pending`: 10 pins of one scan-enable net are over the 320 ps slew limit at FF (worst 322.8 ps). The insertion delay and the skew at every sink, which the project's own clock check measures, stay over the specification's limits, because the planned clock trunk is not built.
 
-The kit-update ECO column below is still r08e, the ECO of the previous frozen design r08c (RTL `9127688`, `runs/r08e_kit_eco.rst`), until the ECO of r09c is signed off. r08e replaced no cell, since the frozen design holds none of the banned ones, repaired the raised wire capacitance in one routed round (233 cells changed, 0.17%), and kept setup at SS (-27.6 ps), slew at SS (2 pins) and one port register's skew (51.2 ps) open.
+The kit-update ECO of r09c is r09e (`runs/r09e_kit_eco.rst`). It replaced no cell, since the frozen design holds none of the banned ones, and repaired the raised wire capacitance in one routed round (107 cells changed, 0.08%). Its sign-off with the derived kit meets every measured item, setup (+19.5 ps at SS), hold (+10.0 ps at FF) and slew among them, and its outline, pins, ports and logic equal the frozen design's; see the Open list for its run's verdict. The insertion delay and skew at every sink stay over the specification's limits in the ECO too, since it keeps the frozen tree.
 
 ## RTL freeze
 
@@ -14,41 +14,41 @@ The RTL was frozen at commit `b51fd86` (run r03). Commit `9127688` registers eve
 
 ## Targets and measured results
 
-Figures name their run. r09c is the frozen design of the RTL of `643bac2`: routed, repaired by the routed ECO round of `make close` and signed off with `make signoff RECORD=1` at commit `ba34cc1` (`runs/r09_route_close.rst`). r08e is the kit-update ECO of r08c, the frozen design of the RTL of `9127688`, signed off with `signoff/ipe_eco.toml` (`runs/r08e_kit_eco.rst`).
+Figures name their run. r09c is the frozen design of the RTL of `643bac2`: routed, repaired by the routed ECO round of `make close` and signed off with `make signoff RECORD=1` at commit `ba34cc1` (`runs/r09_route_close.rst`). r09e is the kit-update ECO of r09c, built and signed off with `signoff/ipe_eco.toml` in the same chain (`runs/r09e_kit_eco.rst`).
 
-| Target | Required | Frozen design (r09c) | Kit-update ECO (r08e, of r08c) |
+| Target | Required | Frozen design (r09c) | Kit-update ECO (r09e) |
 | --- | --- | --- | --- |
 | Throughput, design mix | 747 pixels per 1,000 cycles | 935 | 935 (no RTL change) |
 | Fetch-bound rate (8x8 compound) | reported | 492 | 492 |
 | Bench on RTL | all runs pass | 15 of 15 items | 15 of 15 |
 | Flag bound on `bp_hp_valid` (interface) | within 384 counted cycles | worst 55, checked in every run | same RTL |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 20 of 20 | 28 of 30, 20 of 20 |
-| Coverage | 90% lines and branches | 99.65% lines, 99.41% branches | 99.65% lines, 99.40% branches |
-| Planned size by unit (specification, +10%) | every unit and the flat netlist within limit | pass: flat 113,834 against 125,070 (plan 113,700); statement of work's estimate 50,000 | pass: flat 113,357 (RTL of `9127688`) |
-| Setup WNS at SS, func | 0 ps | +12.3 ps (r09 before the round: -46.1 ps, 67 endpoints) | -27.6 ps, 22 endpoints, -0.197 ns |
-| Setup WNS at TT / FF, func | 0 ps | +135.0 / +186.7 ps | +125.5 / +168.9 ps |
-| Hold WNS at SS / TT / FF, func and shift | 0 ps | +26.4 / +19.3 / +3.8 ps (shift +27.2 / +19.3 / +4.6) | +35.0 / +20.9 / +10.0 ps |
-| Hold buffers | reported | 11,867 before the round, 12,117 after | 11,223 |
-| Slew (Liberty, 320 ps) | no pin over | 10 pins at FF on one scan-enable net, worst 322.8 ps; 0 at SS and TT | 2 pins at SS, worst 325 ps; 0 at TT and FF |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 20 of 20 | same RTL |
+| Coverage | 90% lines and branches | 99.65% lines, 99.41% branches | same RTL |
+| Planned size by unit (specification, +10%) | every unit and the flat netlist within limit | pass: flat 113,834 against 125,070 (plan 113,700); statement of work's estimate 50,000 | same netlist |
+| Setup WNS at SS, func | 0 ps | +12.3 ps (r09 before the round: -46.1 ps, 67 endpoints) | +19.5 ps |
+| Setup WNS at TT / FF, func | 0 ps | +135.0 / +186.7 ps | +131.2 / +183.7 ps |
+| Hold WNS at SS / TT / FF, func and shift | 0 ps | +26.4 / +19.3 / +3.8 ps (shift +27.2 / +19.3 / +4.6) | +28.8 / +19.7 / +10.0 ps (shift +28.4 / +19.7 / +10.0) |
+| Hold buffers | reported | 11,867 before the round, 12,117 after | 12,124 |
+| Slew (Liberty, 320 ps) | no pin over | 10 pins at FF on one scan-enable net, worst 322.8 ps; 0 at SS and TT | 0, worst 314.1 ps at FF |
 | Capacitance (Liberty) | no pin over | 0 | 0 |
-| Clock-pin slew at TT | at most 60 ps | 32.2 ps | 41.8 ps |
-| Port-register skew, `clk_core` | at most 50 ps | 22.3 / 27.1 / 31.9 ps at SS / TT / FF | 42.6 / 46.5 / 51.2 ps |
-| Insertion delay, `clk_core` (specification) | at most 350 ps | 406.7 to 488.5 ps at SS, 320.9 to 400.8 at TT, 276.6 to 359.3 at FF | 371.0 to 475.1 / 297.7 to 390.9 / 260.1 to 351.1 ps |
-| Insertion delay, `clk_ctrl` | at most 420 ps | 444.6 to 454.5 ps at SS | 435.2 to 448.7 ps |
-| Skew, every sink, SRAM pins included | at most 80 ps | 81.8 / 79.9 / 82.7 ps at SS / TT / FF | 104.1 / 93.2 / 91.1 ps |
-| IR drop | at most 3% per rail | VDD 1.22%, VSS 1.27% | VDD 1.22%, VSS 1.26% |
-| Power, workload at TT | reported | 162.8 mW (clock 13.8, leakage 3.3) | 162.7 mW (clock 13.6, leakage 3.3) |
+| Clock-pin slew at TT | at most 60 ps | 32.2 ps | 33.3 ps |
+| Port-register skew, `clk_core` | at most 50 ps | 22.3 / 27.1 / 31.9 ps at SS / TT / FF | 22.3 / 27.3 / 32.1 ps |
+| Insertion delay, `clk_core` (specification) | at most 350 ps | 406.7 to 488.5 ps at SS, 320.9 to 400.8 at TT, 276.6 to 359.3 at FF | 410.5 to 494.2 / 323.9 to 405.5 / 279.5 to 363.4 ps |
+| Insertion delay, `clk_ctrl` | at most 420 ps | 444.6 to 454.5 ps at SS | 450.0 to 460.0 ps |
+| Skew, every sink, SRAM pins included | at most 80 ps | 81.8 / 79.9 / 82.7 ps at SS / TT / FF | 83.7 / 81.6 / 84.0 ps |
+| IR drop | at most 3% per rail | VDD 1.22%, VSS 1.27% | VDD 1.22%, VSS 1.27% |
+| Power, workload at TT | reported | 162.8 mW (clock 13.8, leakage 3.3) | 163.1 mW (clock 13.9, leakage 3.3) |
 | DRC (kit deck) / LVS | clean | 0 violations / pass | 0 violations / pass |
 | Banned instances left | 0 | 0 (synthesis keeps them out; `make trial-eco` finds none) | 0 of 0 found, read from the derived kit's list |
-| Outline, pins, pin order, ports, logic against the frozen design | equal | | equal to r08c (`[frozen]` in sign-off; `make eco-checks`: outline, 699 pins, 23 macros) |
-| Cells changed besides replacements | under 10% | | 233 of 139,763 (0.17%): 8 added, 225 resized, 0 moved |
-| Flow timing against sign-off, one corner a session | within about 10 ps | round's estimate +20.1 ps at SS, sign-off +12.3 ps after routing the changed nets | round's estimate 0.0 ps, sign-off -27.6 ps after routing |
-| Detailed routing | 0 violations | 0, 835,763 um, 1,303,240 vias (base: 89 min on 14 threads; round: 1,718 nets, 57 min) | 0, 836,447 um, 1,292,119 vias (663 nets, 58 min on 14 threads) |
-| Detailed routing peak memory | within the machine's 48 GB | 46.6 GiB resident at the base route's peak (about 1 GB in swap); round 46.6 GB | 47.8 GB, about 3 GB in swap |
-| Outline | within 61,060 um2, 2:1 | die 347.382 x 174.960 um (60,778 um2) | 347.598 x 175.500 um (r08c) |
-| SLVT share | at most 28% | 12.9% of standard cells (17,178 of 133,513, the round's count); 11.5% of all instances with fill | 12.2% (16,253 of 132,984); 11.0% of all instances |
-| Trial ECO under the derived kit (DR-6) | recorded | -7.4 ps setup at SS (+12.3 to +5.0), -10.8 ps on the window read path (`make trial-eco` on r09c) | the ECO itself: -20.5 ps before repair |
-| Hand-off views | written, one corner a session | written by the chain after the ECO; r08c's set passed `views_check` | the same set with the derived Liberty and the ECO's extraction; `views_check` PASS |
+| Outline, pins, pin order, ports, logic against the frozen design | equal | | equal (`[frozen]` in sign-off; `make eco-checks`: outline, 699 pins, 23 macros) |
+| Cells changed besides replacements | under 10% | | 107 of 140,321 (0.08%): 11 added, 96 resized, 0 moved |
+| Flow timing against sign-off, one corner a session | within about 10 ps | round's estimate +20.1 ps at SS, sign-off +12.3 ps after routing the changed nets | round's estimate +20.1 ps, sign-off +19.5 ps |
+| Detailed routing | 0 violations | 0, 835,763 um, 1,303,240 vias (base: 89 min on 14 threads; round: 1,718 nets, 49 min) | 0, 835,818 um, 1,303,398 vias (390 nets, 46 min on 14 threads) |
+| Detailed routing peak memory | within the machine's 48 GB | 46.6 GiB resident at the base route's peak (about 1 GB in swap); round 46.6 GB | 46.6 GB |
+| Outline | within 61,060 um2, 2:1 | die 347.382 x 174.960 um (60,778 um2) | same |
+| SLVT share | at most 28% | 12.9% of standard cells (17,178 of 133,513, the round's count); 11.5% of all instances with fill | 12.9% (17,195 of 133,524); 11.5% of all instances |
+| Trial ECO under the derived kit (DR-6) | recorded | -7.4 ps setup at SS (+12.3 to +5.0), -10.8 ps on the window read path (`make trial-eco` on r09c) | the ECO itself: -7.3 ps before repair |
+| Hand-off views | written, one corner a session | GDS, LEF, netlists, Liberty and SPEF at SS / TT / FF, SDC per mode (19 minutes); `views_check` PASS | the same set with the derived Liberty and the ECO's extraction (20 minutes); `views_check` PASS |
 
 Because `ipe` is one flat level, flat timing across a hierarchy does not apply.
 
@@ -64,7 +64,7 @@ It runs `signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage`
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make cts-resume`, `make global-route`, `make route`, `make finish`, `make close` (the routed ECO round: clock-pin slew, port-register skew, slew, hold and setup by sizing with a margin, one corner a session, then the changed nets routed again), `make eco` (the kit-update ECO from the closed design), `make eco-checks`, `make excerpts RUN=NAME` (worst paths of the last sign-off for a run record), `make placed-timing`, `make corner-timing` (the flow's slack of the routed design, one corner a session), `make views` (hand-off views of both levels, or `make views-base` and `make views-eco` alone), `make picture`, `make unit-size`, `make check-selftest`, `make kit-update`, `make trial-eco`. Results go to `build/ipe`; `build/` should be a link to a cache folder. `python3 tests/gen_cases.py` regenerates the bench cases in `tests/cases/`.
 
-`make signoff` runs both levels as one chain (logs in `build/signoff/`): `signoff run signoff/ipe.toml` on the final design (the `closed` variant that `make close` writes) with the project's own checks beside it, the kit-update ECO (`make eco-checks`, which builds `make eco`) beside both, then `signoff run signoff/ipe_eco.toml` beside the frozen design's views, then the ECO's views. The ECO's route session holds about 47 GB and waits until 44 GB are free, that is until the frozen design's sign-off has ended. `RECORD=1` also writes both runs' figures to `runs/signoff.csv`, and `SIGNOFF_JOBS` sets the sign-off's cores (8). From the closed design, with the ECO already built, the chain took 6,835 s (`SIGNOFF_JOBS=10`): 2,973 s for the frozen design's sign-off and own checks, 2,720 s more for the ECO's sign-off beside the frozen design's views (22 minutes), and 19 minutes for the ECO's views; it ends with status 1 while misses remain. Another build is judged with `signoff run signoff/ipe.toml -D results=FOLDER`, and the kit-update ECO with `signoff run signoff/ipe_eco.toml`; both include `signoff/ipe_common.toml`, so they share modes, ports, crossings and feed points. Open sign-off items stand in `signoff/pending` with their figures. The own checks are each seen to fail on a bad input by their self-tests:
+`make signoff` runs both levels as one chain (logs in `build/signoff/`): `signoff run signoff/ipe.toml` on the final design (the `closed` variant that `make close` writes) with the project's own checks beside it, the kit-update ECO (`make eco-checks`, which builds `make eco`) beside both, then `signoff run signoff/ipe_eco.toml` beside the frozen design's views, then the ECO's views. The ECO's route session holds about 47 GB and waits until 44 GB are free, that is until the frozen design's sign-off has ended. `RECORD=1` also writes both runs' figures to `runs/signoff.csv`, and `SIGNOFF_JOBS` sets the sign-off's cores (8). From r09c's closed design, with the ECO built inside it, the chain took 11,748 s (`SIGNOFF_JOBS=8`): the frozen design's sign-off and own checks ended at 2,815 s, the ECO and its checks at 7,476 s (its route session waits for the frozen design's sign-off to free the memory), the ECO's sign-off beside the frozen design's views at 10,228 s, and the ECO's views took the rest; it ends with status 1 while misses remain. Another build is judged with `signoff run signoff/ipe.toml -D results=FOLDER`, and the kit-update ECO with `signoff run signoff/ipe_eco.toml`; both include `signoff/ipe_common.toml`, so they share modes, ports, crossings and feed points. Open sign-off items stand in `signoff/pending` with their figures. The own checks are each seen to fail on a bad input by their self-tests:
 
 | Check | Target | Self-test |
 | --- | --- | --- |
@@ -95,6 +95,5 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 
 - Slew at FF: 10 pins of one scan-enable net of r09c (64 loads, worst 322.8 ps). The round split the net behind a new buffer and timed it with the placement estimate, which put it under its 20% margin, and routing gave 2.8 ps more than the limit. Nets this wide need splitting to fewer loads in the round.
 - Clock tree: the planned M5/M6 trunk is not built, and the builder puts delay buffers ahead of the register tree. `clk_core` insertion reaches 488.5 ps at SS (350 allowed), skew 81.8 ps at SS and 82.7 ps at FF (80), and `clk_ctrl` 454.5 ps (420).
-- Kit-update ECO: r08e's misses (setup -27.6 ps at SS, 2 slew pins, 51.2 ps port skew) stand until the ECO of r09c is built and signed off.
 - Window read path: it meets setup on r09's placement, but two placements of a slightly smaller core put its multiplexers at the west edge (`runs/r09_setup_rtl.rst`). The path depends on the placement, with no region or register stage to hold it.
-- `make signoff` as one chain from a clean checkout (synthesis to both sign-offs and the views) has not run: the stages ran as `make` targets across sessions, and the chain from the closed design ran once (6,835 s with the ECO already built). Release 1.0 waits on it and on the misses above.
+- `make signoff` as one chain from a clean checkout has not run. r09's stages, each measured as its own `make` target, add up to about 8.2 hours on this machine: synthesis to global routing 5,110 s, detailed routing and finish 5,991 s, the routed round 6,627 s and the sign-off chain 11,748 s. That is about a working day, with no time to commit. Release 1.0 waits on that run and on the misses above.
