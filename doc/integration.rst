@@ -857,9 +857,9 @@ are those of ``make check-clocks``.
      - r09c
    * - Kit-update ECO
      - signed off
-     - every measured item of its sign-off passes (setup +19.5 ps at SS,
-       hold +10.0 ps at FF, no slew pin over), and the outline, pins,
-       ports and logic equal r09c's; insertion and skew as in r09c
+     - signed off (SIGNOFF PASS, 29 checks; setup +19.5 ps at SS, hold
+       +10.0 ps at FF, no slew pin over), and the outline, pins, ports and
+       logic equal r09c's; insertion and skew at every sink as in r09c
      - r09e
 
 Setup at SS / TT / FF (+12.3 / +135.0 / +186.7 ps), hold at SS / TT / FF

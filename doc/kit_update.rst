@@ -379,7 +379,8 @@ as ``make trial-eco`` predicted (-7.4 ps). The round sized to its 20 ps
 margin, and routing the 390 changed nets cost 0.7 ps, so the ECO ends with
 more setup slack than the frozen design. Its slew repair at FF split the
 scan-enable net that holds r09c's ten slew pins. Every measured item of the
-ECO's sign-off passes. The insertion and skew at every sink stay over the
+ECO's sign-off passes, and its sign-off with no open row in
+``signoff/pending`` gives SIGNOFF PASS for ``ipe_eco`` (29 checks). The insertion and skew at every sink stay over the
 specification's limits, as in the frozen design, since the ECO keeps the
 frozen tree.
 

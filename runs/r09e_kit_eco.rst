@@ -112,8 +112,15 @@ r08e, since nothing failed under them:
    SIGNOFF FAIL ipe_eco (not signed off): 26 passed; failed: slack, clocks, electrical; ...
 
 The rows were removed (``f638a34``) and the sign-off of the same database
-was run again into ``build/signoff/ipe_eco_r2``; its result is given below
-under Rerun.
+was run again, with ``signoff run signoff/ipe_eco.toml -j 6 --record --out
+build/signoff/ipe_eco_r2``, in 3,609 s:
+
+::
+
+   SIGNOFF PASS ipe_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The kit-update ECO of r09c is signed off. Its figures equal those of the
+chain's run below.
 
 .. list-table::
    :header-rows: 1

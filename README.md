@@ -6,7 +6,7 @@ Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder 
 
 The design is **not signed off**, and release 1.0 is not declared. The frozen design is r09c: the RTL of `643bac2` (run r09), routed and repaired by the routed ECO round of `make close` (`runs/r09_route_close.rst`). Its sign-off meets setup and hold at every corner in both modes (setup +12.3 ps at SS, hold +3.8 ps at FF), the port-register skew, the clock-pin slew, the static drop, DRC and LVS. One item stays open in `signoff/pending`: 10 pins of one scan-enable net are over the 320 ps slew limit at FF (worst 322.8 ps). The insertion delay and the skew at every sink, which the project's own clock check measures, stay over the specification's limits, because the planned clock trunk is not built.
 
-The kit-update ECO of r09c is r09e (`runs/r09e_kit_eco.rst`). It replaced no cell, since the frozen design holds none of the banned ones, and repaired the raised wire capacitance in one routed round (107 cells changed, 0.08%). Its sign-off with the derived kit meets every measured item, setup (+19.5 ps at SS), hold (+10.0 ps at FF) and slew among them, and its outline, pins, ports and logic equal the frozen design's; see the Open list for its run's verdict. The insertion delay and skew at every sink stay over the specification's limits in the ECO too, since it keeps the frozen tree.
+The kit-update ECO of r09c is r09e (`runs/r09e_kit_eco.rst`). It replaced no cell, since the frozen design holds none of the banned ones, and repaired the raised wire capacitance in one routed round (107 cells changed, 0.08%). Its sign-off with the derived kit gives **SIGNOFF PASS** for `ipe_eco` (29 checks, `build/signoff/ipe_eco_r2` at commit `f638a34`): setup +19.5 ps at SS, hold +10.0 ps at FF, no slew pin over, and its outline, pins, ports and logic equal the frozen design's. The insertion delay and skew at every sink stay over the specification's limits in the ECO too, since it keeps the frozen tree.
 
 ## RTL freeze
 
@@ -14,7 +14,7 @@ The RTL was frozen at commit `b51fd86` (run r03). Commit `9127688` registers eve
 
 ## Targets and measured results
 
-Figures name their run. r09c is the frozen design of the RTL of `643bac2`: routed, repaired by the routed ECO round of `make close` and signed off with `make signoff RECORD=1` at commit `ba34cc1` (`runs/r09_route_close.rst`). r09e is the kit-update ECO of r09c, built and signed off with `signoff/ipe_eco.toml` in the same chain (`runs/r09e_kit_eco.rst`).
+Figures name their run. r09c is the frozen design of the RTL of `643bac2`: routed, repaired by the routed ECO round of `make close` and signed off with `make signoff RECORD=1` at commit `ba34cc1` (`runs/r09_route_close.rst`). r09e is the kit-update ECO of r09c, built and signed off with `signoff/ipe_eco.toml` in the same chain; that run failed only on three rows of `signoff/pending` left from r08e, and its rerun without them at commit `f638a34` gave SIGNOFF PASS (`runs/r09e_kit_eco.rst`).
 
 | Target | Required | Frozen design (r09c) | Kit-update ECO (r09e) |
 | --- | --- | --- | --- |
