@@ -150,7 +150,14 @@ sessions of the kit-update ECO.
 
 Setup at SS and the port-register skew now pass, so the run failed only on
 their two ``signoff/pending`` rows, which are removed. Slew at FF is the one
-open item left, and its row now gives r09c's figure.
+open item left, and its row now gives r09c's figure. The sign-off of the
+same database run again with the corrected rows (``signoff run
+signoff/ipe.toml -j 5 --record --out build/signoff/ipe_r2``, commit
+``f638a34``, 4,212 s) gives the verdict that the figures below stand for:
+
+::
+
+   SIGNOFF OPEN ipe (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder 
 
 ![Routed design of run r09c (the closed design), with the supply straps above M4 hidden and the clock wiring in black: macro rows north and south, the logic band between, the clock entering at the southwest corner](runs/route.png)
 
-The design is **not signed off**, and release 1.0 is not declared. The frozen design is r09c: the RTL of `643bac2` (run r09), routed and repaired by the routed ECO round of `make close` (`runs/r09_route_close.rst`). Its sign-off meets setup and hold at every corner in both modes (setup +12.3 ps at SS, hold +3.8 ps at FF), the port-register skew, the clock-pin slew, the static drop, DRC and LVS. One item stays open in `signoff/pending`: 10 pins of one scan-enable net are over the 320 ps slew limit at FF (worst 322.8 ps). The insertion delay and the skew at every sink, which the project's own clock check measures, stay over the specification's limits, because the planned clock trunk is not built.
+The design is **not signed off**, and release 1.0 is not declared. The frozen design is r09c: the RTL of `643bac2` (run r09), routed and repaired by the routed ECO round of `make close` (`runs/r09_route_close.rst`). Its sign-off meets setup and hold at every corner in both modes (setup +12.3 ps at SS, hold +3.8 ps at FF), the port-register skew, the clock-pin slew, the static drop, DRC and LVS. Its sign-off rerun with the corrected `signoff/pending` (`build/signoff/ipe_r2`, commit `f638a34`) gives SIGNOFF OPEN for `ipe` with 27 checks passed and one item open: 10 pins of one scan-enable net are over the 320 ps slew limit at FF (worst 322.8 ps). The insertion delay and the skew at every sink, which the project's own clock check measures, stay over the specification's limits, because the planned clock trunk is not built.
 
 The kit-update ECO of r09c is r09e (`runs/r09e_kit_eco.rst`). It replaced no cell, since the frozen design holds none of the banned ones, and repaired the raised wire capacitance in one routed round (107 cells changed, 0.08%). Its sign-off with the derived kit gives **SIGNOFF PASS** for `ipe_eco` (29 checks, `build/signoff/ipe_eco_r2` at commit `f638a34`): setup +19.5 ps at SS, hold +10.0 ps at FF, no slew pin over, and its outline, pins, ports and logic equal the frozen design's. The insertion delay and skew at every sink stay over the specification's limits in the ECO too, since it keeps the frozen tree.
 
