@@ -40,8 +40,10 @@ Results go to ``build/ipe`` (``BUILD`` moves them), in the flow's usual
        hold at FF and TT, setup by sizing at SS with a 20 ps margin, one
        corner an OpenROAD session with the extracted parasitics, then the
        changed nets routed again. Nets that the repairs add are timed with
-       the placement estimate before the session ends, and those over the
-       slew limit are split
+       the placement estimate before the session ends. Because the estimate
+       understates a routed net the more loads it has, such a net keeps at
+       most 15 loads and an estimated slew at least 50% under the limit,
+       and is otherwise split among new buffers
    * - ``finish``
      - Final database, DEF, netlist, parasitics and GDS
    * - ``signoff``

@@ -52,6 +52,14 @@ ECO_DELAY_COST ?= 35
 ECO_SLEW_BUFFER ?= BUFx12f_ASAP7_75t_L
 ECO_SLEW_MARGIN ?= 20
 
+# Nets that the repairs add are timed with the placement estimate until they are routed. Over r09c's
+# routed design at FF, the routed slew of nets with 8 to 15 loads was at most 1.88 times the estimate,
+# of nets with 16 to 31 loads 2.43 times, and of nets with 64 loads or more 3.6 times
+# (runs/r10_slew_estimate.rst). An added net keeps at most ECO_ADDED_LOADS loads and an estimate
+# ECO_ESTIMATE_MARGIN percent under the limit, which 1.88 times leaves under it.
+ECO_ADDED_LOADS ?= 15
+ECO_ESTIMATE_MARGIN ?= 50
+
 # Setup repair at the baseline's corner and mode, by sizing and Vt swap only, when ECO_REPAIRS names
 # setup. No buffer is added, since a new net has no wire until the route session and would read faster
 # than it is, and pin swaps crash the resizer on a database read from disk. SLVT may reach
@@ -79,13 +87,13 @@ ECO_INPUTS = $(ECO_ODB) $(ECO_SDC) $(addprefix $(ECO_SPEF_DIR)/,SS.spef TT.spef 
   scripts/eco_report.py constraints/ipe_func.sdc constraints/ipe_shift.sdc flow/config.mk flow/backend.mk \
   flow/dont_use.mk flow/route_layers.tcl flow/global_route.tcl flow/final_report.tcl
 ECO_SETTINGS = $(ECO_VARIANT) $(ECO_LIB_DIR) $(ECO_BASELINE) $(ECO_PASSES) $(ECO_REPAIRS) $(ECO_HOLD_MARGIN) \
-  $(ECO_CLOCK_SLEW) $(ECO_CLOCK_REACH) $(ECO_SETUP_GUARD) $(ECO_SLEW_BUFFER) $(ECO_SLEW_MARGIN) $(ECO_DELAY_CELL) $(ECO_DELAY_COST) \
+  $(ECO_CLOCK_SLEW) $(ECO_CLOCK_REACH) $(ECO_SETUP_GUARD) $(ECO_SLEW_BUFFER) $(ECO_SLEW_MARGIN) $(ECO_ESTIMATE_MARGIN) $(ECO_ADDED_LOADS) $(ECO_DELAY_CELL) $(ECO_DELAY_COST) \
   $(ECO_SETUP_SEQUENCE) $(ECO_SLVT_SHARE) $(ECO_SETUP_MARGIN) $(ECO_PORT_SKEW) $(ECO_PORT_REACH) $(ECO_DETAIL_ROUTE)
 ECO_ORFS = $(ORFS) WORK_HOME=$(abspath $(ECO_WORK_HOME)) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 ECO_ENV = ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_LIB_DIR=$(if $(ECO_LIB_DIR),$(abspath $(ECO_LIB_DIR))) \
   ECO_REPAIRS="$(ECO_REPAIRS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW="$(ECO_CLOCK_SLEW)" \
   ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) ECO_GUARD=$(abspath $(ECO_RESULTS))/6_eco_guard.txt \
-  ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DELAY_COST=$(ECO_DELAY_COST) ECO_ORIGINAL=$(abspath $(ECO_ODB)) \
+  ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_ESTIMATE_MARGIN=$(ECO_ESTIMATE_MARGIN) ECO_ADDED_LOADS=$(ECO_ADDED_LOADS) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DELAY_COST=$(ECO_DELAY_COST) ECO_ORIGINAL=$(abspath $(ECO_ODB)) \
   ECO_NETS=$(abspath $(ECO_RESULTS))/6_eco_nets.txt ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PORT_SKEW="$(ECO_PORT_SKEW)" ECO_PORT_REACH=$(ECO_PORT_REACH) ECO_DETAIL_ROUTE=$(ECO_DETAIL_ROUTE)
 

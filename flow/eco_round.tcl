@@ -566,6 +566,129 @@ proc split_late_nets {{judged {}}} {
   return $split
 }
 
+# Nets that the repairs added carry no extraction until they are routed, and the placement estimate
+# understates a routed net the more loads it has: over r09c's routed design at FF, the routed slew of
+# nets with 8 to 15 loads was at most 1.88 times the estimate, and of nets with 64 loads or more up to
+# 3.6 times (runs/r10_slew_estimate.rst), so 15 loads and 50% under the limit keep the route under it. r09c's one slew miss was a new 64-load scan-enable net that
+# the estimate put at 198.6 ps and the route at 322.8 ps. An added net with more than ECO_ADDED_LOADS
+# loads is cut into strips of at most that many across its loads' box, each driven by a new buffer at
+# its centre; one estimated over ECO_ESTIMATE_MARGIN percent under its worst load's limit hands the
+# half of its loads farthest from the driver to such a buffer. The new nets are judged again, up to
+# four times. A net whose slew report can't be read stops the session.
+proc estimated_late_nets {judged} {
+  set margin [expr {$::env(ECO_ESTIMATE_MARGIN) / 100.0}]
+  set late {}
+  foreach name $judged {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      error "eco: added net $name is not in the design"
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -net $net -digits 1
+    set text [sta::redirect_string_end]
+    set found 0
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> pin limit slew slack]} {
+        set found 1
+        if {$slew > $limit * (1 - $margin) || [llength $loads] > $::env(ECO_ADDED_LOADS)} {
+          lappend late [list $net $limit $slew]
+        }
+        break
+      }
+    }
+    if {!$found} {
+      error "eco: no slew check read for added net $name:\n$text"
+    }
+  }
+  return $late
+}
+
+proc split_estimated_nets {judged} {
+  set split 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set late [estimated_late_nets $judged]
+    if {![llength $late]} {
+      break
+    }
+    foreach item $late {
+      lassign $item net limit slew
+      set name [get_full_name $net]
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $drivers] != 1} {
+        error "eco: added net $name has no single driver pin"
+      }
+      lassign [db_location [lindex $drivers 0]] dx dy
+      set ranked {}
+      set xs {}
+      set ys {}
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [db_location $load] x y
+        lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $load $x $y]
+        lappend xs $x
+        lappend ys $y
+      }
+      set total [llength $ranked]
+      if {$total > $::env(ECO_ADDED_LOADS)} {
+        # Too many loads: strips of at most ECO_ADDED_LOADS loads across the longer side of their box,
+        # each taken over by a buffer of its own
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 2 : 3}]
+        set ranked [lsort -real -index $axis $ranked]
+        set strips [expr {($total + $::env(ECO_ADDED_LOADS) - 1) / $::env(ECO_ADDED_LOADS)}]
+        set groups {}
+        for {set strip 0} {$strip < $strips} {incr strip} {
+          lappend groups [lrange $ranked [expr {$strip * $total / $strips}] [expr {($strip + 1) * $total / $strips - 1}]]
+        }
+      } else {
+        # Estimated too slow: the half of the loads farthest from the driver
+        set ranked [lsort -real -decreasing -index 0 $ranked]
+        set groups [list [lrange $ranked 0 [expr {($total + 1) / 2 - 1}]]]
+      }
+      foreach group $groups {
+        set loads {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry $group {
+          lassign $entry distance load x y
+          lappend loads $load
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        if {$total == 1} {
+          set x [expr {($x + $dx) / 2}]
+          set y [expr {($y + $dy) / 2}]
+        }
+        puts [format "eco: %s with %d loads estimated at %.1f ps against %.1f ps, %d taken over by a buffer at (%.1f, %.1f)" \
+          $name $total $slew $limit [llength $loads] $x $y]
+        insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $loads -location [list $x $y] \
+          -buffer_name eco_estimate -net_name eco_estimate_net
+        incr split
+      }
+    }
+    # Estimate the new nets, and judge them with the rest
+    foreach cell [get_cells -quiet eco_estimate*] {
+      lappend judged [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    }
+    set judged [lsort -unique $judged]
+    estimate_parasitics -placement
+    read_spef $::spef
+  }
+  set left [estimated_late_nets $judged]
+  foreach item $left {
+    lassign $item net limit slew
+    puts [format "eco: %s with %d loads still estimated at %.1f ps against %.1f ps after four splits" [get_full_name $net] \
+      [llength [get_pins -of_objects $net -filter "direction == input"]] $slew $limit]
+  }
+  fact repair estimated_late_left [llength $left]
+  return $split
+}
+
 # Repair slew and capacitance
 if {"slew" in $repairs} {
   repair_design
@@ -698,6 +821,10 @@ if {"slew" in $repairs} {
   puts "eco: [llength $nets] nets without extraction timed with the placement estimate"
   fact repair estimated_nets [llength $nets]
   fact repair estimated_slew_buffers [split_late_nets $nets]
+  foreach cell [get_cells -quiet eco_slew*] {
+    lappend nets [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+  }
+  fact repair estimated_margin_buffers [split_estimated_nets [lsort -unique $nets]]
 }
 
 if {[llength $repairs]} {
