@@ -587,6 +587,18 @@ proc estimated_late_nets {judged} {
     if {![llength $loads]} {
       continue
     }
+
+    # Leave clock nets to the clock repairs
+    set clocked 0
+    foreach load $loads {
+      if {[sta::is_clock $load]} {
+        set clocked 1
+        break
+      }
+    }
+    if {$clocked} {
+      continue
+    }
     sta::redirect_string_begin
     report_check_types -max_slew -net $net -digits 1
     set text [sta::redirect_string_end]
