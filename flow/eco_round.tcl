@@ -709,23 +709,12 @@ if {"slew" in $repairs} {
   fact repair slew_buffers [rsz::repair_design_buffer_count] $split
 }
 
-# Repair hold away from the guarded nets
-if {"hold" in $repairs} {
-  set nets [lmap name [dict keys [dict get $guarded net]] {find_net $name}]
-  if {[llength $nets]} {
-    set_dont_touch $nets
-    puts "eco: [llength $nets] nets guarded from hold repair"
-  }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  if {[llength $nets]} {
-    unset_dont_touch $nets
-  }
-
-  # Pad the endpoints that repair leaves with delay cells at the pin, which delay no other endpoint.
-  # Each cell spends ECO_DELAY_COST of the endpoint's setup slack at the slow corner, and an endpoint
-  # is padded only while that stays positive. The cells that earlier sessions put in front of the pin
-  # count against its budget too.
-  set budgets [dict get $guarded endpoint]
+# Pad the endpoints that repair leaves with delay cells at the pin, which delay no other endpoint.
+# Each cell spends ECO_DELAY_COST of the endpoint's setup slack at the slow corner, and an endpoint
+# is padded only while that stays positive. The cells that earlier sessions put in front of the pin
+# count against its budget too.
+proc pad_hold_endpoints {} {
+  set budgets [dict get $::guarded endpoint]
   set padded 0
   set left [dict create]
   for {set round 1} {$round <= 4} {incr round} {
@@ -741,7 +730,7 @@ if {"hold" in $repairs} {
     foreach item $ends {
       lassign $item name hold
       set pin [find_pin $name]
-      set budget [expr {([dict exists $budgets $name] ? [dict get $budgets $name] : $listed) \
+      set budget [expr {([dict exists $budgets $name] ? [dict get $budgets $name] : $::listed) \
                           - [delay_cells $pin] * $::env(ECO_DELAY_COST)}]
       if {$budget < $::env(ECO_DELAY_COST)} {
         if {$hold < 0} {
@@ -762,8 +751,24 @@ if {"hold" in $repairs} {
   dict for {name hold} $left {
     puts [format "eco: %s left at %.1f ps of hold, with no setup slack at the slow corner to spend" $name $hold]
   }
+  return [list $padded [dict size $left]]
+}
+
+# Repair hold away from the guarded nets
+if {"hold" in $repairs} {
+  set nets [lmap name [dict keys [dict get $guarded net]] {find_net $name}]
+  if {[llength $nets]} {
+    set_dont_touch $nets
+    puts "eco: [llength $nets] nets guarded from hold repair"
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  if {[llength $nets]} {
+    unset_dont_touch $nets
+  }
+
+  lassign [pad_hold_endpoints] padded left
   fact repair hold_delay_cells $padded
-  fact repair hold_left_for_setup [dict size $left]
+  fact repair hold_left_for_setup $left
 }
 
 # Repair setup by sizing and Vt swap only, with SLVT held to its share
@@ -836,7 +841,15 @@ if {"slew" in $repairs} {
   foreach cell [get_cells -quiet eco_slew*] {
     lappend nets [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
   }
-  fact repair estimated_margin_buffers [split_estimated_nets [lsort -unique $nets]]
+  set split [split_estimated_nets [lsort -unique $nets]]
+  fact repair estimated_margin_buffers $split
+
+  # Pad hold again, since a split unloads the driver and speeds up the loads that stay with it
+  if {$split && "hold" in $repairs} {
+    lassign [pad_hold_endpoints] padded left
+    fact repair hold_delay_cells_after_split $padded
+    fact repair hold_left_for_setup $left
+  }
 }
 
 if {[llength $repairs]} {
