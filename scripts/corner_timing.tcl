@@ -38,6 +38,15 @@ foreach check {setup hold} {
   puts $report $line
 }
 
+# Count the pins over the slew limit
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 1
+set text [sta::redirect_string_end]
+set line [format "%s %s slew_pins %d" $mode $corner [regexp -all -line {\(VIOLATED\)$} $text]]
+puts "corner_timing: $line"
+puts $report $line
+puts $report [string trim $text]
+
 # Worst hold paths, for the repair that follows
 report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORT).hold_paths
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORT).setup_paths
