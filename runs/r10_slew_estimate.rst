@@ -66,3 +66,54 @@ limit of 16 loads then, cut it into four strips of 16 loads.
 
 ``make close`` then ran again from r09's routed database with nothing else
 changed (run r10c below).
+
+The round (r10c)
+----------------
+
+Two trials of the new rule were stopped in their FF shift session and are
+not part of the record's figures. The first cut a clock leaf net,
+``clknet_leaf_13_clk_regs``, whose pins a port-register move had changed,
+into two strips of data buffers; clock nets are now left to the clock
+repairs. The second split a flop's ``QN`` net, which unloaded the flop and
+took hold at FF in shift mode from +10.2 to +4.3 ps
+(``u_fetch/u_read/win_data[87]`` into an SRAM's ``wd_in``), so the round
+now pads hold once more after any split.
+
+The third run, ``make close`` at ``8b588c9`` on 14 threads, changed only the
+FF shift session against r09c's round:
+
+.. list-table:: Flow timing of the round, one corner a session (``6_eco_round.txt``)
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS before / after
+     - Hold WNS before / after
+     - Changes
+   * - SS func (baseline)
+     - -46.1 ps, 67 endpoints
+     - -10.7 ps
+     -
+   * - FF shift
+     - +989.8 ps
+     - -47.1 / +10.2 ps
+     - 250 hold buffers, 2 port registers moved, 2 slew buffers, 20
+       buffers that split added nets (``net26240`` into 5 strips of 12 or
+       13 loads, the 79-load net of a slew buffer into 6, and 4 more nets),
+       1 delay cell after the split
+   * - FF func
+     - +177.1 ps
+     - +0.6 / +10.2 ps
+     - 1 hold buffer
+   * - TT shift, TT func
+     - +988.8, +119.8 ps
+     - +21.3, +20.4 ps
+     - none
+   * - SS func (repair)
+     - -46.1 / +20.1 ps
+     - +25.6 ps
+     - cells resized for setup, SLVT 17,178 of 133,535 cells (12.86%),
+       none sequential
+
+Every session ended with 0 pins over the slew limit by its own timing.
+The route session placed 701 new or resized cells among 132,877 locked
+ones and routed 1,741 nets again (r09c: 679 cells, 1,718 nets).
