@@ -251,6 +251,23 @@ check-clocks:
 	done; \
 	exit $$status
 
+# Clock trunk study on the placed design, without repair, judged at each corner with placement parasitics
+TRUNK_HOME = $(WORK_HOME)/trunk
+.PHONY: trunk-study
+trunk-study:
+	@test -f $(RESULTS)/3_place.odb || { echo "trunk-study: FAIL, no placed design at $(RESULTS)/3_place.odb"; exit 1; }
+	mkdir -p $(TRUNK_HOME)
+	$(ORFS_ENV) RESULTS_DIR=$(TRUNK_HOME) PLACE_ODB=$(RESULTS)/3_place.odb PLACE_SDC=$(RESULTS)/3_place.sdc \
+	  IPE_SDC=$(abspath constraints/ipe_func.sdc) IPE_SCAN_EN_FREE=1 DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  OUT_ODB=$(TRUNK_HOME)/4_1_trunk.odb $(OPENROAD) -no_init -threads 4 -exit scripts/trunk_study.tcl \
+	  | tee $(TRUNK_HOME)/trunk_study.log
+	status=0; \
+	for corner in SS TT FF; do \
+	  $(ORFS_ENV) ODB=$(TRUNK_HOME)/4_1_trunk.odb SDC=constraints/ipe_func.sdc CORNER=$$corner \
+	    $(OPENROAD) -no_init -threads 4 -exit scripts/check_clocks.tcl | tee $(TRUNK_HOME)/check_clocks_$$corner.txt || status=1; \
+	done; \
+	exit $$status
+
 check-size: $(SIZE_NETLIST)
 	$(PYTHON) scripts/check_size.py $(RESULTS)/1_2_yosys.v $(SIZE_NETLIST)
 

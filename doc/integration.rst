@@ -19,9 +19,13 @@ routed layout. r08 is the RTL with every input registered at the boundary
 of ``make close``. r08e is the kit-update ECO of r08c. r09 is the RTL of
 commit ``643bac2``, routed as the flow leaves it. r09c is the same build
 after the routed ECO round of ``make close``, run through sign-off with one
-item left open, and replaces r08c as the frozen design. r09e is the
-kit-update ECO of r09c. The outline and the pins below are those of r09,
-which the round and the ECO keep.
+item left open. r10c is the same routed build after the round again, with
+its rule for the nets that it adds, and is the frozen design. It differs
+from r09c by 20 buffers that split added nets, one hold buffer and one delay cell, and its
+sign-off figures lie within 1 ps of r09c's except for slew, so a figure
+measured on r09c below stands for r10c too. r09e is the kit-update ECO of
+r09c. The outline and the pins below are those of r09, which the rounds
+and the ECO keep.
 
 Outline
 -------
@@ -826,10 +830,9 @@ and ``scan_en`` and ``scan_mode``, which functional mode holds.
 Not signed off
 --------------
 
-The block is not signed off. r09c, the closed design, is the last sign-off
-of the frozen design: setup and hold are met at every corner in both modes,
-and 25 checks pass, DRC and LVS among them. The insertion and skew limits
-are those of ``make check-clocks``.
+The block is not signed off as a whole. r10c, the closed design, gives
+SIGNOFF PASS for ``ipe`` with 28 checks, DRC and LVS among them, but the
+insertion and skew limits of ``make check-clocks`` are not met.
 
 .. list-table::
    :header-rows: 1
@@ -839,32 +842,29 @@ are those of ``make check-clocks``.
      - Limit
      - Figure
      - Run
-   * - Slew at FF
-     - 320 ps (Liberty)
-     - 10 pins over, worst 322.8 ps, all loads of one scan-enable net
-     - r09c
    * - ``clk_core`` insertion at SS
      - 350 ps
-     - 406.7 to 488.5 ps at the sinks, mean 403.0 ps at the registers
-     - r09c
+     - 406.8 to 488.5 ps at the sinks
+     - r10c
    * - ``clk_ctrl`` insertion at SS
      - 420 ps
      - 444.6 to 454.5 ps at the sinks
-     - r09c
+     - r10c
    * - ``clk_core`` skew at SS / TT / FF
      - 80 ps
-     - 81.8 / 79.9 / 82.7 ps, SRAM clock pins included
-     - r09c
+     - 81.7 / 79.8 / 82.7 ps, SRAM clock pins included
+     - r10c
    * - Kit-update ECO
      - signed off
      - signed off (SIGNOFF PASS, 29 checks; setup +19.5 ps at SS, hold
        +10.0 ps at FF, no slew pin over), and the outline, pins, ports and
-       logic equal r09c's; insertion and skew at every sink as in r09c
+       logic equal r09c's; the ECO of r10c is not yet recorded
      - r09e
 
-Setup at SS / TT / FF (+12.3 / +135.0 / +186.7 ps), hold at SS / TT / FF
-(+26.4 / +19.3 / +3.8 ps in func mode, +27.2 / +19.3 / +4.6 ps in shift
-mode), the port-register skew (31.9 ps at FF), the static drop (1.22% on
-VDD, 1.27% on VSS), the clock-pin slew (32.2 ps at TT), DRC (0) and LVS
-meet their limits in r09c, and the scan shift through every chain and the
-four-state reset of the final netlist pass.
+Setup at SS / TT / FF (+12.8 / +135.6 / +186.7 ps), hold at SS / TT / FF
+(+26.5 / +19.4 / +3.8 ps in func mode, +26.2 / +19.4 / +3.7 ps in shift
+mode), slew (worst 319.3 ps at FF) and capacitance, the port-register skew
+(32.0 ps at FF), the static drop (1.22% on VDD, 1.27% on VSS), the
+clock-pin slew (32.2 ps at TT), DRC (0) and LVS meet their limits in r10c,
+and the scan shift through every chain and the four-state reset of the
+final netlist pass.

@@ -117,3 +117,101 @@ FF shift session against r09c's round:
 Every session ended with 0 pins over the slew limit by its own timing.
 The route session placed 701 new or resized cells among 132,877 locked
 ones and routed 1,741 nets again (r09c: 679 cells, 1,718 nets).
+The round took 8,426 s, against r09c's 6,627 s: its route session ran
+80 minutes (r09c: 57), at a peak of 47.8 GB with up to 2 GB in swap, since
+a small clock-tree study ran beside it. Detailed routing converged with 0
+violations (iteration 0: 5,483).
+
+The flow's timing of the closed database with its own extraction, one
+corner a session (``make corner-timing`` with ``TIMING_SPEF_DIR`` left
+empty, ``scripts/corner_timing.tcl``), which gave exactly sign-off's figures
+on r09c (setup +186.7 ps, hold +3.8 ps and the 10 slew pins at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS func / shift
+     - Hold WNS func / shift
+     - Slew pins over
+   * - SS
+     - +12.8 / +983.2 ps
+     - +26.5 / +26.5 ps
+     - 0
+   * - TT
+     - +135.6 / +989.0 ps
+     - +19.3 / +19.3 ps
+     - 0
+   * - FF
+     - +186.7 / +989.9 ps
+     - +3.7 / +3.7 ps
+     - 0
+
+The slew row therefore left ``signoff/pending`` ahead of the sign-off.
+
+Sign-off of r10c
+----------------
+
+``make signoff RECORD=1`` at ``f3fae8c`` started from the closed design,
+with the kit-update ECO built beside it. Sign-off of ``ipe`` took 3,541 s
+on 8 jobs:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 1475 s
+   PASS  slack        42 of 42 items passed, 1489 s
+   PASS  clocks       13 of 13 items passed, 2883 s
+   SIGNOFF PASS ipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r09c
+     - r10c
+   * - Setup WNS at SS / TT / FF, func
+     - +12.3 / +135.0 / +186.7 ps
+     - +12.8 / +135.6 / +186.7 ps (output paths at TT and FF)
+   * - Hold WNS at SS / TT / FF, func
+     - +26.4 / +19.3 / +3.8 ps
+     - +26.5 / +19.4 / +3.8 ps
+   * - Hold WNS at SS / TT / FF, shift
+     - +27.2 / +19.3 / +4.6 ps
+     - +26.2 / +19.4 / +3.7 ps
+   * - Slew over 320 ps
+     - 10 pins at FF, worst 322.8 ps
+     - 0; worst 318.7 / 305.9 / 319.3 ps at SS / TT / FF
+   * - Capacitance
+     - 0
+     - 0, worst 14.54 fF of 23.04 at FF
+   * - Clock-pin slew at TT (60 ps)
+     - 32.2 ps
+     - 32.2 ps
+   * - Port-register skew of ``clk_core`` at SS / TT / FF (50 ps)
+     - 22.3 / 27.1 / 31.9 ps
+     - 22.4 / 27.2 / 32.0 ps
+   * - Static drop, VDD / VSS (3%)
+     - 1.22% / 1.27%
+     - 1.22% / 1.27% (8.54 / 8.90 mV)
+   * - Power, workload at TT
+     - 162.8 mW
+     - 162.9 mW
+   * - DRC / LVS
+     - 0 / pass
+     - 0 / pass
+   * - Cell area, wire
+     - 17,868 um2, 835,763 um
+     - 17,874 um2, 835,937 um
+   * - Hold buffers
+     - 12,117
+     - 12,119
+
+The worst slew is 0.7 ps under the limit at FF (``_179443_/A1``), so the
+slew margin at FF is thin. The insertion delay
+and skew at every sink, which ``make check-clocks`` measures with the
+flow's extraction, are r09c's within 0.1 ps: ``clk_core`` 406.8 to 488.5 ps
+at SS (skew 81.7), 321.0 to 400.8 ps at TT (79.8), 276.6 to 359.3 ps at FF
+(82.7), and ``clk_ctrl`` 444.6 to 454.5 ps at SS. They stay over the
+specification's limits (``runs/r10t_clock_trunk.rst``).
+
+Worst paths by clock, mode and corner are in ``runs/r10c_worst_paths.txt``.

@@ -194,6 +194,26 @@ Runs
      - 0
      - 17,873
      - 133,567 placed, 12,124 hold buffers
+   * - r10c
+     - ``make close`` again on r09's routed design with the rule for added nets, sign-off (SIGNOFF PASS)
+     - +12.8 (SS, sign-off)
+     - 0
+     - +296.3
+     - +26.5 (SS), +19.4 (TT), +3.7 (FF, shift)
+     - 0
+     - 0
+     - 17,874
+     - 12,119 hold buffers
+   * - r10t
+     - clock trunk study on r09's placed design, tree built without repair
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - not run
+     - not reported
+     - 33 trunk buffers, 276 pads, 1,137 tree buffers
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
@@ -213,4 +233,6 @@ the derived kit (``runs/r08e_kit_eco.rst``). Those of r09 are the flow's at SS w
 (``runs/r09_setup_rtl.rst``). Those of r09 routed are the flow's, one corner
 a session with the extraction, and those of r09c sign-off's on the closed
 database (``runs/r09_route_close.rst``). Those of r09e are sign-off's with
-the derived kit (``runs/r09e_kit_eco.rst``).
+the derived kit (``runs/r09e_kit_eco.rst``). Those of r10c are sign-off's on
+the closed database (``runs/r10_slew_estimate.rst``); r10t was judged by the
+clock check alone (``runs/r10t_clock_trunk.rst``).

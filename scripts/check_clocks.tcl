@@ -1,6 +1,7 @@
 # Clock insertion and skew at every sink
 
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 set corner $::env(CORNER)
 load_corner $::env(ODB) $corner
 set block [ord::get_db_block]
@@ -50,19 +51,6 @@ proc net_clock {net} {
   return $clock
 }
 
-# Register and SRAM clock pins
-proc clock_sinks {block} {
-  set sinks {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      lappend sinks [$inst findITerm clk]
-    } elseif {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
-      lappend sinks [$inst findITerm CLK]
-    }
-  }
-  return $sinks
-}
 
 # Arrival of the rising clock edge at each sink, by clock
 proc sink_arrivals {block} {

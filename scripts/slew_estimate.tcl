@@ -16,14 +16,7 @@ foreach net [get_nets *] {
   if {[llength $loads] < 8} {
     continue
   }
-  set clocked 0
-  foreach pin $loads {
-    if {[sta::is_clock $pin]} {
-      set clocked 1
-      break
-    }
-  }
-  if {$clocked} {
+  if {1 in [lmap pin $loads {sta::is_clock $pin}]} {
     continue
   }
   lappend nets [list $net $loads]

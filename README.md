@@ -2,11 +2,13 @@
 
 Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder SoC, sized for 4K60 Profile 0 (8-bit 4:2:0) and implemented flat on ASAP7 at 1.0 GHz with 23 SRAM macros. It builds each block's motion vectors from its neighbours and the previous frame, fetches reference windows over AXI4 with edge replication, filters them with the VP9 eight-tap filters in four lanes of two pipes each, and sends predicted pixels to reconstruction.
 
-![Routed design of run r09c (the closed design), with the supply straps above M4 hidden and the clock wiring in black: macro rows north and south, the logic band between, the clock entering at the southwest corner](runs/route.png)
+![Routed design of run r10c (the closed design), with the supply straps above M4 hidden and the clock wiring in black: macro rows north and south, the logic band between, the clock entering at the southwest corner](runs/route.png)
 
-The design is **not signed off**, and release 1.0 is not declared. The frozen design is r09c: the RTL of `643bac2` (run r09), routed and repaired by the routed ECO round of `make close` (`runs/r09_route_close.rst`). Its sign-off meets setup and hold at every corner in both modes (setup +12.3 ps at SS, hold +3.8 ps at FF), the port-register skew, the clock-pin slew, the static drop, DRC and LVS. Its sign-off rerun with the corrected `signoff/pending` (`build/signoff/ipe_r2`, commit `f638a34`) gives SIGNOFF OPEN for `ipe` with 27 checks passed and one item open: 10 pins of one scan-enable net are over the 320 ps slew limit at FF (worst 322.8 ps). The insertion delay and the skew at every sink, which the project's own clock check measures, stay over the specification's limits, because the planned clock trunk is not built.
+The frozen design is r10c: the RTL of `643bac2` (run r09), routed, then repaired by the routed ECO round of `make close`, which now holds every net that it adds to 15 loads and to an estimated slew 50% under the limit (`runs/r10_slew_estimate.rst`). Its sign-off (`make signoff RECORD=1` at commit `f3fae8c`) gives **SIGNOFF PASS** for `ipe` with 28 checks: setup and hold at every corner in both modes (setup +12.8 ps at SS, hold +3.7 ps at FF), slew and capacitance with no pin over, the port-register skew, the clock-pin slew, the static drop, DRC and LVS.
 
-The kit-update ECO of r09c is r09e (`runs/r09e_kit_eco.rst`). It replaced no cell, since the frozen design holds none of the banned ones, and repaired the raised wire capacitance in one routed round (107 cells changed, 0.08%). Its sign-off with the derived kit gives **SIGNOFF PASS** for `ipe_eco` (29 checks, `build/signoff/ipe_eco_r2` at commit `f638a34`): setup +19.5 ps at SS, hold +10.0 ps at FF, no slew pin over, and its outline, pins, ports and logic equal the frozen design's. The insertion delay and skew at every sink stay over the specification's limits in the ECO too, since it keeps the frozen tree.
+The design is still **not signed off** as a whole, and release 1.0 is not declared. The project's own clock check finds the insertion delay and skew at every sink over the specification's limits (`clk_core` up to 488.5 ps at SS against 350, skew 82.7 ps at FF against 80, `clk_ctrl` 454.5 ps against 420), because the frozen design keeps the stock tree. A trunk built by script on the placed design takes 80 ps off the latest sink and meets every limit at TT and FF, but not yet at SS (`runs/r10t_clock_trunk.rst`).
+
+The kit-update ECO of the previous closed design, r09c, is r09e (`runs/r09e_kit_eco.rst`). It replaced no cell, since the frozen design holds none of the banned ones, and repaired the raised wire capacitance in one routed round (107 cells changed, 0.08%). Its sign-off with the derived kit gives **SIGNOFF PASS** for `ipe_eco` (29 checks, `build/signoff/ipe_eco_r2` at commit `f638a34`). The ECO of r10c runs in the same chain as r10c's sign-off and is not yet recorded.
 
 ## RTL freeze
 
@@ -14,9 +16,9 @@ The RTL was frozen at commit `b51fd86` (run r03). Commit `9127688` registers eve
 
 ## Targets and measured results
 
-Figures name their run. r09c is the frozen design of the RTL of `643bac2`: routed, repaired by the routed ECO round of `make close` and signed off with `make signoff RECORD=1` at commit `ba34cc1` (`runs/r09_route_close.rst`). r09e is the kit-update ECO of r09c, built and signed off with `signoff/ipe_eco.toml` in the same chain; that run failed only on three rows of `signoff/pending` left from r08e, and its rerun without them at commit `f638a34` gave SIGNOFF PASS (`runs/r09e_kit_eco.rst`).
+Figures name their run. r10c is the frozen design of the RTL of `643bac2`: routed (r09), repaired by the routed ECO round of `make close` and signed off with `make signoff RECORD=1` at commit `f3fae8c` (`runs/r10_slew_estimate.rst`). r09e is the kit-update ECO of the previous closed design, r09c, built and signed off with `signoff/ipe_eco.toml` in the same chain; that run failed only on three rows of `signoff/pending` left from r08e, and its rerun without them at commit `f638a34` gave SIGNOFF PASS (`runs/r09e_kit_eco.rst`).
 
-| Target | Required | Frozen design (r09c) | Kit-update ECO (r09e) |
+| Target | Required | Frozen design (r10c) | Kit-update ECO (r09e, of r09c) |
 | --- | --- | --- | --- |
 | Throughput, design mix | 747 pixels per 1,000 cycles | 935 | 935 (no RTL change) |
 | Fetch-bound rate (8x8 compound) | reported | 492 | 492 |
@@ -25,30 +27,30 @@ Figures name their run. r09c is the frozen design of the RTL of `643bac2`: route
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 20 of 20 | same RTL |
 | Coverage | 90% lines and branches | 99.65% lines, 99.41% branches | same RTL |
 | Planned size by unit (specification, +10%) | every unit and the flat netlist within limit | pass: flat 113,834 against 125,070 (plan 113,700); statement of work's estimate 50,000 | same netlist |
-| Setup WNS at SS, func | 0 ps | +12.3 ps (r09 before the round: -46.1 ps, 67 endpoints) | +19.5 ps |
-| Setup WNS at TT / FF, func | 0 ps | +135.0 / +186.7 ps | +131.2 / +183.7 ps |
-| Hold WNS at SS / TT / FF, func and shift | 0 ps | +26.4 / +19.3 / +3.8 ps (shift +27.2 / +19.3 / +4.6) | +28.8 / +19.7 / +10.0 ps (shift +28.4 / +19.7 / +10.0) |
-| Hold buffers | reported | 11,867 before the round, 12,117 after | 12,124 |
-| Slew (Liberty, 320 ps) | no pin over | 10 pins at FF on one scan-enable net, worst 322.8 ps; 0 at SS and TT | 0, worst 314.1 ps at FF |
+| Setup WNS at SS, func | 0 ps | +12.8 ps (r09 before the round: -46.1 ps, 67 endpoints) | +19.5 ps |
+| Setup WNS at TT / FF, func | 0 ps | +135.6 / +186.7 ps | +131.2 / +183.7 ps |
+| Hold WNS at SS / TT / FF, func and shift | 0 ps | +26.5 / +19.4 / +3.8 ps (shift +26.2 / +19.4 / +3.7) | +28.8 / +19.7 / +10.0 ps (shift +28.4 / +19.7 / +10.0) |
+| Hold buffers | reported | 11,867 before the round, 12,119 after | 12,124 |
+| Slew (Liberty, 320 ps) | no pin over | 0; worst 318.7 / 305.9 / 319.3 ps at SS / TT / FF (r09c: 10 pins at FF, 322.8 ps) | 0, worst 314.1 ps at FF |
 | Capacitance (Liberty) | no pin over | 0 | 0 |
 | Clock-pin slew at TT | at most 60 ps | 32.2 ps | 33.3 ps |
-| Port-register skew, `clk_core` | at most 50 ps | 22.3 / 27.1 / 31.9 ps at SS / TT / FF | 22.3 / 27.3 / 32.1 ps |
-| Insertion delay, `clk_core` (specification) | at most 350 ps | 406.7 to 488.5 ps at SS, 320.9 to 400.8 at TT, 276.6 to 359.3 at FF | 410.5 to 494.2 / 323.9 to 405.5 / 279.5 to 363.4 ps |
+| Port-register skew, `clk_core` | at most 50 ps | 22.4 / 27.2 / 32.0 ps at SS / TT / FF | 22.3 / 27.3 / 32.1 ps |
+| Insertion delay, `clk_core` (specification) | at most 350 ps | 406.8 to 488.5 ps at SS, 321.0 to 400.8 at TT, 276.6 to 359.3 at FF | 410.5 to 494.2 / 323.9 to 405.5 / 279.5 to 363.4 ps |
 | Insertion delay, `clk_ctrl` | at most 420 ps | 444.6 to 454.5 ps at SS | 450.0 to 460.0 ps |
-| Skew, every sink, SRAM pins included | at most 80 ps | 81.8 / 79.9 / 82.7 ps at SS / TT / FF | 83.7 / 81.6 / 84.0 ps |
+| Skew, every sink, SRAM pins included | at most 80 ps | 81.7 / 79.8 / 82.7 ps at SS / TT / FF | 83.7 / 81.6 / 84.0 ps |
 | IR drop | at most 3% per rail | VDD 1.22%, VSS 1.27% | VDD 1.22%, VSS 1.27% |
-| Power, workload at TT | reported | 162.8 mW (clock 13.8, leakage 3.3) | 163.1 mW (clock 13.9, leakage 3.3) |
+| Power, workload at TT | reported | 162.9 mW | 163.1 mW (clock 13.9, leakage 3.3) |
 | DRC (kit deck) / LVS | clean | 0 violations / pass | 0 violations / pass |
 | Banned instances left | 0 | 0 (synthesis keeps them out; `make trial-eco` finds none) | 0 of 0 found, read from the derived kit's list |
 | Outline, pins, pin order, ports, logic against the frozen design | equal | | equal (`[frozen]` in sign-off; `make eco-checks`: outline, 699 pins, 23 macros) |
 | Cells changed besides replacements | under 10% | | 107 of 140,321 (0.08%): 11 added, 96 resized, 0 moved |
-| Flow timing against sign-off, one corner a session | within about 10 ps | round's estimate +20.1 ps at SS, sign-off +12.3 ps after routing the changed nets | round's estimate +20.1 ps, sign-off +19.5 ps |
-| Detailed routing | 0 violations | 0, 835,763 um, 1,303,240 vias (base: 89 min on 14 threads; round: 1,718 nets, 49 min) | 0, 835,818 um, 1,303,398 vias (390 nets, 46 min on 14 threads) |
-| Detailed routing peak memory | within the machine's 48 GB | 46.6 GiB resident at the base route's peak (about 1 GB in swap); round 46.6 GB | 46.6 GB |
+| Flow timing against sign-off, one corner a session | within about 10 ps | round's estimate +20.1 ps at SS, sign-off +12.8 ps after routing the changed nets; the flow with its own extraction equals sign-off (`runs/r10_slew_estimate.rst`) | round's estimate +20.1 ps, sign-off +19.5 ps |
+| Detailed routing | 0 violations | 0, 835,937 um, 1,303,428 vias (base: 89 min on 14 threads; round: 1,741 nets, 80 min) | 0, 835,818 um, 1,303,398 vias (390 nets, 46 min on 14 threads) |
+| Detailed routing peak memory | within the machine's 48 GB | 46.6 GiB resident at the base route's peak (about 1 GB in swap); round 46.7 GB, up to 2 GB in swap | 46.6 GB |
 | Outline | within 61,060 um2, 2:1 | die 347.382 x 174.960 um (60,778 um2) | same |
-| SLVT share | at most 28% | 12.9% of standard cells (17,178 of 133,513, the round's count); 11.5% of all instances with fill | 12.9% (17,195 of 133,524); 11.5% of all instances |
-| Trial ECO under the derived kit (DR-6) | recorded | -7.4 ps setup at SS (+12.3 to +5.0), -10.8 ps on the window read path (`make trial-eco` on r09c) | the ECO itself: -7.3 ps before repair |
-| Hand-off views | written, one corner a session | GDS, LEF, netlists, Liberty and SPEF at SS / TT / FF, SDC per mode (19 minutes); `views_check` PASS | the same set with the derived Liberty and the ECO's extraction (20 minutes); `views_check` PASS |
+| SLVT share | at most 28% | 12.9% of standard cells (17,178 of 133,535, the round's count) | 12.9% (17,195 of 133,524); 11.5% of all instances |
+| Trial ECO under the derived kit (DR-6) | recorded | -9.2 ps setup at SS (+12.8 to +3.7), -10.8 ps on the window read path (`make trial-eco` on r10c) | the ECO itself: -7.3 ps before repair |
+| Hand-off views | written, one corner a session | r09c's: GDS, LEF, netlists, Liberty and SPEF at SS / TT / FF, SDC per mode (19 minutes); `views_check` PASS; r10c's are written in the running chain | the same set with the derived Liberty and the ECO's extraction (20 minutes); `views_check` PASS |
 
 Because `ipe` is one flat level, flat timing across a hierarchy does not apply.
 
@@ -62,7 +64,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, which places without the timing loop and then runs its constraint, macro and supply checks (`make ci-flow`; the supply check legalizes a copy in memory), then `signoff run signoff/ipe.toml --early` on the globally placed database and `make check-floorplan`. CI took 18 minutes (1,087 s) on commit `697b474` and 19 minutes (1,116 s) on `b472363`, within the aim of 20 minutes, against 86 minutes before the flow stopped at global placement. A clean checkout of commit `64c9025` took 25 minutes (1,510 s) with the two-level sign-off chain running beside it: synthesis took 10 minutes, floorplan 3, global placement without the timing loop 6, and the checks of the placed design 6 (the in-memory legalization of the supply check, with the early sign-off and the floorplan checks beside it). The sign-off of the sources (about 4 minutes) runs beside the flow.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make cts-resume`, `make global-route`, `make route`, `make finish`, `make close` (the routed ECO round: clock-pin slew, port-register skew, slew, hold and setup by sizing with a margin, one corner a session, then the changed nets routed again), `make eco` (the kit-update ECO from the closed design), `make eco-checks`, `make excerpts RUN=NAME` (worst paths of the last sign-off for a run record), `make placed-timing`, `make corner-timing` (the flow's slack of the routed design, one corner a session), `make views` (hand-off views of both levels, or `make views-base` and `make views-eco` alone), `make picture`, `make unit-size`, `make check-selftest`, `make kit-update`, `make trial-eco`. Results go to `build/ipe`; `build/` should be a link to a cache folder. `python3 tests/gen_cases.py` regenerates the bench cases in `tests/cases/`.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make cts-resume`, `make global-route`, `make route`, `make finish`, `make close` (the routed ECO round: clock-pin slew, port-register skew, slew, hold and setup by sizing with a margin, one corner a session, then the changed nets routed again), `make eco` (the kit-update ECO from the closed design), `make eco-checks`, `make excerpts RUN=NAME` (worst paths of the last sign-off for a run record), `make placed-timing`, `make corner-timing` (the flow's slack and slew of the routed design, one corner a session), `make trunk-study` (the clock trunk built on the placed design and measured at each corner), `make views` (hand-off views of both levels, or `make views-base` and `make views-eco` alone), `make picture`, `make unit-size`, `make check-selftest`, `make kit-update`, `make trial-eco`. Results go to `build/ipe`; `build/` should be a link to a cache folder. `python3 tests/gen_cases.py` regenerates the bench cases in `tests/cases/`.
 
 `make signoff` runs both levels as one chain (logs in `build/signoff/`): `signoff run signoff/ipe.toml` on the final design (the `closed` variant that `make close` writes) with the project's own checks beside it, the kit-update ECO (`make eco-checks`, which builds `make eco`) beside both, then `signoff run signoff/ipe_eco.toml` beside the frozen design's views, then the ECO's views. The ECO's route session holds about 47 GB and waits until 44 GB are free, that is until the frozen design's sign-off has ended. `RECORD=1` also writes both runs' figures to `runs/signoff.csv`, and `SIGNOFF_JOBS` sets the sign-off's cores (8). From r09c's closed design, with the ECO built inside it, the chain took 11,748 s (`SIGNOFF_JOBS=8`): the frozen design's sign-off and own checks ended at 2,815 s, the ECO and its checks at 7,476 s (its route session waits for the frozen design's sign-off to free the memory), the ECO's sign-off beside the frozen design's views at 10,228 s, and the ECO's views took the rest; it ends with status 1 while misses remain. Another build is judged with `signoff run signoff/ipe.toml -D results=FOLDER`, and the kit-update ECO with `signoff run signoff/ipe_eco.toml`; both include `signoff/ipe_common.toml`, so they share modes, ports, crossings and feed points. Open sign-off items stand in `signoff/pending` with their figures. The own checks are each seen to fail on a bad input by their self-tests:
 
@@ -93,7 +95,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 
 ## Open
 
-- Slew at FF: 10 pins of one scan-enable net of r09c (64 loads, worst 322.8 ps). The round split the net behind a new buffer and timed it with the placement estimate, which put it under its 20% margin, and routing gave 2.8 ps more than the limit. Nets this wide need splitting to fewer loads in the round.
-- Clock tree: the planned M5/M6 trunk is not built, and the builder puts delay buffers ahead of the register tree. `clk_core` insertion reaches 488.5 ps at SS (350 allowed), skew 81.8 ps at SS and 82.7 ps at FF (80), and `clk_ctrl` 454.5 ps (420).
+- Clock tree: the frozen design keeps the stock tree, which puts ten delay buffers (152 ps at SS) ahead of the ungated register tree to match its gated branches. `clk_core` insertion reaches 488.5 ps at SS (350 allowed), skew 81.7 ps at SS and 82.7 ps at FF (80), and `clk_ctrl` 454.5 ps (420). A trunk built by script (`make trunk-study`, not part of `make cts`) measures 345.3 to 434.4 ps at SS with 89.1 ps of skew and meets every limit at TT and FF, on the placed design with placement parasitics; hold, enable timing and routing of it are not run. The insertion budget derived there puts 350 ps at SS at the edge of what this floorplan allows (`runs/r10t_clock_trunk.rst`).
+- Slew margin at FF: the worst pin of r10c reads 319.3 ps against 320.
 - Window read path: it meets setup on r09's placement, but two placements of a slightly smaller core put its multiplexers at the west edge (`runs/r09_setup_rtl.rst`). The path depends on the placement, with no region or register stage to hold it.
-- `make signoff` as one chain from a clean checkout has not run. r09's stages, each measured as its own `make` target, add up to about 8.2 hours on this machine: synthesis to global routing 5,110 s, detailed routing and finish 5,991 s, the routed round 6,627 s and the sign-off chain 11,748 s. That is about a working day, with no time to commit. Release 1.0 waits on that run and on the misses above.
+- `make signoff` as one chain from a clean checkout has not run. r09's stages, each measured as its own `make` target, add up to about 8.2 hours on this machine: synthesis to global routing 5,110 s, detailed routing and finish 5,991 s, the routed round 6,627 s (8,426 s for r10c, with a study running beside it) and the sign-off chain 11,748 s. That is about a working day, with no time to commit. Release 1.0 waits on that run and on the misses above.
