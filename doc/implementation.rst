@@ -346,6 +346,17 @@ The targets are an insertion delay of at most 350 ps (420 ps for
 clock pins included. ``make check-clocks`` measures both at the SS, TT and
 FF corners on the final design with its extracted parasitics.
 
+The stock tree misses both at SS, mainly because the builder puts ten delay
+buffers (about 150 ps at SS) ahead of the ungated register tree to match
+its estimate of the gated branches. ``make trunk-study`` builds the planned
+trunk by script on the placed design instead (``flow/cts_trunk.tcl``): a
+root and a north run from the clock pin to the band's centre line, a spine
+east along it with four columns of tap and gate drivers, the builder run
+below the taps with ``-clk_nets``, and the early branches padded towards
+the latest sink (``flow/cts_trunk_balance.tcl``). It is measured with the
+same clock check and is not yet part of ``make cts``
+(``runs/r10t_clock_trunk.rst``).
+
 Scan
 ----
 
