@@ -94,9 +94,10 @@ clock pins go back on the register tree with ``flow/sram_clock.tcl``, and
 latest sink, level by level. ``make trunk-study`` runs this on the placed
 design and measures the result at SS, TT and FF
 (``scripts/trunk_study.tcl``). It is not part of ``make cts``. The figures
-below are from ``make trunk-study`` before its tree traversal moved to
-``scripts/clock_tree.tcl``, which the clock check now shares; the rerun after
-that move is recorded below when it has run.
+below are from ``make trunk-study``, run once before its tree traversal
+moved to ``scripts/clock_tree.tcl``, which the clock check now shares, and
+once after (commit ``a2b71b2``, 650 s to build), with equal figures at every
+corner.
 
 .. list-table:: Trunk variants at SS (placement parasitics)
    :header-rows: 1
