@@ -8,7 +8,7 @@ The frozen design is r10c: the RTL of `643bac2` (run r09), routed, then repaired
 
 The design is still **not signed off** as a whole, and release 1.0 is not declared. The project's own clock check finds the insertion delay and skew at every sink over the specification's limits (`clk_core` up to 488.5 ps at SS against 350, skew 82.7 ps at FF against 80, `clk_ctrl` 454.5 ps against 420), because the frozen design keeps the stock tree. A trunk built by script on the placed design takes 80 ps off the latest sink and meets every limit at TT and FF, but not yet at SS (`runs/r10t_clock_trunk.rst`).
 
-The kit-update ECO of the previous closed design, r09c, is r09e (`runs/r09e_kit_eco.rst`). It replaced no cell, since the frozen design holds none of the banned ones, and repaired the raised wire capacitance in one routed round (107 cells changed, 0.08%). Its sign-off with the derived kit gives **SIGNOFF PASS** for `ipe_eco` (29 checks, `build/signoff/ipe_eco_r2` at commit `f638a34`). The ECO of r10c runs in the same chain as r10c's sign-off and is not yet recorded.
+The kit-update ECO of the previous closed design, r09c, is r09e (`runs/r09e_kit_eco.rst`). It replaced no cell, since the frozen design holds none of the banned ones, and repaired the raised wire capacitance in one routed round (107 cells changed, 0.08%). Its sign-off with the derived kit gives **SIGNOFF PASS** for `ipe_eco` (29 checks, `build/signoff/ipe_eco_r2` at commit `f638a34`). The ECO of r10c, r10e, was built in the same chain as r10c's sign-off: no banned instance, 109 of 140,343 cells changed (0.08%), outline, pins and macros equal (`runs/r10e_kit_eco.rst`); its sign-off is not yet recorded.
 
 ## RTL freeze
 
@@ -97,5 +97,6 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 
 - Clock tree: the frozen design keeps the stock tree, which puts ten delay buffers (152 ps at SS) ahead of the ungated register tree to match its gated branches. `clk_core` insertion reaches 488.5 ps at SS (350 allowed), skew 81.7 ps at SS and 82.7 ps at FF (80), and `clk_ctrl` 454.5 ps (420). A trunk built by script (`make trunk-study`, not part of `make cts`) measures 345.3 to 434.4 ps at SS with 89.1 ps of skew and meets every limit at TT and FF, on the placed design with placement parasitics; hold, enable timing and routing of it are not run. The insertion budget derived there puts 350 ps at SS at the edge of what this floorplan allows (`runs/r10t_clock_trunk.rst`).
 - Slew margin at FF: the worst pin of r10c reads 319.3 ps against 320.
+- The round's rule for added nets splits a net whose estimate is over its margin even where the slow edge comes from the driver, and then only adds buffers: in r10e it split one net four times and put four buffers in a row on another, which stayed at 316.1 ps by the estimate (`runs/r10e_kit_eco.rst`). Such a net needs a stronger driver.
 - Window read path: it meets setup on r09's placement, but two placements of a slightly smaller core put its multiplexers at the west edge (`runs/r09_setup_rtl.rst`). The path depends on the placement, with no region or register stage to hold it.
 - `make signoff` as one chain from a clean checkout has not run. r09's stages, each measured as its own `make` target, add up to about 8.2 hours on this machine: synthesis to global routing 5,110 s, detailed routing and finish 5,991 s, the routed round 6,627 s (8,426 s for r10c, with a study running beside it) and the sign-off chain 11,748 s. That is about a working day, with no time to commit. Release 1.0 waits on that run and on the misses above.
