@@ -92,3 +92,55 @@ Measured results
 
 The ECO and its checks ended 9,174 s into the chain; the route session
 waited for r10c's sign-off to free the memory.
+
+Sign-off
+--------
+
+``signoff run signoff/ipe_eco.toml`` ran inside the chain, beside r10c's
+views, and took 3,017 s. ``signoff/pending`` held no ``ipe_eco:`` row.
+
+::
+
+   PASS  slack        42 of 42 items passed, 1154 s
+   PASS  routing      6 of 6 items passed, 3017 s
+   SIGNOFF PASS ipe_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The kit-update ECO of r10c is signed off. ``frozen`` finds 0 changes to the
+outline, pins, pin order, ports and logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r10c, platform kit
+     - r10e, derived kit
+   * - Setup WNS at SS / TT / FF, func
+     - +12.8 / +135.6 / +186.7 ps
+     - +16.7 / +131.3 / +183.7 ps (output paths at TT and FF)
+   * - Hold WNS at SS / TT / FF, func
+     - +26.5 / +19.4 / +3.8 ps
+     - +28.3 / +19.4 / +10.0 ps
+   * - Hold WNS at SS / TT / FF, shift
+     - +26.2 / +19.4 / +3.7 ps
+     - +29.3 / +19.4 / +10.0 ps
+   * - Slew over 320 ps
+     - 0, worst 319.3 ps at FF
+     - 0, worst 311.7 / 300.1 / 314.1 ps at SS / TT / FF
+   * - Clock-pin slew at TT
+     - 32.2 ps
+     - 33.3 ps
+   * - Port-register skew of ``clk_core`` at SS / TT / FF
+     - 22.4 / 27.2 / 32.0 ps
+     - 22.4 / 27.3 / 32.1 ps
+   * - Static drop, VDD / VSS
+     - 1.22% / 1.27%
+     - 1.22% / 1.27%
+   * - Power at TT
+     - 162.9 mW
+     - 163.1 mW
+   * - DRC / LVS
+     - 0 / pass
+     - 0 / pass
+   * - Wire, cell area
+     - 835,937 um, 17,874 um2
+     - 836,024 um, 17,882 um2

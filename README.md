@@ -8,7 +8,7 @@ The frozen design is r10c: the RTL of `643bac2` (run r09), routed, then repaired
 
 The design is still **not signed off** as a whole, and release 1.0 is not declared. The project's own clock check finds the insertion delay and skew at every sink over the specification's limits (`clk_core` up to 488.5 ps at SS against 350, skew 82.7 ps at FF against 80, `clk_ctrl` 454.5 ps against 420), because the frozen design keeps the stock tree. A trunk built by script on the placed design takes 80 ps off the latest sink and meets every limit at TT and FF, but not yet at SS (`runs/r10t_clock_trunk.rst`).
 
-The kit-update ECO of the previous closed design, r09c, is r09e (`runs/r09e_kit_eco.rst`). It replaced no cell, since the frozen design holds none of the banned ones, and repaired the raised wire capacitance in one routed round (107 cells changed, 0.08%). Its sign-off with the derived kit gives **SIGNOFF PASS** for `ipe_eco` (29 checks, `build/signoff/ipe_eco_r2` at commit `f638a34`). The ECO of r10c, r10e, was built in the same chain as r10c's sign-off: no banned instance, 109 of 140,343 cells changed (0.08%), outline, pins and macros equal (`runs/r10e_kit_eco.rst`); its sign-off is not yet recorded.
+The kit-update ECO of r10c is r10e (`runs/r10e_kit_eco.rst`), built in the same chain. It replaced no cell, since the frozen design holds none of the banned ones, and repaired the raised wire capacitance in one routed round (109 of 140,343 cells changed, 0.08%). Its sign-off with the derived kit gives **SIGNOFF PASS** for `ipe_eco` (29 checks, 3,017 s): setup +16.7 ps at SS, hold +10.0 ps at FF, no slew pin over, and its outline, pins, ports and logic equal the frozen design's. The insertion delay and skew at every sink stay over the specification's limits in the ECO too, since it keeps the frozen tree.
 
 ## RTL freeze
 
@@ -16,9 +16,9 @@ The RTL was frozen at commit `b51fd86` (run r03). Commit `9127688` registers eve
 
 ## Targets and measured results
 
-Figures name their run. r10c is the frozen design of the RTL of `643bac2`: routed (r09), repaired by the routed ECO round of `make close` and signed off with `make signoff RECORD=1` at commit `f3fae8c` (`runs/r10_slew_estimate.rst`). r09e is the kit-update ECO of the previous closed design, r09c, built and signed off with `signoff/ipe_eco.toml` in the same chain; that run failed only on three rows of `signoff/pending` left from r08e, and its rerun without them at commit `f638a34` gave SIGNOFF PASS (`runs/r09e_kit_eco.rst`).
+Figures name their run. r10c is the frozen design of the RTL of `643bac2`: routed (r09), repaired by the routed ECO round of `make close` and signed off with `make signoff RECORD=1` at commit `f3fae8c` (`runs/r10_slew_estimate.rst`). r10e is the kit-update ECO of r10c, built and signed off with `signoff/ipe_eco.toml` in the same chain (`runs/r10e_kit_eco.rst`). r09e was the kit-update ECO of the previous closed design, r09c, built and signed off with `signoff/ipe_eco.toml` in the same chain; that run failed only on three rows of `signoff/pending` left from r08e, and its rerun without them at commit `f638a34` gave SIGNOFF PASS (`runs/r09e_kit_eco.rst`).
 
-| Target | Required | Frozen design (r10c) | Kit-update ECO (r09e, of r09c) |
+| Target | Required | Frozen design (r10c) | Kit-update ECO (r10e) |
 | --- | --- | --- | --- |
 | Throughput, design mix | 747 pixels per 1,000 cycles | 935 | 935 (no RTL change) |
 | Fetch-bound rate (8x8 compound) | reported | 492 | 492 |
@@ -27,30 +27,30 @@ Figures name their run. r10c is the frozen design of the RTL of `643bac2`: route
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 20 of 20 | same RTL |
 | Coverage | 90% lines and branches | 99.65% lines, 99.41% branches | same RTL |
 | Planned size by unit (specification, +10%) | every unit and the flat netlist within limit | pass: flat 113,834 against 125,070 (plan 113,700); statement of work's estimate 50,000 | same netlist |
-| Setup WNS at SS, func | 0 ps | +12.8 ps (r09 before the round: -46.1 ps, 67 endpoints) | +19.5 ps |
-| Setup WNS at TT / FF, func | 0 ps | +135.6 / +186.7 ps | +131.2 / +183.7 ps |
-| Hold WNS at SS / TT / FF, func and shift | 0 ps | +26.5 / +19.4 / +3.8 ps (shift +26.2 / +19.4 / +3.7) | +28.8 / +19.7 / +10.0 ps (shift +28.4 / +19.7 / +10.0) |
-| Hold buffers | reported | 11,867 before the round, 12,119 after | 12,124 |
-| Slew (Liberty, 320 ps) | no pin over | 0; worst 318.7 / 305.9 / 319.3 ps at SS / TT / FF (r09c: 10 pins at FF, 322.8 ps) | 0, worst 314.1 ps at FF |
+| Setup WNS at SS, func | 0 ps | +12.8 ps (r09 before the round: -46.1 ps, 67 endpoints) | +16.7 ps |
+| Setup WNS at TT / FF, func | 0 ps | +135.6 / +186.7 ps | +131.3 / +183.7 ps |
+| Hold WNS at SS / TT / FF, func and shift | 0 ps | +26.5 / +19.4 / +3.8 ps (shift +26.2 / +19.4 / +3.7) | +28.3 / +19.4 / +10.0 ps (shift +29.3 / +19.4 / +10.0) |
+| Hold buffers | reported | 11,867 before the round, 12,119 after | 12,126 |
+| Slew (Liberty, 320 ps) | no pin over | 0; worst 318.7 / 305.9 / 319.3 ps at SS / TT / FF (r09c: 10 pins at FF, 322.8 ps) | 0, worst 311.7 / 300.1 / 314.1 ps at SS / TT / FF |
 | Capacitance (Liberty) | no pin over | 0 | 0 |
 | Clock-pin slew at TT | at most 60 ps | 32.2 ps | 33.3 ps |
-| Port-register skew, `clk_core` | at most 50 ps | 22.4 / 27.2 / 32.0 ps at SS / TT / FF | 22.3 / 27.3 / 32.1 ps |
-| Insertion delay, `clk_core` (specification) | at most 350 ps | 406.8 to 488.5 ps at SS, 321.0 to 400.8 at TT, 276.6 to 359.3 at FF | 410.5 to 494.2 / 323.9 to 405.5 / 279.5 to 363.4 ps |
+| Port-register skew, `clk_core` | at most 50 ps | 22.4 / 27.2 / 32.0 ps at SS / TT / FF | 22.4 / 27.3 / 32.1 ps |
+| Insertion delay, `clk_core` (specification) | at most 350 ps | 406.8 to 488.5 ps at SS, 321.0 to 400.8 at TT, 276.6 to 359.3 at FF | 410.6 to 494.2 / 323.9 to 405.5 / 279.5 to 363.4 ps |
 | Insertion delay, `clk_ctrl` | at most 420 ps | 444.6 to 454.5 ps at SS | 450.0 to 460.0 ps |
 | Skew, every sink, SRAM pins included | at most 80 ps | 81.7 / 79.8 / 82.7 ps at SS / TT / FF | 83.7 / 81.6 / 84.0 ps |
 | IR drop | at most 3% per rail | VDD 1.22%, VSS 1.27% | VDD 1.22%, VSS 1.27% |
-| Power, workload at TT | reported | 162.9 mW | 163.1 mW (clock 13.9, leakage 3.3) |
+| Power, workload at TT | reported | 162.9 mW | 163.1 mW |
 | DRC (kit deck) / LVS | clean | 0 violations / pass | 0 violations / pass |
 | Banned instances left | 0 | 0 (synthesis keeps them out; `make trial-eco` finds none) | 0 of 0 found, read from the derived kit's list |
 | Outline, pins, pin order, ports, logic against the frozen design | equal | | equal (`[frozen]` in sign-off; `make eco-checks`: outline, 699 pins, 23 macros) |
-| Cells changed besides replacements | under 10% | | 107 of 140,321 (0.08%): 11 added, 96 resized, 0 moved |
-| Flow timing against sign-off, one corner a session | within about 10 ps | round's estimate +20.1 ps at SS, sign-off +12.8 ps after routing the changed nets; the flow with its own extraction equals sign-off (`runs/r10_slew_estimate.rst`) | round's estimate +20.1 ps, sign-off +19.5 ps |
-| Detailed routing | 0 violations | 0, 835,937 um, 1,303,428 vias (base: 89 min on 14 threads; round: 1,741 nets, 80 min) | 0, 835,818 um, 1,303,398 vias (390 nets, 46 min on 14 threads) |
+| Cells changed besides replacements | under 10% | | 109 of 140,343 (0.08%): 25 added, 84 resized, 0 moved |
+| Flow timing against sign-off, one corner a session | within about 10 ps | round's estimate +20.1 ps at SS, sign-off +12.8 ps after routing the changed nets; the flow with its own extraction equals sign-off (`runs/r10_slew_estimate.rst`) | round's estimate +20.3 ps, sign-off +16.7 ps |
+| Detailed routing | 0 violations | 0, 835,937 um, 1,303,428 vias (base: 89 min on 14 threads; round: 1,741 nets, 80 min) | 0, 836,024 um, 1,303,799 vias (357 nets, route session 3,573 s on 14 threads) |
 | Detailed routing peak memory | within the machine's 48 GB | 46.6 GiB resident at the base route's peak (about 1 GB in swap); round 46.7 GB, up to 2 GB in swap | 46.6 GB |
 | Outline | within 61,060 um2, 2:1 | die 347.382 x 174.960 um (60,778 um2) | same |
-| SLVT share | at most 28% | 12.9% of standard cells (17,178 of 133,535, the round's count) | 12.9% (17,195 of 133,524); 11.5% of all instances |
-| Trial ECO under the derived kit (DR-6) | recorded | -9.2 ps setup at SS (+12.8 to +3.7), -10.8 ps on the window read path (`make trial-eco` on r10c) | the ECO itself: -7.3 ps before repair |
-| Hand-off views | written, one corner a session | r09c's: GDS, LEF, netlists, Liberty and SPEF at SS / TT / FF, SDC per mode (19 minutes); `views_check` PASS; r10c's are written in the running chain | the same set with the derived Liberty and the ECO's extraction (20 minutes); `views_check` PASS |
+| SLVT share | at most 28% | 12.9% of standard cells (17,178 of 133,535, the round's count) | 12.9% (17,187 of 133,556); 11.5% of all instances |
+| Trial ECO under the derived kit (DR-6) | recorded | -9.2 ps setup at SS (+12.8 to +3.7), -10.8 ps on the window read path (`make trial-eco` on r10c) | the ECO itself: -9.1 ps before repair |
+| Hand-off views | written, one corner a session | GDS, LEF, netlists, Liberty and SPEF at SS / TT / FF, SDC per mode, written in r10c's chain; `views_check` PASS | r09e's set with the derived Liberty and the ECO's extraction passed `views_check`; r10e's was being written at the end of this record |
 
 Because `ipe` is one flat level, flat timing across a hierarchy does not apply.
 
