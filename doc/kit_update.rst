@@ -321,6 +321,13 @@ per corner and a ``[frozen]`` table on the start.
 Results
 ~~~~~~~
 
+The latest ECO ran from r10c, the closed design of ``runs/r10_slew_estimate.rst``,
+as run r10e (``runs/r10e_kit_eco.rst``): no banned instance, 109 of 140,343
+standard cells changed (0.08%), the outline, pins and macros equal r10c's,
+and its sign-off gives SIGNOFF PASS for ``ipe_eco`` (29 checks; setup
++16.7 ps at SS, hold +10.0 ps at FF, no slew pin over). The figures below
+are those of the ECO before it.
+
 The ECO ran from the closed design of r09 (r09c) as run r09e
 (``runs/r09e_kit_eco.rst``), built by ``make eco-checks`` on 14 threads
 inside ``make signoff RECORD=1`` and signed off with
