@@ -144,3 +144,7 @@ outline, pins, pin order, ports and logic.
    * - Wire, cell area
      - 835,937 um, 17,874 um2
      - 836,024 um, 17,882 um2
+
+The chain ended after 13,419 s with both sets of views written one corner
+a session and ``views_check`` passing on each. Its status is 1 only because
+the own clock check fails on r10c, as the table of ``runs/r10_slew_estimate.rst`` gives.
