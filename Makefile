@@ -39,7 +39,8 @@ SYNTH_INPUTS = $(VERILOG_FILES) constraints/ipe_func.sdc flow/config.mk flow/don
 FLOORPLAN_INPUTS = $(STAMPS)/synth.hash scripts/core_area.tcl signoff/ipe.limits.toml flow/config.mk flow/dont_use.mk \
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl flow/route_layers.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.hash flow/pins.tcl flow/connect_supplies.tcl flow/config.mk flow/dont_use.mk
-CTS_INPUTS = $(STAMPS)/place.hash flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl flow/scan_stitch.tcl constraints/ipe_func.sdc
+CTS_INPUTS = $(STAMPS)/place.hash flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl flow/scan_stitch.tcl constraints/ipe_func.sdc \
+  flow/clock_timing.tcl flow/cts_stock_balance.tcl $(if $(filter 1,$(CTS_TRUNK)),flow/cts_trunk.tcl flow/cts_trunk_balance.tcl scripts/clock_tree.tcl)
 ROUTE_INPUTS = $(STAMPS)/cts.hash flow/backend.mk flow/global_route.tcl
 FINISH_INPUTS = $(STAMPS)/route.hash flow/final_report.tcl
 

@@ -53,8 +53,9 @@ Results go to ``build/ipe`` (``BUILD`` moves them), in the flow's usual
        flow checks below. The supply check legalizes a copy in memory,
        since the grid check needs cells on their rows
    * - ``corner-timing``
-     - The flow's setup and hold slack of the routed design, one corner an
-       OpenROAD session, with sign-off's parasitics where they exist
+     - The flow's setup and hold slack of the routed design, and the worst
+       setup slack at the clock-gate enables, one corner an OpenROAD
+       session, with sign-off's parasitics where they exist
    * - ``unit-size``, ``check-size``
      - The units' synthesis, and the cell count against the specification's
        planned size by unit
@@ -300,7 +301,8 @@ builds the tree from there over every register and clock gate, with
 ``BUFx12f_ASAP7_75t_SL`` as its only buffer. Clock wires are estimated on M5
 (``set_wire_rc -clock -layer M5``), where the trunk and branches run, because
 the platform's average is three times M5's resistance. The steps around the
-tree builder are in ``flow/cts_pre.tcl`` and ``flow/cts_post.tcl``:
+tree builder are in ``flow/cts_pre.tcl`` and ``flow/cts_post.tcl``, with the
+trimming and padding of steps 3 and 4 in ``flow/cts_stock_balance.tcl``:
 
 #. The scan chains are stitched (see below).
 #. The SRAM clock pins are taken off their nets, so that the builder sees
@@ -348,14 +350,20 @@ FF corners on the final design with its extracted parasitics.
 
 The stock tree misses both at SS, mainly because the builder puts ten delay
 buffers (about 150 ps at SS) ahead of the ungated register tree to match
-its estimate of the gated branches. ``make trunk-study`` builds the planned
-trunk by script on the placed design instead (``flow/cts_trunk.tcl``): a
-root and a north run from the clock pin to the band's centre line, a spine
-east along it with four columns of tap and gate drivers, the builder run
-below the taps with ``-clk_nets``, and the early branches padded towards
-the latest sink (``flow/cts_trunk_balance.tcl``). It is measured with the
-same clock check and is not yet part of ``make cts``
-(``runs/r10t_clock_trunk.rst``).
+its estimate of the gated branches. ``make cts CTS_TRUNK=1`` builds the
+planned trunk by script instead (``flow/cts_trunk.tcl``): a root and a north
+run from the clock pin to the band's centre line, a spine east along it with
+four columns of tap and gate drivers, and the builder run below the taps
+with ``-clk_nets``. After the builder, the SRAM clock pins are hung as in
+step 5, the early branches are padded towards the latest sink
+(``flow/cts_trunk_balance.tcl``), the constraints are read again, and step
+6 follows unchanged. Steps 3 and 4 are left out, because they work on the
+stock tree's delay buffers and on its mean arrival, and the trunk's own
+padding takes their place. The trunk's scripts are inputs of the tree stage
+only while the switch is on, so a build folder builds its tree again when
+the switch changes. ``make trunk-study`` builds the same trunk on the placed
+design without repair (``runs/r10t_clock_trunk.rst``). The trunk is not the
+default (``runs/r11t_trunk_cts.rst``).
 
 Scan
 ----

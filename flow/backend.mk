@@ -9,6 +9,8 @@ export IPE_SDC = $(CURDIR)/constraints/ipe_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export SKIP_REPORT_METRICS = 1
+# CTS_TRUNK=1 builds the scripted trunk (flow/cts_trunk.tcl) and runs the tree builder below its taps
+export CTS_TRUNK ?= 0
 
 # Global routing
 # The router's own repair is skipped. Slews are repaired once the tree is built (cts_post.tcl),

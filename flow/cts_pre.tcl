@@ -22,3 +22,8 @@ puts "cts_pre: [dict size $::sram_clock_nets] SRAM clock pins held off the tree"
 set stream [open $::env(RESULTS_DIR)/sram_clock_nets.tcl w]
 puts $stream [list set ::sram_clock_nets $::sram_clock_nets]
 close $stream
+
+# Build the core clock trunk, and leave the tree builder only the nets below it
+if {$::env(CTS_TRUNK) == 1} {
+  source $::env(PROJECT_DIR)/flow/cts_trunk.tcl
+}

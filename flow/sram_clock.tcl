@@ -6,7 +6,7 @@
 # at the flops of the pin's clock, with 0.1 ps a micron against long wires. Up to three
 # rounds of measurement correct each pin's estimate.
 # Needs the SDC with the built tree, and mean_arrival, iterm_arrival and iterm_xy from
-# cts_post.tcl; sets ::sram_clock_report.
+# clock_timing.tcl; sets ::sram_clock_report.
 
 set ::sram_clock_cell BUFx12f_ASAP7_75t_SL
 set ::sram_clock_ps_per_um 0.25

@@ -214,6 +214,16 @@ Runs
      - not run
      - not reported
      - 33 trunk buffers, 276 pads, 1,137 tree buffers
+   * - r11t
+     - ``make cts global-route CTS_TRUNK=1`` on r09's placed design
+     - -57.6 (SS, all clocks)
+     - -2,516 (all clocks)
+     - not separated
+     - +8.7 (SS), -6.3 (TT), -17.9 (FF, shift)
+     - 0
+     - not run
+     - not reported
+     - 138,363 placed, 10,754 hold buffers
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
@@ -235,4 +245,6 @@ a session with the extraction, and those of r09c sign-off's on the closed
 database (``runs/r09_route_close.rst``). Those of r09e are sign-off's with
 the derived kit (``runs/r09e_kit_eco.rst``). Those of r10c are sign-off's on
 the closed database (``runs/r10_slew_estimate.rst``); r10t was judged by the
-clock check alone (``runs/r10t_clock_trunk.rst``).
+clock check alone (``runs/r10t_clock_trunk.rst``). Those of r11t are the
+flow's, one corner a session, with global-route parasitics
+(``runs/r11t_trunk_cts.rst``).

@@ -8,14 +8,8 @@ set block [ord::get_db_block]
 set limits [dict create clk_core 350.0 clk_ctrl 420.0]
 set skew_limit 80.0
 
-# Parasitics from the routes, or from placement before routing
-if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
-} else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
+# Parasitics from the routes, or estimated before routing
+read_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 

@@ -6,9 +6,7 @@ set corner $::env(CORNER)
 load_corner $::env(ODB) $corner
 set block [ord::get_db_block]
 
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+read_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 report_worst_slack -max > /dev/null

@@ -5,12 +5,12 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 load_corner $::env(ODB) $corner
 
-# Parasitics of the routed nets
-if {![file isfile $::env(SPEF)]} {
+# Parasitics of the routed nets, or of the global routes
+if {![info exists ::env(GLOBAL_ROUTE)] && ![file isfile $::env(SPEF)]} {
   puts "corner_timing: FAIL, no parasitics at $::env(SPEF)"
   exit 1
 }
-read_spef $::env(SPEF)
+read_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
@@ -34,6 +34,20 @@ foreach check {setup hold} {
   set total [expr {[sta::total_negative_slack_cmd $delay] * 1e9}]
   set failing [sta::endpoint_violation_count $delay]
   set line [format "%s %s %s wns_ps %.1f tns_ns %.3f failing %d" $mode $corner $check $worst $total $failing]
+  puts "corner_timing: $line"
+  puts $report $line
+}
+
+# List the worst setup slack at the clock-gate enables
+set enables {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"] {
+  set slack [get_property $pin slack_max]
+  if {[string is double -strict $slack]} {
+    lappend enables [list [get_full_name $pin] $slack]
+  }
+}
+foreach entry [lrange [lsort -real -index 1 $enables] 0 9] {
+  set line [format "%s %s gate_enable %s setup_ps %.1f" $mode $corner {*}$entry]
   puts "corner_timing: $line"
   puts $report $line
 }

@@ -13,6 +13,25 @@ proc load_corner {odb corner} {
   read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 }
 
+# Parasitics of the session: the SPEF when one is given, else an estimate from the global routes
+# (GLOBAL_ROUTE=1, a database saved after global routing) or from the placement
+proc read_parasitics {} {
+  if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+    return
+  }
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  if {[info exists ::env(GLOBAL_ROUTE)]} {
+    if {![grt::have_routes]} {
+      utl::error FLW 961 "no global routes in the database"
+    }
+    estimate_parasitics -global_routing
+  } else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+}
+
 proc load_slow_corner {odb} {
   load_corner $odb SS
 }

@@ -6,8 +6,8 @@ read_sdc $::env(PLACE_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+set ::env(CTS_TRUNK) 1
 source $::env(PROJECT_DIR)/flow/cts_pre.tcl
-source $::env(PROJECT_DIR)/flow/cts_trunk.tcl
 repair_clock_inverters
 puts "trunk_study: clock_tree_synthesis $::env(CTS_ARGS)"
 set cts_start [clock seconds]
@@ -16,21 +16,8 @@ puts "trunk_study: tree built in [expr {[clock seconds] - $cts_start}] s"
 estimate_parasitics -placement
 detailed_placement
 
-set ::clock_tree_built 1
-read_sdc $::env(IPE_SDC)
-if {[info exists ::env(IPE_SCAN_EN_FREE)]} {
-  set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
-}
-# Take the arrival procedures that sram_clock.tcl needs from the tree stage
-set stream [open $::env(PROJECT_DIR)/flow/cts_post.tcl]
-set text [read $stream]
-close $stream
-foreach name {mean_arrival iterm_arrival iterm_xy} {
-  if {![regexp "\nproc $name \{.*?\n\}\n" $text body]} {
-    error "trunk_study: no procedure $name in flow/cts_post.tcl"
-  }
-  eval $body
-}
+source $::env(PROJECT_DIR)/flow/clock_timing.tcl
+read_tree_sdc
 source $::env(PROJECT_DIR)/flow/sram_clock.tcl
 report_worst_slack -max > /dev/null
 set late {}
