@@ -43,7 +43,9 @@ Results go to ``build/ipe`` (``BUILD`` moves them), in the flow's usual
        the placement estimate before the session ends. Because the estimate
        understates a routed net the more loads it has, such a net keeps at
        most 15 loads and an estimated slew at least 50% under the limit,
-       and is otherwise split among new buffers
+       and is otherwise split among new buffers, until a split lowers the
+       estimate by less than 5%. The slew repair splits the late loads of
+       routed nets against a limit 5% under Liberty's 320 ps
    * - ``finish``
      - Final database, DEF, netlist, parasitics and GDS
    * - ``signoff``

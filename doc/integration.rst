@@ -832,7 +832,10 @@ Not signed off
 
 The block is not signed off as a whole. r10c, the closed design, gives
 SIGNOFF PASS for ``ipe`` with 28 checks, DRC and LVS among them, but the
-insertion and skew limits of ``make check-clocks`` are not met.
+insertion and skew limits of ``make check-clocks`` are not met. A scripted
+clock trunk, tried on the placed design (r10t) and in the tree stage with
+repair and global routing (r11t), reaches 434.4 to 459.9 ps at SS, so your
+neighbours must be balanced to the insertion below.
 
 .. list-table::
    :header-rows: 1
@@ -856,10 +859,11 @@ insertion and skew limits of ``make check-clocks`` are not met.
      - r10c
    * - Kit-update ECO
      - signed off
-     - signed off (SIGNOFF PASS, 29 checks; setup +19.5 ps at SS, hold
+     - signed off (SIGNOFF PASS, 29 checks; setup +16.7 ps at SS, hold
        +10.0 ps at FF, no slew pin over), and the outline, pins, ports and
-       logic equal r09c's; the ECO of r10c is not yet recorded
-     - r09e
+       logic equal r10c's; its clock insertion and skew stay over the
+       limits, as the frozen design's
+     - r10e
 
 Setup at SS / TT / FF (+12.8 / +135.6 / +186.7 ps), hold at SS / TT / FF
 (+26.5 / +19.4 / +3.8 ps in func mode, +26.2 / +19.4 / +3.7 ps in shift

@@ -621,6 +621,8 @@ proc estimated_late_nets {judged} {
 
 proc split_estimated_nets {judged} {
   set split 0
+  set before [dict create]
+  set stalled [dict create]
   for {set round 1} {$round <= 4} {incr round} {
     set late [estimated_late_nets $judged]
     if {![llength $late]} {
@@ -629,6 +631,18 @@ proc split_estimated_nets {judged} {
     foreach item $late {
       lassign $item net limit slew
       set name [get_full_name $net]
+
+      # Leave a net that the last split did not speed up, since its driver or its old extraction sets
+      # the slew, and another buffer only lengthens the chain
+      if {[dict exists $stalled $name]} {
+        continue
+      }
+      if {[dict exists $before $name] && $slew > 0.95 * [dict get $before $name]} {
+        puts [format "eco: %s still estimated at %.1f ps after a split, left for the route" $name $slew]
+        dict set stalled $name $slew
+        continue
+      }
+      dict set before $name $slew
       set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
       if {[llength $drivers] != 1} {
         error "eco: added net $name has no single driver pin"
@@ -694,10 +708,11 @@ proc split_estimated_nets {judged} {
   set left [estimated_late_nets $judged]
   foreach item $left {
     lassign $item net limit slew
-    puts [format "eco: %s with %d loads still estimated at %.1f ps against %.1f ps after four splits" [get_full_name $net] \
+    puts [format "eco: %s with %d loads still estimated at %.1f ps against %.1f ps after the splits" [get_full_name $net] \
       [llength [get_pins -of_objects $net -filter "direction == input"]] $slew $limit]
   }
   fact repair estimated_late_left [llength $left]
+  fact repair estimated_stalled [dict size $stalled]
   return $split
 }
 
@@ -705,7 +720,12 @@ proc split_estimated_nets {judged} {
 if {"slew" in $repairs} {
   repair_design
 
+  # Split the late loads against a limit ECO_REPAIR_SLEW_MARGIN percent lower, and restore Liberty's.
+  # The resizer times the nets that it repairs with the placement estimate, under which a routed net
+  # near the limit reads fast, so it leaves them as they are.
+  set_max_transition [expr {$::env(ECO_SLEW_LIMIT) * (100 - $::env(ECO_REPAIR_SLEW_MARGIN)) / 100.0}] [current_design]
   set split [split_late_nets]
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
   fact repair slew_buffers [rsz::repair_design_buffer_count] $split
 }
 

@@ -224,6 +224,16 @@ Runs
      - not run
      - not reported
      - 138,363 placed, 10,754 hold buffers
+   * - r11
+     - single sessions of r10c's and r10e's rounds replayed with the new split and slew rules, and r10c's route session with held wires (stopped)
+     - +20.3 (SS, r10e's SS session, as before)
+     - not reported
+     - not reported
+     - +10.0 (FF, r10e's FF shift session, as before)
+     - not routed
+     - 34 left with held wires
+     - not reported
+     - 5 split buffers fewer in r10e's sessions
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
@@ -247,4 +257,5 @@ the derived kit (``runs/r09e_kit_eco.rst``). Those of r10c are sign-off's on
 the closed database (``runs/r10_slew_estimate.rst``); r10t was judged by the
 clock check alone (``runs/r10t_clock_trunk.rst``). Those of r11t are the
 flow's, one corner a session, with global-route parasitics
-(``runs/r11t_trunk_cts.rst``).
+(``runs/r11t_trunk_cts.rst``), and those of r11 the round's own after repair
+in each replayed session (``runs/r11_round_rules.rst``).
