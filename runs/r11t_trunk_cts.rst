@@ -181,8 +181,14 @@ vertical filter of lane 3.
    breakdown: earliest u_scale/u_axis_x/u_motion_mul/high_sum[7]$_DFF_P_/CLK, arrival 356.2 ps
 
 The gates of the third column therefore hang on one long net from their
-driver. Which step moved them back towards their registers was not traced
-in this run.
+driver. The tree builder itself moves each gate back to its registers: in a
+session of the trunk study's steps, the work gate of lane 0, reference 0
+stood at (224.2, 84.9) after ``flow/cts_trunk.tcl`` and at (297.8, 108.8)
+after ``clock_tree_synthesis``. A trial that legalized the gates beside
+their drivers and held them there through the builder (placement status
+``FIRM``) made matters worse, with the latest sink at 497.7 ps before
+balancing against 429.7 ps (SS, placement parasitics), so it was stopped
+and not kept.
 
 What was not measured
 ---------------------
