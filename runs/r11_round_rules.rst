@@ -5,8 +5,9 @@ A clean ``make signoff`` has never run as one chain, because its stages
 add up to more than a working day. The detailed router runs three times on
 the whole block in that chain: once in ``make route`` and once in the route
 session of each routed round (``make close`` and the kit-update ECO). This
-run measures where a route session spends its time, tries to hold the
-wires that a round does not change, and replays single sessions of r10c's
+run measures where a route session spends its time, tries global
+placement without its timing loop and a route session that holds the wires
+a round does not change, and replays single sessions of r10c's
 and r10e's rounds with two changes to the round: a stop for splits that do
 not help, and a margin for the slew repair. No full round was run.
 
@@ -52,6 +53,22 @@ they were:
    [INFO DRT-0195] Start 1st optimization iteration.
    [INFO DRT-0199]   Number of violations = 618.
    [INFO DRT-0267] cpu time = 05:01:18, elapsed time = 00:24:26, memory = 43374.64 (MB), peak = 47774.25 (MB)
+
+Global placement without the timing loop
+----------------------------------------
+
+Global placement is the longest step before the tree (32 minutes in r09,
+timing-driven). ``make place cts GPL_TIMING_DRIVEN=0`` on r09's floorplan
+placed in 2 minutes, but the tree stage then found 10,269 endpoints short
+of setup at SS before repair, against 112 after r09's placement, and its
+repair stopped at -128.3 ps with -62.2 ns of TNS at 1,279 endpoints, where
+r09's reached +0.03 ps. The run was stopped before global routing. The
+timing loop of global placement stays.
+
+::
+
+   [INFO RSZ-0094] Found 10269 endpoints with setup violations.
+       final |      42 |     219 |       63 |    112 |     1 |    +0.1% | -128.288 |   -62223.4 |   -42012.7 |   1279 | m_axi_bready
 
 Holding the unchanged wires
 ---------------------------

@@ -99,4 +99,4 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 - Slew margin at FF: the worst pin of r10c reads 319.3 ps against 320, and 59 pins lie above 304 ps. The round's slew repair now splits late loads against a limit 5% lower (`ECO_REPAIR_SLEW_MARGIN`), tried on one session of r10c's round (`runs/r11_round_rules.rst`); no full round has run with it.
 - The round's rule for added nets split a net again even where a split did not lower its estimate: in r10e it split one net four times and put four buffers in a row on another, which stayed at 316.1 ps because its old extraction times it. The round now leaves such a net for the route after one split that gains less than 5%, tried on two sessions of r10e's round (`runs/r11_round_rules.rst`); no full round has run with it.
 - Window read path: it meets setup on r09's placement, but two placements of a slightly smaller core put its multiplexers at the west edge (`runs/r09_setup_rtl.rst`). The path depends on the placement, with no region or register stage to hold it.
-- `make signoff` as one chain from a clean checkout has not run. Its stages, each measured on its own, add up to about 9.2 h on this machine: synthesis to global routing 5,110 s and detailed routing with finish 5,991 s (r09), the routed round 8,426 s (r10c), and the sign-off chain with the ECO and the views 13,419 s (r10c and r10e). The frozen level alone takes about 6.4 h. The detailed router runs on the whole block in each of the three route steps, about 25 minutes an iteration in the rounds however few nets changed, and holding the unchanged wires did not converge (`runs/r11_round_rules.rst`). Release 1.0 waits on that run and on the misses above.
+- `make signoff` as one chain from a clean checkout has not run. Its stages, each measured on its own, add up to about 9.2 h on this machine: synthesis to global routing 5,110 s and detailed routing with finish 5,991 s (r09), the routed round 8,426 s (r10c), and the sign-off chain with the ECO and the views 13,419 s (r10c and r10e). The frozen level alone takes about 6.4 h. The detailed router runs on the whole block in each of the three route steps, about 25 minutes an iteration in the rounds however few nets changed, holding the unchanged wires did not converge, and global placement without its timing loop (2 minutes against 32) left -128.3 ps of setup after the tree's repair (`runs/r11_round_rules.rst`). Release 1.0 waits on that run and on the misses above.
