@@ -291,12 +291,29 @@ RUN ?= latest
 excerpts:
 	$(PYTHON) scripts/path_excerpts.py build/signoff/ipe/timing --run $(RUN) --out runs/$(RUN)_worst_paths.txt
 
+# Cores of each sign-off run
+SIGNOFF_JOBS ?= 8
+
+# Sign-off of the frozen design alone, as one chain from the sources: the flow through the routed round
+# (make close), then the frozen design's sign-off with the own checks beside it. Any miss fails the
+# target, and RECORD=1 writes the run's figures to runs/signoff.csv.
+.PHONY: signoff-frozen
+signoff-frozen: close
+	mkdir -p build/signoff
+	status=0; start=$$SECONDS; \
+	signoff run signoff/ipe.toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out build/signoff/ipe \
+	  > build/signoff/ipe.log 2>&1 & ipe=$$!; \
+	$(MAKE) -k own-checks > build/signoff/own_checks.log 2>&1 || status=1; \
+	wait $$ipe || status=1; \
+	for log in ipe own_checks; do echo "== build/signoff/$$log.log"; tail -60 build/signoff/$$log.log; done; \
+	echo "signoff-frozen: sign-off and own checks $$((SECONDS - start)) s, status $$status"; \
+	exit $$status
+
 # Sign-off of both levels as one chain: the frozen design's sign-off with the own checks beside it, the
 # kit-update ECO built beside them and checked, the ECO's sign-off, and the hand-off views of both. Every
 # part runs, and any miss fails the target. The ECO's route session holds about 46 GB (doc/kit_update.rst)
 # and waits for SIGNOFF_ECO_FREE_GB of free memory, which it finds only once the frozen design's sign-off
 # has ended. RECORD=1 writes both runs' figures to runs/signoff.csv.
-SIGNOFF_JOBS ?= 8
 SIGNOFF_ECO_THREADS ?= 14
 SIGNOFF_ECO_FREE_GB ?= 44
 signoff: close

@@ -43,48 +43,53 @@ set_load 6 [get_ports {scan_out[*]}]
 
 source /opt/signoff/sdc.tcl
 
+# Reference of the port budgets, measured once: each measure times the whole design again, and the
+# port delays below change no clock arrival.
+set core_budget [at_mean_arrival clk_core]
+set ctrl_budget [at_mean_arrival clk_ctrl]
+
 # Block parameter link
 set bp_inputs [get_ports {bp_valid bp_data[*]}]
 set bp_outputs [get_ports {bp_ready bp_hp_valid bp_hp[*]}]
-set_input_delay {*}[at_mean_arrival clk_core] -max 400 $bp_inputs
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 $bp_inputs
-set_output_delay {*}[at_mean_arrival clk_core] -max 400 $bp_outputs
-set_output_delay {*}[at_mean_arrival clk_core] -min 0 $bp_outputs
+set_input_delay {*}$core_budget -max 400 $bp_inputs
+set_input_delay {*}$core_budget -min 0 $bp_inputs
+set_output_delay {*}$core_budget -max 400 $bp_outputs
+set_output_delay {*}$core_budget -min 0 $bp_outputs
 
 # Prediction link
 set pred_inputs [get_ports pred_ready]
 set pred_outputs [get_ports {pred_valid pred_data[*] pred_last}]
-set_input_delay {*}[at_mean_arrival clk_core] -max 400 $pred_inputs
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 $pred_inputs
-set_output_delay {*}[at_mean_arrival clk_core] -max 400 $pred_outputs
-set_output_delay {*}[at_mean_arrival clk_core] -min 0 $pred_outputs
+set_input_delay {*}$core_budget -max 400 $pred_inputs
+set_input_delay {*}$core_budget -min 0 $pred_inputs
+set_output_delay {*}$core_budget -max 400 $pred_outputs
+set_output_delay {*}$core_budget -min 0 $pred_outputs
 
 # Control clock phase
-set_input_delay {*}[at_mean_arrival clk_core] -max 400 [get_ports ctrl_clken]
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports ctrl_clken]
+set_input_delay {*}$core_budget -max 400 [get_ports ctrl_clken]
+set_input_delay {*}$core_budget -min 0 [get_ports ctrl_clken]
 
 # AXI4 master
 set axi_inputs [get_ports m_axi_* -filter "direction == input"]
 set axi_outputs [get_ports m_axi_* -filter "direction == output"]
-set_input_delay {*}[at_mean_arrival clk_core] -max 550 $axi_inputs
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 $axi_inputs
-set_output_delay {*}[at_mean_arrival clk_core] -max 550 $axi_outputs
-set_output_delay {*}[at_mean_arrival clk_core] -min 0 $axi_outputs
+set_input_delay {*}$core_budget -max 550 $axi_inputs
+set_input_delay {*}$core_budget -min 0 $axi_inputs
+set_output_delay {*}$core_budget -max 550 $axi_outputs
+set_output_delay {*}$core_budget -min 0 $axi_outputs
 
 # AXI4-Lite slave and interrupt
 set axil_inputs [get_ports s_axil_* -filter "direction == input"]
 set axil_outputs [get_ports {s_axil_* ctrl_irq} -filter "direction == output"]
-set_input_delay {*}[at_mean_arrival clk_ctrl] -max 900 $axil_inputs
-set_input_delay {*}[at_mean_arrival clk_ctrl] -min 0 $axil_inputs
-set_output_delay {*}[at_mean_arrival clk_ctrl] -max 900 $axil_outputs
-set_output_delay {*}[at_mean_arrival clk_ctrl] -min 0 $axil_outputs
+set_input_delay {*}$ctrl_budget -max 900 $axil_inputs
+set_input_delay {*}$ctrl_budget -min 0 $axil_inputs
+set_output_delay {*}$ctrl_budget -max 900 $axil_outputs
+set_output_delay {*}$ctrl_budget -min 0 $axil_outputs
 
 # Scan pins
 # The chain ends stay timed at the core clock, with the budget of an ordinary core port.
-set_input_delay {*}[at_mean_arrival clk_core] -max 400 [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival clk_core] -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core_budget -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_budget -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_budget -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_budget -min 0 [get_ports {scan_out[*]}]
 
 # Resets
 # The reset pins are asynchronous and only reach the first two flops of their synchronizer.

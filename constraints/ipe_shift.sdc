@@ -30,33 +30,37 @@ set_load 6 [get_ports {s_axil_* ctrl_irq} -filter "direction == output"]
 
 source /opt/signoff/sdc.tcl
 
+# Reference of the port budgets, measured once: each measure times the whole design again, and the
+# port delays below change no clock arrival.
+set shift_budget [at_mean_arrival clk_shift]
+
 # Scan chains
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}[at_mean_arrival clk_shift] -max 3000 $scan_inputs
-set_input_delay {*}[at_mean_arrival clk_shift] -min 0 $scan_inputs
-set_output_delay {*}[at_mean_arrival clk_shift] -max 3000 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival clk_shift] -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$shift_budget -max 3000 $scan_inputs
+set_input_delay {*}$shift_budget -min 0 $scan_inputs
+set_output_delay {*}$shift_budget -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$shift_budget -min 0 [get_ports {scan_out[*]}]
 
 # Functional ports
 # They keep their functional budgets, so that every port is constrained in this mode too.
 set func_inputs [get_ports {bp_valid bp_data[*] pred_ready ctrl_clken}]
 set func_outputs [get_ports {bp_ready bp_hp_valid bp_hp[*] pred_valid pred_data[*] pred_last}]
-set_input_delay {*}[at_mean_arrival clk_shift] -max 400 $func_inputs
-set_input_delay {*}[at_mean_arrival clk_shift] -min 0 $func_inputs
-set_output_delay {*}[at_mean_arrival clk_shift] -max 400 $func_outputs
-set_output_delay {*}[at_mean_arrival clk_shift] -min 0 $func_outputs
+set_input_delay {*}$shift_budget -max 400 $func_inputs
+set_input_delay {*}$shift_budget -min 0 $func_inputs
+set_output_delay {*}$shift_budget -max 400 $func_outputs
+set_output_delay {*}$shift_budget -min 0 $func_outputs
 set axi_inputs [get_ports m_axi_* -filter "direction == input"]
 set axi_outputs [get_ports m_axi_* -filter "direction == output"]
-set_input_delay {*}[at_mean_arrival clk_shift] -max 550 $axi_inputs
-set_input_delay {*}[at_mean_arrival clk_shift] -min 0 $axi_inputs
-set_output_delay {*}[at_mean_arrival clk_shift] -max 550 $axi_outputs
-set_output_delay {*}[at_mean_arrival clk_shift] -min 0 $axi_outputs
+set_input_delay {*}$shift_budget -max 550 $axi_inputs
+set_input_delay {*}$shift_budget -min 0 $axi_inputs
+set_output_delay {*}$shift_budget -max 550 $axi_outputs
+set_output_delay {*}$shift_budget -min 0 $axi_outputs
 set axil_inputs [get_ports s_axil_* -filter "direction == input"]
 set axil_outputs [get_ports {s_axil_* ctrl_irq} -filter "direction == output"]
-set_input_delay {*}[at_mean_arrival clk_shift] -max 900 $axil_inputs
-set_input_delay {*}[at_mean_arrival clk_shift] -min 0 $axil_inputs
-set_output_delay {*}[at_mean_arrival clk_shift] -max 900 $axil_outputs
-set_output_delay {*}[at_mean_arrival clk_shift] -min 0 $axil_outputs
+set_input_delay {*}$shift_budget -max 900 $axil_inputs
+set_input_delay {*}$shift_budget -min 0 $axil_inputs
+set_output_delay {*}$shift_budget -max 900 $axil_outputs
+set_output_delay {*}$shift_budget -min 0 $axil_outputs
 
 # Resets
 # The reset pins are asynchronous and only reach the first two flops of their synchronizer.

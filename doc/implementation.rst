@@ -278,7 +278,11 @@ Port delays count from the mean clock arrival at the registers
 (``at_mean_arrival``), every minimum delay is 0, and the shift mode keeps
 the functional budgets on the functional ports against ``clk_shift``. In the
 functional mode the scan pins take the 400 ps budget of a core port, so that
-the chain ends stay timed once the chains are stitched.
+the chain ends stay timed once the chains are stitched. Each SDC measures the
+reference once a clock and gives it to every port, since a measure times
+the whole design and port delays move no clock arrival: the written
+constraints are the same as with a measure for each port, and reading them
+on the routed design takes less than half the time (``runs/r12_chain_time.rst``).
 
 The reset pins feed only the first two stages of their synchronizers. They
 are bounded to 1,000 ps with ``set_max_delay -ignore_clock_latency`` and
@@ -518,7 +522,10 @@ has M5 straps at half the core's pitch, because the current of a small
 
 Note that the platform gives M8 and M9 no resistance. Any drop analysis
 inside the flow must set them first (``set_layer_rc`` with 8.4e-3 and
-8.9e-3), or it stops with PSM-0021.
+8.9e-3), or it stops with PSM-0021. The flow's final report leaves the drop
+to the sign-off, which feeds the grid at the supply's bumps
+(``flow/final_report.tcl``); its own analysis of the two rails took about
+half of the final report and fed no decision.
 
 Routing
 -------

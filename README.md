@@ -66,7 +66,7 @@ It runs `signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage`
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make cts-resume`, `make global-route`, `make route`, `make finish`, `make close` (the routed ECO round: clock-pin slew, port-register skew, slew, hold and setup by sizing with a margin, one corner a session, then the changed nets routed again), `make eco` (the kit-update ECO from the closed design), `make eco-checks`, `make excerpts RUN=NAME` (worst paths of the last sign-off for a run record), `make placed-timing`, `make corner-timing` (the flow's slack and slew of the routed design, one corner a session), `make trunk-study` (the clock trunk built on the placed design and measured at each corner), `make cts CTS_TRUNK=1` (the tree stage with that trunk in place of the stock tree), `make views` (hand-off views of both levels, or `make views-base` and `make views-eco` alone), `make picture`, `make unit-size`, `make check-selftest`, `make kit-update`, `make trial-eco`. Results go to `build/ipe`; `build/` should be a link to a cache folder. `python3 tests/gen_cases.py` regenerates the bench cases in `tests/cases/`.
 
-`make signoff` runs both levels as one chain (logs in `build/signoff/`): `signoff run signoff/ipe.toml` on the final design (the `closed` variant that `make close` writes) with the project's own checks beside it, the kit-update ECO (`make eco-checks`, which builds `make eco`) beside both, then `signoff run signoff/ipe_eco.toml` beside the frozen design's views, then the ECO's views. The ECO's route session holds about 47 GB and waits until 44 GB are free, that is until the frozen design's sign-off has ended. `RECORD=1` also writes both runs' figures to `runs/signoff.csv`, and `SIGNOFF_JOBS` sets the sign-off's cores (8). From r10c's closed design, with the ECO built inside it, the chain took 13,419 s (`runs/r10e_kit_eco.rst`; status 1 for the clock check alone). From r09c's, it took 11,748 s (`SIGNOFF_JOBS=8`): the frozen design's sign-off and own checks ended at 2,815 s, the ECO and its checks at 7,476 s (its route session waits for the frozen design's sign-off to free the memory), the ECO's sign-off beside the frozen design's views at 10,228 s, and the ECO's views took the rest; it ends with status 1 while misses remain. Another build is judged with `signoff run signoff/ipe.toml -D results=FOLDER`, and the kit-update ECO with `signoff run signoff/ipe_eco.toml`; both include `signoff/ipe_common.toml`, so they share modes, ports, crossings and feed points. Open sign-off items stand in `signoff/pending` with their figures. The own checks are each seen to fail on a bad input by their self-tests:
+`make signoff-frozen` runs the frozen level alone as one chain: the flow through `make close`, then `signoff run signoff/ipe.toml` with the own checks beside it. `make signoff` runs both levels as one chain (logs in `build/signoff/`): `signoff run signoff/ipe.toml` on the final design (the `closed` variant that `make close` writes) with the project's own checks beside it, the kit-update ECO (`make eco-checks`, which builds `make eco`) beside both, then `signoff run signoff/ipe_eco.toml` beside the frozen design's views, then the ECO's views. The ECO's route session holds about 47 GB and waits until 44 GB are free, that is until the frozen design's sign-off has ended. `RECORD=1` also writes both runs' figures to `runs/signoff.csv`, and `SIGNOFF_JOBS` sets the sign-off's cores (8). From r10c's closed design, with the ECO built inside it, the chain took 13,419 s (`runs/r10e_kit_eco.rst`; status 1 for the clock check alone). From r09c's, it took 11,748 s (`SIGNOFF_JOBS=8`): the frozen design's sign-off and own checks ended at 2,815 s, the ECO and its checks at 7,476 s (its route session waits for the frozen design's sign-off to free the memory), the ECO's sign-off beside the frozen design's views at 10,228 s, and the ECO's views took the rest; it ends with status 1 while misses remain. Another build is judged with `signoff run signoff/ipe.toml -D results=FOLDER`, and the kit-update ECO with `signoff run signoff/ipe_eco.toml`; both include `signoff/ipe_common.toml`, so they share modes, ports, crossings and feed points. Open sign-off items stand in `signoff/pending` with their figures. The own checks are each seen to fail on a bad input by their self-tests:
 
 | Check | Target | Self-test |
 | --- | --- | --- |
@@ -99,4 +99,4 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 - Slew margin at FF: the worst pin of r10c reads 319.3 ps against 320, and 59 pins lie above 304 ps. The round's slew repair now splits late loads against a limit 5% lower (`ECO_REPAIR_SLEW_MARGIN`), tried on one session of r10c's round (`runs/r11_round_rules.rst`); no full round has run with it.
 - The round's rule for added nets split a net again even where a split did not lower its estimate: in r10e it split one net four times and put four buffers in a row on another, which stayed at 316.1 ps because its old extraction times it. The round now leaves such a net for the route after one split that gains less than 5%, tried on two sessions of r10e's round (`runs/r11_round_rules.rst`); no full round has run with it.
 - Window read path: it meets setup on r09's placement, but two placements of a slightly smaller core put its multiplexers at the west edge (`runs/r09_setup_rtl.rst`). The path depends on the placement, with no region or register stage to hold it.
-- `make signoff` as one chain from a clean checkout has not run. Its stages, each measured on its own, add up to about 9.2 h on this machine: synthesis to global routing 5,110 s and detailed routing with finish 5,991 s (r09), the routed round 8,426 s (r10c), and the sign-off chain with the ECO and the views 13,419 s (r10c and r10e). The frozen level alone takes about 6.4 h. The detailed router runs on the whole block in each of the three route steps, about 25 minutes an iteration in the rounds however few nets changed, holding the unchanged wires did not converge, and global placement without its timing loop (2 minutes against 32) left -128.3 ps of setup after the tree's repair (`runs/r11_round_rules.rst`). Release 1.0 waits on that run and on the misses above.
+- `make signoff` as one chain from a clean checkout has not run. Its stages, each measured on its own, add up to about 9.2 h on the host of r09 to r11: synthesis to global routing 5,110 s and detailed routing with finish 5,991 s (r09), the routed round 8,426 s (r10c), and the sign-off chain with the ECO and the views 13,419 s (r10c and r10e). The frozen level alone takes about 6.4 h. The detailed router runs on the whole block in each of the three route steps, about 25 minutes an iteration in the rounds however few nets changed, holding the unchanged wires did not converge, and global placement without its timing loop (2 minutes against 32) left -128.3 ps of setup after the tree's repair (`runs/r11_round_rules.rst`). Three cuts that leave every database the same now save time in every session that reads the SDC with the tree built, and in each final report: the SDCs measure their port-budget reference once a clock (reading them on the routed design took 140 s against 326 s), and the final report leaves the drop analysis to the sign-off (the two rails took 773 s of a replayed report). The tree stage and global routing wrote r09's databases again with them, and the finish stage r09's final database (`runs/r12_chain_time.rst`). The host of r12 took about 1.5 times the processor time of the earlier host for the same work (tree stage 2,156 s against 1,655 s), so the chain's length depends on the host more than on these cuts. Release 1.0 waits on that run and on the misses above.
