@@ -5,9 +5,10 @@ The frozen level's chain, from synthesis to its sign-off and own checks,
 took about 6.4 h by its measured parts (``runs/r11_round_rules.rst``), more
 than a session's six hours to land. This run looks for time that the chain
 spends without changing the design, makes three such cuts, and proves each
-one neutral by the databases that the stages write. It also finds that the
-host of this run is about 1.5 times slower per core than the host of r09 to
-r11, which sets the chain's length more than any cut.
+one neutral by the databases that the stages write. It also runs r10c's
+routed round again with the two rules of r11, from r09's routed database,
+and finds that the same stages take up to half as long again on one host of
+this kind as on another.
 
 Port budgets measured once a clock
 ----------------------------------
@@ -64,6 +65,73 @@ same ``6_final.odb`` (SHA-1 18595b8f7c6a9298b9fd) and the same SPEF but for
 its date line, in 355 s on this host against 551 s for r09's on the faster
 one.
 
+r10c's round again with r11's rules (r12c)
+-------------------------------------------
+
+The two rules of r11 had been tried on replayed single sessions only: a net
+is left for the route once a split lowers its estimate by less than 5%, and
+late loads are split against a limit 5% under Liberty's 320 ps. ``make
+close`` ran here with both, and with the cuts above, on r09's routed
+database, which the finish stage had written again. The round's own figures
+after each session equal r10c's (setup +20.1 ps at SS, hold +10.2 / +21.3 /
++25.6 ps at FF / TT / SS, 12,119 hold buffers). The FF shift session put 41
+strip buffers on the nets that its slew repair added, against 20 in r10c,
+and the SS session left one net for the route after a split that did not
+speed it up. The route session placed 302 new cells (r10c: 275), routed
+1,771 nets again (1,741) and ended with no violation.
+
+``signoff run signoff/ipe.toml --only timing`` on the result (a partial run,
+so no sign-off), against r10c's sign-off:
+
+.. list-table:: r12c against r10c, sign-off's timing
+   :header-rows: 1
+
+   * - Figure
+     - r10c
+     - r12c
+   * - Setup WNS func, SS / TT / FF
+     - +12.8 / +135.6 / +186.7 ps
+     - +12.4 / +135.1 / +186.9 ps
+   * - Hold WNS func, SS / TT / FF
+     - +26.5 / +19.4 / +3.8 ps
+     - +26.5 / +19.5 / +3.6 ps
+   * - Hold WNS shift, SS / TT / FF
+     - +26.2 / +19.4 / +3.7 ps
+     - +28.0 / +19.5 / +3.6 ps
+   * - Worst slew, SS / TT / FF
+     - 318.7 / 305.9 / 319.3 ps
+     - 304.1 / 294.6 / 303.9 ps
+   * - Trial ECO, setup WNS at SS
+     - -9.2 ps
+     - -7.5 ps (+12.4 to +4.9 ps)
+
+The slew margin works in a full round: the worst pin at every corner now
+lies within 0.1 ps of the 304 ps that the repair aims at, 15 ps under the
+limit, for 27 more cells and the same slack. The timing, electrical,
+parasitics and corners checks passed.
+
+.. list-table:: Time of the round, r10c and r12c
+   :header-rows: 1
+
+   * - Part
+     - r10c
+     - r12c (this host)
+   * - Six timing sessions
+     - 3,350 s (303, 694, 496, 595, 574, 688)
+     - 3,913 s (389, 974, 597, 507, 498, 948)
+   * - Route session
+     - 4,239 s
+     - 4,475 s
+   * - Whole ``make close``
+     - 8,426 s
+     - about 8,790 s (9,208 s with the finish stage)
+
+The two TT sessions, which repair nothing, took 507 and 498 s against 595
+and 574 s, on a host whose other stages ran up to half as long again. The
+FF shift and SS sessions did more work under the new rules. CI
+(``.ci/run`` on a clean clone of ``2db98b7``, beside the round's sessions at
+low priority) passed in 1,582 s.
+
 Tried and not kept
 ------------------
 
@@ -79,32 +147,33 @@ Tried and not kept
   lies in that repair on a half-spread placement, not in keeping its
   buffers. The run was stopped; a change there would change the design.
 
-This host
----------
+Stage times on this run's host
+------------------------------
 
-The host of this run is an AMD EPYC at 2.0 GHz with 15 cores and 48 GB.
-For the same work, with the same databases written, it took about 1.5 times
-the processor time of the host that measured r09 to r11:
+The host of this run has 15 cores of an AMD EPYC at 2.0 GHz and 48 GB. The
+stages that wrote r09's databases again took longer here than in r09,
+although they ran alone, while the router's iterations of the round took
+about as long as in r10c:
 
-.. list-table:: The same stage on both hosts
+.. list-table:: The same work in r09 or r10c and in r12
    :header-rows: 1
 
-   * - Stage
-     - r09
+   * - Step
+     - Earlier run
      - r12
-     - Ratio of processor time
-   * - Tree stage (8 threads)
-     - 1,655 s, 3,137 s user
-     - 2,156 s, 4,669 s user
-     - 1.49
-   * - Pin access in global routing (8 threads)
-     - 448 s, 58:41 of processor time
-     - 707 s, 92:43 of processor time
-     - 1.58
-   * - Global routing stage
-     - 583 s
-     - 912 s
-     -
+   * - Tree stage, 8 threads
+     - r09: 1,655 s, 3,137 s of user time
+     - 2,156 s, 4,669 s of user time (beside the sign-off trial for its
+       first 15 minutes)
+   * - Global routing stage, 8 threads
+     - r09: 583 s (pin access 448 s, 58:41 of processor time)
+     - 912 s (pin access 707 s, 92:43 of processor time), alone
+   * - Route session of the round, pin access, 14 threads
+     - r10c: 7:50, 1:40:50 of processor time
+     - 5:37, 1:17:46 of processor time
+   * - Route session of the round, first iteration, 14 threads
+     - r10c: 25:23
+     - 28:45
 
-The tree stage of r12 shared the host with the sign-off trial for its first
-15 minutes; pin access ran alone.
+The stage times of the chain therefore vary by up to half between hosts of
+this kind, and a chain that fits a session on one host may not on another.

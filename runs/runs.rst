@@ -234,6 +234,26 @@ Runs
      - 34 left with held wires
      - not reported
      - 5 split buffers fewer in r10e's sessions
+   * - r12
+     - tree stage, global routing and finish again from r09 with the port budgets measured once a clock and no drop analysis in the flow
+     - as r09 (the same databases)
+     - as r09
+     - as r09
+     - as r09
+     - as r09
+     - not run
+     - as r09
+     - as r09
+   * - r12c
+     - ``make close`` again on r09's routed design with r11's rules, sign-off's timing checks only
+     - +12.4 (SS, sign-off)
+     - 0
+     - +296.4
+     - +26.5 (SS), +19.5 (TT), +3.6 (FF)
+     - 0
+     - 0 (router)
+     - not reported
+     - 12,119 hold buffers, 27 cells more than r10c
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
@@ -258,4 +278,6 @@ the closed database (``runs/r10_slew_estimate.rst``); r10t was judged by the
 clock check alone (``runs/r10t_clock_trunk.rst``). Those of r11t are the
 flow's, one corner a session, with global-route parasitics
 (``runs/r11t_trunk_cts.rst``), and those of r11 the round's own after repair
-in each replayed session (``runs/r11_round_rules.rst``).
+in each replayed session (``runs/r11_round_rules.rst``). Those of r12c are
+sign-off's timing checks on its closed database, with ``--only
+timing`` (``runs/r12_chain_time.rst``).

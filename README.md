@@ -6,7 +6,7 @@ Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder 
 
 The frozen design is r10c: the RTL of `643bac2` (run r09), routed, then repaired by the routed ECO round of `make close`, which now holds every net that it adds to 15 loads and to an estimated slew 50% under the limit (`runs/r10_slew_estimate.rst`). Its sign-off (`make signoff RECORD=1` at commit `f3fae8c`) gives **SIGNOFF PASS** for `ipe` with 28 checks: setup and hold at every corner in both modes (setup +12.8 ps at SS, hold +3.7 ps at FF), slew and capacitance with no pin over, the port-register skew, the clock-pin slew, the static drop, DRC and LVS.
 
-The design is still **not signed off** as a whole, and release 1.0 is not declared. The project's own clock check finds the insertion delay and skew at every sink over the specification's limits (`clk_core` up to 488.5 ps at SS against 350, skew 82.7 ps at FF against 80, `clk_ctrl` 454.5 ps against 420), because the frozen design keeps the stock tree. A trunk built by script takes 66 to 80 ps off the latest sink, but three attempts have missed the limit at SS, the last with the trunk in the tree stage, repaired and routed globally (`runs/r11t_trunk_cts.rst`), and the item stands in `signoff/pending` with its figures and cause. A clean `make signoff` has not run as one chain, since its stages add up to about 9.2 h on this machine (`runs/r11_round_rules.rst`).
+The design is still **not signed off** as a whole, and release 1.0 is not declared. The project's own clock check finds the insertion delay and skew at every sink over the specification's limits (`clk_core` up to 488.5 ps at SS against 350, skew 82.7 ps at FF against 80, `clk_ctrl` 454.5 ps against 420), because the frozen design keeps the stock tree. A trunk built by script takes 66 to 80 ps off the latest sink, but three attempts have missed the limit at SS, the last with the trunk in the tree stage, repaired and routed globally (`runs/r11t_trunk_cts.rst`), and the item stands in `signoff/pending` with its figures and cause. A clean `make signoff` has not run as one chain, since its stages add up to about 9.2 h on the host of r09 to r11 (`runs/r11_round_rules.rst`), and the frozen level alone to about 6.4 h there; some stages took up to half as long again on the host of r12 (`runs/r12_chain_time.rst`).
 
 The kit-update ECO of r10c is r10e (`runs/r10e_kit_eco.rst`), built in the same chain. It replaced no cell, since the frozen design holds none of the banned ones, and repaired the raised wire capacitance in one routed round (109 of 140,343 cells changed, 0.08%). Its sign-off with the derived kit gives **SIGNOFF PASS** for `ipe_eco` (29 checks, 3,017 s): setup +16.7 ps at SS, hold +10.0 ps at FF, no slew pin over, and its outline, pins, ports and logic equal the frozen design's. The insertion delay and skew at every sink stay over the specification's limits in the ECO too, since it keeps the frozen tree.
 
@@ -62,7 +62,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, which places without the timing loop and then runs its constraint, macro and supply checks (`make ci-flow`; the supply check legalizes a copy in memory), then `signoff run signoff/ipe.toml --early` on the globally placed database and `make check-floorplan`. CI took 18 minutes (1,087 s) on commit `697b474` and 19 minutes (1,116 s) on `b472363`, within the aim of 20 minutes, against 86 minutes before the flow stopped at global placement. A clean checkout of commit `64c9025` took 25 minutes (1,510 s) with the two-level sign-off chain running beside it: synthesis took 10 minutes, floorplan 3, global placement without the timing loop 6, and the checks of the placed design 6 (the in-memory legalization of the supply check, with the early sign-off and the floorplan checks beside it). The sign-off of the sources (about 4 minutes) runs beside the flow.
+It runs `signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, which places without the timing loop and then runs its constraint, macro and supply checks (`make ci-flow`; the supply check legalizes a copy in memory), then `signoff run signoff/ipe.toml --early` on the globally placed database and `make check-floorplan`. CI took 18 minutes (1,087 s) on commit `697b474` and 19 minutes (1,116 s) on `b472363`, within the aim of 20 minutes, and 26 minutes (1,582 s) on `2db98b7`, run at low priority beside a routed round on the host of r12, against 86 minutes before the flow stopped at global placement. A clean checkout of commit `64c9025` took 25 minutes (1,510 s) with the two-level sign-off chain running beside it: synthesis took 10 minutes, floorplan 3, global placement without the timing loop 6, and the checks of the placed design 6 (the in-memory legalization of the supply check, with the early sign-off and the floorplan checks beside it). The sign-off of the sources (about 4 minutes) runs beside the flow.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make cts-resume`, `make global-route`, `make route`, `make finish`, `make close` (the routed ECO round: clock-pin slew, port-register skew, slew, hold and setup by sizing with a margin, one corner a session, then the changed nets routed again), `make eco` (the kit-update ECO from the closed design), `make eco-checks`, `make excerpts RUN=NAME` (worst paths of the last sign-off for a run record), `make placed-timing`, `make corner-timing` (the flow's slack and slew of the routed design, one corner a session), `make trunk-study` (the clock trunk built on the placed design and measured at each corner), `make cts CTS_TRUNK=1` (the tree stage with that trunk in place of the stock tree), `make views` (hand-off views of both levels, or `make views-base` and `make views-eco` alone), `make picture`, `make unit-size`, `make check-selftest`, `make kit-update`, `make trial-eco`. Results go to `build/ipe`; `build/` should be a link to a cache folder. `python3 tests/gen_cases.py` regenerates the bench cases in `tests/cases/`.
 
@@ -96,7 +96,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 ## Open
 
 - Clock tree: the frozen design keeps the stock tree, which puts ten delay buffers (152 ps at SS) ahead of the ungated register tree to match its gated branches. `clk_core` insertion reaches 488.5 ps at SS (350 allowed), skew 81.7 ps at SS and 82.7 ps at FF (80), and `clk_ctrl` 454.5 ps (420). A trunk built by script on the placed design (`make trunk-study`) measures 345.3 to 434.4 ps at SS with 89.1 ps of skew with placement parasitics, and the insertion budget derived there puts 350 ps at SS at the edge of this floorplan (`runs/r10t_clock_trunk.rst`). Built in the tree stage with `make cts CTS_TRUNK=1`, repaired and routed globally, the trunk reaches 459.9 ps at SS with 103.6 ps of skew and meets the limits at FF only, with setup -57.6 ps at SS against the stock tree's -52.5 ps at the same stage, hold +8.7 / -6.3 / -17.9 ps at SS / TT / FF against -12.3 / -35.4 / -49.3 ps, and 816 fewer hold buffers (`runs/r11t_trunk_cts.rst`). It is not the default, and detailed routing of it has not run.
-- Slew margin at FF: the worst pin of r10c reads 319.3 ps against 320, and 59 pins lie above 304 ps. The round's slew repair now splits late loads against a limit 5% lower (`ECO_REPAIR_SLEW_MARGIN`), tried on one session of r10c's round (`runs/r11_round_rules.rst`); no full round has run with it.
-- The round's rule for added nets split a net again even where a split did not lower its estimate: in r10e it split one net four times and put four buffers in a row on another, which stayed at 316.1 ps because its old extraction times it. The round now leaves such a net for the route after one split that gains less than 5%, tried on two sessions of r10e's round (`runs/r11_round_rules.rst`); no full round has run with it.
+- Slew margin at FF: the worst pin of r10c reads 319.3 ps against 320, and 59 pins lie above 304 ps. The round's slew repair now splits late loads against a limit 5% lower (`ECO_REPAIR_SLEW_MARGIN`), tried on one session of r10c's round (`runs/r11_round_rules.rst`). In a full round on r09's routed design (r12c, `runs/r12_chain_time.rst`) the worst pin came to 304.1 / 294.6 / 303.9 ps at SS / TT / FF with the same slack as r10c (setup +12.4 ps at SS, hold +3.6 ps at FF), by sign-off's timing checks alone; r12c has not had a whole sign-off, so r10c stays the frozen design.
+- The round's rule for added nets split a net again even where a split did not lower its estimate: in r10e it split one net four times and put four buffers in a row on another, which stayed at 316.1 ps because its old extraction times it. The round now leaves such a net for the route after one split that gains less than 5%, tried on two sessions of r10e's round (`runs/r11_round_rules.rst`), and in r12c's full round, where it left one net for the route (`runs/r12_chain_time.rst`).
 - Window read path: it meets setup on r09's placement, but two placements of a slightly smaller core put its multiplexers at the west edge (`runs/r09_setup_rtl.rst`). The path depends on the placement, with no region or register stage to hold it.
-- `make signoff` as one chain from a clean checkout has not run. Its stages, each measured on its own, add up to about 9.2 h on the host of r09 to r11: synthesis to global routing 5,110 s and detailed routing with finish 5,991 s (r09), the routed round 8,426 s (r10c), and the sign-off chain with the ECO and the views 13,419 s (r10c and r10e). The frozen level alone takes about 6.4 h. The detailed router runs on the whole block in each of the three route steps, about 25 minutes an iteration in the rounds however few nets changed, holding the unchanged wires did not converge, and global placement without its timing loop (2 minutes against 32) left -128.3 ps of setup after the tree's repair (`runs/r11_round_rules.rst`). Three cuts that leave every database the same now save time in every session that reads the SDC with the tree built, and in each final report: the SDCs measure their port-budget reference once a clock (reading them on the routed design took 140 s against 326 s), and the final report leaves the drop analysis to the sign-off (the two rails took 773 s of a replayed report). The tree stage and global routing wrote r09's databases again with them, and the finish stage r09's final database (`runs/r12_chain_time.rst`). The host of r12 took about 1.5 times the processor time of the earlier host for the same work (tree stage 2,156 s against 1,655 s), so the chain's length depends on the host more than on these cuts. Release 1.0 waits on that run and on the misses above.
+- `make signoff` as one chain from a clean checkout has not run. Its stages, each measured on its own, add up to about 9.2 h on the host of r09 to r11: synthesis to global routing 5,110 s and detailed routing with finish 5,991 s (r09), the routed round 8,426 s (r10c), and the sign-off chain with the ECO and the views 13,419 s (r10c and r10e). The frozen level alone takes about 6.4 h. The detailed router runs on the whole block in each of the three route steps, about 25 minutes an iteration in the rounds however few nets changed, holding the unchanged wires did not converge, and global placement without its timing loop (2 minutes against 32) left -128.3 ps of setup after the tree's repair (`runs/r11_round_rules.rst`). Three cuts that leave every database the same now save time in every session that reads the SDC with the tree built, and in each final report: the SDCs measure their port-budget reference once a clock (reading them on the routed design took 140 s against 326 s), and the final report leaves the drop analysis to the sign-off (the two rails took 773 s of a replayed report). The tree stage and global routing wrote r09's databases again with them, and the finish stage r09's final database (`runs/r12_chain_time.rst`). The same stages took up to half as long again on the host of r12 (global routing 912 s against 583 s, alone), so whether the chain fits a session depends on the host as much as on these cuts. Release 1.0 waits on that run and on the misses above.
