@@ -107,8 +107,10 @@ so no sign-off), against r10c's sign-off:
 
 The slew margin works in a full round: the worst pin at every corner now
 lies within 0.1 ps of the 304 ps that the repair aims at, 15 ps under the
-limit, for 27 more cells and the same slack. The timing, electrical,
-parasitics and corners checks passed.
+limit, for 27 more cells and the same slack. All eight checks of the timing
+group passed (corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions; SIGNOFF PARTIAL, 2,076 s); the other groups were not
+run. Worst paths: ``runs/r12c_worst_paths.txt``.
 
 .. list-table:: Time of the round, r10c and r12c
    :header-rows: 1
