@@ -62,8 +62,8 @@ r10c's final report, the two analyses took 429 s and 344 s of about 1,140 s
 (beside other runs). ``flow/final_report.tcl`` now leaves them to the
 sign-off. The finish stage run again on r09's routed database wrote the
 same ``6_final.odb`` (SHA-1 18595b8f7c6a9298b9fd) and the same SPEF but for
-its date line, in 355 s on this host against 551 s for r09's on the faster
-one.
+its date line, in 355 s on this host against 551 s for r09's, which
+analysed the drop.
 
 r10c's round again with r11's rules (r12c)
 -------------------------------------------
@@ -73,8 +73,8 @@ is left for the route once a split lowers its estimate by less than 5%, and
 late loads are split against a limit 5% under Liberty's 320 ps. ``make
 close`` ran here with both, and with the cuts above, on r09's routed
 database, which the finish stage had written again. The round's own figures
-after each session equal r10c's (setup +20.1 ps at SS, hold +10.2 / +21.3 /
-+25.6 ps at FF / TT / SS, 12,119 hold buffers). The FF shift session put 41
+after each session equal r10c's (func: setup +20.1 ps at SS, hold +10.2 /
++20.4 / +25.6 ps at FF / TT / SS; 12,119 hold buffers). The FF shift session put 41
 strip buffers on the nets that its slew repair added, against 20 in r10c,
 and the SS session left one net for the route after a split that did not
 speed it up. The route session placed 302 new cells (r10c: 275), routed
@@ -153,8 +153,8 @@ Stage times on this run's host
 ------------------------------
 
 The host of this run has 15 cores of an AMD EPYC at 2.0 GHz and 48 GB. The
-stages that wrote r09's databases again took longer here than in r09,
-although they ran alone, while the router's iterations of the round took
+stages that wrote r09's databases again took longer here than in r09
+(global routing ran alone), while the router's iterations of the round took
 about as long as in r10c:
 
 .. list-table:: The same work in r09 or r10c and in r12
