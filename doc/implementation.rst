@@ -180,7 +180,7 @@ Each of the 11 channels carries a soft placement blockage from the core edge
 to 5 um past its mouth. Global placement then leaves the channels to the
 buffers that repair puts next to the SRAM pins (about five for each input
 to meet the macros' hold time). The logic band between the rows is
-145 - 2 x 42 = 61 um high. Rows stop 2 um short of every macro, and taps
+171.72 - 2 x 42 = 87.72 um high in the core of 171.720 um. Rows stop 2 um short of every macro, and taps
 stand every 25 um in each row, which keeps every cell within 12.5 um of a
 tap against a rule of 30 um.
 

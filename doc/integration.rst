@@ -183,10 +183,11 @@ must still connect them:
   zero.
 * ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` are not read, because
   the registers are word aligned.
-* ``m_axi_awaddr[8:0]`` and ``m_axi_awlen`` are constant, since every write
-  burst is one 512-byte superblock of 32 beats.
-* ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are constant, since the
-  register port answers OKAY or SLVERR only.
+* ``m_axi_awlen`` is the constant 31, and ``m_axi_awaddr[8:0]`` is 0 from
+  the first write burst on, since every write burst is one 512-byte
+  superblock of 32 beats.
+* ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are 0 from the first response
+  of their kind on, since the register port answers OKAY or SLVERR only.
 
 Keep-outs
 ---------

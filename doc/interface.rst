@@ -195,10 +195,12 @@ Header beat (kind 1):
        and 2, a 4x4 block all four.
    * - 48:40
      - tile_start
-     - First 8x8 column of the block's tile
+     - First 8x8 column of the block's tile. Tiles may start at any
+       superblock column (tile_start a multiple of 8)
    * - 57:49
      - tile_end
-     - One past the last 8x8 column of the block's tile; 0 stands for 512
+     - One past the last 8x8 column of the block's tile; 0 stands for 512.
+       The last tile ends at mi_cols
 
 Delta beat (kind 2):
 
@@ -312,7 +314,8 @@ transferred:
 
 The first costs nothing to a decoder that waits for each flag pulse before
 its delta beat. A beat offered in a cycle of the second kind is taken in the
-next cycle.
+next cycle. Outside these two cases, a beat that has not been transferred
+may be withdrawn.
 
 Prediction link
 ---------------
@@ -324,7 +327,8 @@ block, except that a block smaller than 8x8 has four 4x4 luma units in
 sub-block order (top left, top right, bottom left, bottom right) and one
 4x4 unit in each chroma plane. A unit whose block uses a scaled reference
 (either reference of a compound block) is cut further into pieces of at
-most 32x32 pixels in raster order. An unscaled unit is one piece.
+most 32x32 pixels in raster order. An unscaled unit is one piece. A
+reference is scaled when either of its REFk_SCALE values is not 16384.
 
 Within a piece, the beats go in strips of four columns from left to right,
 and within a strip from the top down, two rows a beat:
@@ -437,7 +441,7 @@ START_PENDING, and the next frame then starts as soon as the current one
 completes, with the register values at that time. A frame completes when
 the last block's last beat has been transferred on the prediction link and
 every vector write-back has its response; DONE is then set and BUSY
-cleared. The interrupt ``ctrl_irq`` is high while IRQ_EN is set and DONE or
+cleared, within 10 core cycles of the later of those transfers. The interrupt ``ctrl_irq`` is high while IRQ_EN is set and DONE or
 AXI_ERR is set.
 
 Where requests meet on one register:
@@ -539,6 +543,11 @@ toggling while either reset is asserted.
      - The engine and a frame in flight, which completes with the values
        copied at its start; its completion is then not recorded in DONE
 
+A frame completion or AXI4 error whose transfer falls within 10 core cycles
+before a core reset acts may or may not be recorded. An AXI4 error response
+taken from the fall of ``ctrl_rst_n`` until the AXI4-Lite port opens again
+may be lost. Later ones set AXI_ERR as usual.
+
 The minimum assertion length is 4 core cycles for ``core_rst_n`` and 4
 ``ctrl_clken`` pulses for ``ctrl_rst_n``. The ports open at the third
 rising edge of their domain's clock after the pin rises, so within three
@@ -548,4 +557,7 @@ transfer can be made in the first cycle after that edge.
 
 No port accepts or offers a transfer while the logic behind it is in reset.
 The AXI4 fabric shares ``core_rst_n``, so outstanding AXI4 transactions are
-abandoned with the core.
+abandoned with the core. The AXI4-Lite master shares ``ctrl_rst_n``, so its
+requests in flight are abandoned with the control reset. The entropy decoder
+and reconstruction abandon the frame in flight with a core reset too, and
+the next frame is sent from its first header.

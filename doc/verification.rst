@@ -258,8 +258,10 @@ Where the pages leave a point open, the model takes the reading below.
      - ``((to_left * 2) >> s) - (4 + W) * 16`` and likewise for the other
        edges
    * - Frame completion with a pending START
-     - The next frame's beats may be taken once the last prediction beat of
-       the current frame has been delivered
+     - The next frame starts, and its beats may be taken, once the current
+       frame completes: its last prediction beat has been delivered and
+       every vector write-back has its response (interface page, Frame
+       control)
 
 Gate-level checks
 -----------------

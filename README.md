@@ -4,11 +4,11 @@ Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder 
 
 ![Routed design of run r10c (the closed design), with the supply straps above M4 hidden and the clock wiring in black: macro rows north and south, the logic band between, the clock entering at the southwest corner](runs/route.png)
 
-The frozen design is r10c: the RTL of `643bac2` (run r09), routed, then repaired by the routed ECO round of `make close`, which now holds every net that it adds to 15 loads and to an estimated slew 50% under the limit (`runs/r10_slew_estimate.rst`). Its sign-off (`make signoff RECORD=1` at commit `f3fae8c`) gives **SIGNOFF PASS** for `ipe` with 28 checks: setup and hold at every corner in both modes (setup +12.8 ps at SS, hold +3.7 ps at FF), slew and capacitance with no pin over, the port-register skew, the clock-pin slew, the static drop, DRC and LVS.
+The frozen design is r10c: the RTL of `643bac2` (run r09), routed, then repaired by the routed ECO round of `make close`, which now holds every net that it adds to 15 loads and to an estimated slew 50% under the limit (`runs/r10_slew_estimate.rst`). Its sign-off (`make signoff RECORD=1` at commit `f3fae8c`) gives **SIGNOFF PASS** for `ipe` with 28 checks: setup and hold at every corner in both modes (setup +12.8 ps at SS, hold +3.7 ps at FF, both estimates, since the SRAMs have a typical view only), slew and capacitance with no pin over, the port-register skew, the clock-pin slew, the static drop, DRC and LVS.
 
 The design is still **not signed off** as a whole, and release 1.0 is not declared. The project's own clock check finds the insertion delay and skew at every sink over the specification's limits (`clk_core` up to 488.5 ps at SS against 350, skew 82.7 ps at FF against 80, `clk_ctrl` 454.5 ps against 420), because the frozen design keeps the stock tree. A trunk built by script takes 66 to 80 ps off the latest sink, but three attempts have missed the limit at SS, the last with the trunk in the tree stage, repaired and routed globally (`runs/r11t_trunk_cts.rst`), and the item stands in `signoff/pending` with its figures and cause. A clean `make signoff` has not run as one chain, since its stages add up to about 9.2 h on the host of r09 to r11 (`runs/r11_round_rules.rst`), and the frozen level alone to about 6.4 h there; some stages took up to half as long again on the host of r12 (`runs/r12_chain_time.rst`).
 
-The kit-update ECO of r10c is r10e (`runs/r10e_kit_eco.rst`), built in the same chain. It replaced no cell, since the frozen design holds none of the banned ones, and repaired the raised wire capacitance in one routed round (109 of 140,343 cells changed, 0.08%). Its sign-off with the derived kit gives **SIGNOFF PASS** for `ipe_eco` (29 checks, 3,017 s): setup +16.7 ps at SS, hold +10.0 ps at FF, no slew pin over, and its outline, pins, ports and logic equal the frozen design's. The insertion delay and skew at every sink stay over the specification's limits in the ECO too, since it keeps the frozen tree.
+The kit-update ECO of r10c is r10e (`runs/r10e_kit_eco.rst`), built in the same chain. It replaced no cell, since the frozen design holds none of the banned ones, and repaired the raised wire capacitance in one routed round (109 of 140,343 cells changed, 0.08%). Its sign-off with the derived kit gives **SIGNOFF PASS** for `ipe_eco` (29 checks, 3,017 s): setup +16.7 ps at SS, hold +10.0 ps at FF (estimates, as above), no slew pin over, and its outline, pins, ports and logic equal the frozen design's. The insertion delay and skew at every sink stay over the specification's limits in the ECO too, since it keeps the frozen tree.
 
 ## RTL freeze
 
@@ -16,7 +16,7 @@ The RTL was frozen at commit `b51fd86` (run r03). Commit `9127688` registers eve
 
 ## Targets and measured results
 
-Figures name their run. r10c is the frozen design of the RTL of `643bac2`: routed (r09), repaired by the routed ECO round of `make close` and signed off with `make signoff RECORD=1` at commit `f3fae8c` (`runs/r10_slew_estimate.rst`). r10e is the kit-update ECO of r10c, built and signed off with `signoff/ipe_eco.toml` in the same chain (`runs/r10e_kit_eco.rst`). r09e was the kit-update ECO of the previous closed design, r09c, built and signed off with `signoff/ipe_eco.toml` in the same chain; that run failed only on three rows of `signoff/pending` left from r08e, and its rerun without them at commit `f638a34` gave SIGNOFF PASS (`runs/r09e_kit_eco.rst`).
+Figures name their run. Setup and hold slack, and the trial ECO's figures for setup and the window read path, are estimates: the SRAM macros have a typical Liberty view only, which every corner uses with a 10% derate (`doc/integration.rst`, limits of the views). r10c is the frozen design of the RTL of `643bac2`: routed (r09), repaired by the routed ECO round of `make close` and signed off with `make signoff RECORD=1` at commit `f3fae8c` (`runs/r10_slew_estimate.rst`). r10e is the kit-update ECO of r10c, built and signed off with `signoff/ipe_eco.toml` in the same chain (`runs/r10e_kit_eco.rst`). r09e was the kit-update ECO of the previous closed design, r09c, built and signed off with `signoff/ipe_eco.toml` in the same chain; that run failed only on three rows of `signoff/pending` left from r08e, and its rerun without them at commit `f638a34` gave SIGNOFF PASS (`runs/r09e_kit_eco.rst`).
 
 | Target | Required | Frozen design (r10c) | Kit-update ECO (r10e) |
 | --- | --- | --- | --- |
@@ -27,9 +27,9 @@ Figures name their run. r10c is the frozen design of the RTL of `643bac2`: route
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 20 of 20 | same RTL |
 | Coverage | 90% lines and branches | 99.65% lines, 99.41% branches | same RTL |
 | Planned size by unit (specification, +10%) | every unit and the flat netlist within limit | pass: flat 113,834 against 125,070 (plan 113,700); statement of work's estimate 50,000 | same netlist |
-| Setup WNS at SS, func | 0 ps | +12.8 ps (r09 before the round: -46.1 ps, 67 endpoints) | +16.7 ps |
-| Setup WNS at TT / FF, func | 0 ps | +135.6 / +186.7 ps | +131.3 / +183.7 ps |
-| Hold WNS at SS / TT / FF, func and shift | 0 ps | +26.5 / +19.4 / +3.8 ps (shift +26.2 / +19.4 / +3.7) | +28.3 / +19.4 / +10.0 ps (shift +29.3 / +19.4 / +10.0) |
+| Setup WNS at SS, func (estimate) | 0 ps | +12.8 ps (r09 before the round: -46.1 ps, 67 endpoints) | +16.7 ps |
+| Setup WNS at TT / FF, func (estimate) | 0 ps | +135.6 / +186.7 ps | +131.3 / +183.7 ps |
+| Hold WNS at SS / TT / FF, func and shift (estimate) | 0 ps | +26.5 / +19.4 / +3.8 ps (shift +26.2 / +19.4 / +3.7) | +28.3 / +19.4 / +10.0 ps (shift +29.3 / +19.4 / +10.0) |
 | Hold buffers | reported | 11,867 before the round, 12,119 after | 12,126 |
 | Slew (Liberty, 320 ps) | no pin over | 0; worst 318.7 / 305.9 / 319.3 ps at SS / TT / FF (r09c: 10 pins at FF, 322.8 ps) | 0, worst 311.7 / 300.1 / 314.1 ps at SS / TT / FF |
 | Capacitance (Liberty) | no pin over | 0 | 0 |
@@ -49,7 +49,7 @@ Figures name their run. r10c is the frozen design of the RTL of `643bac2`: route
 | Detailed routing peak memory | within the machine's 48 GB | 46.6 GiB resident at the base route's peak (about 1 GB in swap); round 46.7 GB, up to 2 GB in swap | 46.6 GB |
 | Outline | within 61,060 um2, 2:1 | die 347.382 x 174.960 um (60,778 um2) | same |
 | SLVT share | at most 28% | 12.9% of standard cells (17,178 of 133,535, the round's count) | 12.9% (17,187 of 133,556); 11.5% of all instances |
-| Trial ECO under the derived kit (DR-6) | recorded | -9.2 ps setup at SS (+12.8 to +3.7), -10.8 ps on the window read path (`make trial-eco` on r10c) | the ECO itself: -9.1 ps before repair |
+| Trial ECO under the derived kit (DR-6; estimate) | recorded | -9.2 ps setup at SS (+12.8 to +3.7), -10.8 ps on the window read path (`make trial-eco` on r10c) | the ECO itself: -9.1 ps before repair |
 | Hand-off views | written, one corner a session | GDS, LEF, netlists, Liberty and SPEF at SS / TT / FF, SDC per mode, written in r10c's chain; `views_check` PASS | the same set with the derived Liberty and the ECO's extraction; `views_check` PASS |
 
 Because `ipe` is one flat level, flat timing across a hierarchy does not apply.
