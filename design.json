@@ -71,8 +71,8 @@
       "+test=workload",
       "+test=fetch_bound",
       "+test=blocks +then=sizes",
-      "+test=scaling",
-      "+test=context",
+      "+test=scaling +then=tall_rows",
+      "+test=context +then=cand32",
       "+test=precision",
       "+test=registers",
       "+test=reset_core",

@@ -109,7 +109,7 @@ format's ``mv_ref_blocks`` table:
    * - 32x16
      - (-1,0) (0,-1) (-1,2) (-1,-1) (1,-1) (-3,0) (0,-3) (-3,-3)
    * - 32x32
-     - (-1,1) (1,-1) (-1,2) (2,-1) (-1,-1) (-3,-3) (0,-3) (-3,0)
+     - (-1,1) (1,-1) (-1,2) (2,-1) (-1,-1) (-3,0) (0,-3) (-3,-3)
    * - 32x64
      - (0,-1) (-1,0) (4,-1) (-1,2) (-1,-1) (0,-3) (-3,0) (2,-1)
    * - 64x32

@@ -167,11 +167,14 @@ Runs
        last compound
      - DR-2, DR-4
      - 74,880
-   * - ``+test=scaling``
+   * - ``+test=scaling +then=tall_rows``
      - References at 2:1 and 1:16; a 100x76 frame with ratios that differ
-       per reference and direction; vectors far outside the frame
+       per reference and direction; vectors far outside the frame. Then
+       the ``tall_rows`` case: an 8x2064 frame of ZEROMV 8x8 blocks whose
+       references are 4,128 rows of noise (twice the frame's height), so
+       the last block row's luma windows start on reference row 4109
      - 
-     - 36,192
+     - 60,960
    * - ``+test=context``
      - A frame one superblock wide; a 512x128 frame in two tile columns and
        two tile rows whose first superblock row is intra; superblock edges
@@ -180,9 +183,14 @@ Runs
        tile_end 0, whose top right superblock and the one two before it
        are single NEWMV blocks; a 512x64 frame whose write data are
        accepted in one cycle in ten, with two single intra superblocks
-       after each inter one; write responses delayed 150 to 400 cycles
+       after each inter one; write responses delayed 150 to 400 cycles.
+       Then the ``cand32`` case: a 64x64 frame whose first three 32x32
+       quadrants are 8x8 blocks, intra on 8x8 row 3 and column 3 and
+       NEWMV with distinct vectors elsewhere, and whose last quadrant is a
+       32x32 NEARESTMV block; its positions 0 to 4 are intra, so its
+       candidates come from positions 5 to 7, (-3,0) (0,-3) (-3,-3)
      - DR-2, R2-1
-     - 94,752
+     - 99,456
    * - ``+test=precision``
      - allow_high_precision_mv on and off, best vectors on both sides of the
        8-pixel threshold, odd deltas where allowed, each header sent only

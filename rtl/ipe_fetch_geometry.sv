@@ -124,7 +124,7 @@ module ipe_fetch_geometry
   logic [31:0] clamp_base;
   logic [8:0] clamp_low;
   logic [8:0] clamp_high;
-  logic [11:0] clamp_first_row;
+  logic [12:0] clamp_first_row;
   logic signed [15:0] clamp_left;
 
   // Stage 2: clamped span in beats, size and edge words
@@ -133,7 +133,7 @@ module ipe_fetch_geometry
       clamp_base <= select_base;
       clamp_low <= clamp_low_next[12:4];
       clamp_high <= clamp_high_next[12:4];
-      clamp_first_row <= first_row_next[11:0];
+      clamp_first_row <= first_row_next;
       clamp_left <= select_left;
       stride <= select_stride;
       top <= select_top;
@@ -162,8 +162,8 @@ module ipe_fetch_geometry
   end
 
   logic [31:0] span_base;
-  logic [17:0] product_low;
-  logic [17:0] product_high;
+  logic [18:0] product_low;
+  logic [18:0] product_high;
   logic signed [15:0] word_offset;
 
   assign word_offset = $signed({3'd0, clamp_low, 4'd0}) - clamp_left;
@@ -182,7 +182,7 @@ module ipe_fetch_geometry
   // Stage 4: first row address
   always_ff @(posedge clk) begin
     if (load_address) begin
-      row_address <= span_base + {10'd0, product_low, 4'd0} + {4'd0, product_high, 10'd0};
+      row_address <= span_base + {9'd0, product_low, 4'd0} + {3'd0, product_high, 10'd0};
     end
   end
 

@@ -82,9 +82,9 @@ module ipe_mvp_pos
           3'd2: offset = {-4'sd1, 4'sd2};
           3'd3: offset = {4'sd2, -4'sd1};
           3'd4: offset = {-4'sd1, -4'sd1};
-          3'd5: offset = {-4'sd3, -4'sd3};
+          3'd5: offset = {-4'sd3, 4'sd0};
           3'd6: offset = {4'sd0, -4'sd3};
-          default: offset = {-4'sd3, 4'sd0};
+          default: offset = {-4'sd3, -4'sd3};
         endcase
       end
       BLOCK_32X64: begin

@@ -83,8 +83,10 @@ class Memory:
                 previous = word
 
 
-def make_plane(nrng, width, height):
-    """Smooth gradients plus noise, so filter errors show."""
+def make_plane(nrng, width, height, noise=False):
+    """Smooth gradients plus noise, so filter errors show; or noise alone, where any row must differ."""
+    if noise:
+        return nrng.integers(0, 256, (height, width), dtype=np.uint8)
     y, x = np.mgrid[0:height, 0:width].astype(np.float64)
     ax, ay = nrng.uniform(-2.0, 2.0, 2)
     fx, fy = nrng.uniform(0.02, 0.3, 2)
@@ -96,14 +98,14 @@ def make_plane(nrng, width, height):
 class Picture:
     """A reference picture placed in memory."""
 
-    def __init__(self, mem, nrng, width, height):
+    def __init__(self, mem, nrng, width, height, noise=False):
         self.width = width
         self.height = height
         chroma_w, chroma_h = (width + 1) // 2, (height + 1) // 2
         self.y_stride = (width + 15) // 16 * 16 + 16 * mem.rng.randrange(0, 3)
         self.uv_stride = (chroma_w + 15) // 16 * 16 + 16 * mem.rng.randrange(0, 3)
-        self.planes = [make_plane(nrng, width, height), make_plane(nrng, chroma_w, chroma_h),
-                       make_plane(nrng, chroma_w, chroma_h)]
+        self.planes = [make_plane(nrng, width, height, noise), make_plane(nrng, chroma_w, chroma_h, noise),
+                       make_plane(nrng, chroma_w, chroma_h, noise)]
         self.bases = []
         for plane, stride in zip(self.planes, (self.y_stride, self.uv_stride, self.uv_stride)):
             rows, cols = plane.shape
@@ -364,8 +366,8 @@ class Case:
         self.knobs.update(knobs)
         self.frames = []
 
-    def picture(self, width, height):
-        return Picture(self.mem, self.nrng, width, height)
+    def picture(self, width, height, noise=False):
+        return Picture(self.mem, self.nrng, width, height, noise)
 
     def frame(self, cfg, pictures, policy, mv_base, prev_base=0, tiles=(0, 0), options=0,
               write_gap=0):
@@ -769,6 +771,81 @@ def case_stress():
     return case
 
 
+class Cand32Policy(Policy):
+    """Three 32x32 quadrants in 8x8 blocks, intra on 8x8 row 3 and column 3, then a 32x32 NEARESTMV block."""
+
+    def __init__(self, rng, bias):
+        super().__init__(rng, bias, p_compound=0.0, singles=(1,))
+        self.bsize = None
+        self.used = set()
+
+    def partition(self, size, mi_row, mi_col):
+        return "none" if size == 8 or (size == 32 and (mi_row, mi_col) == (4, 4)) else "split"
+
+    def block(self, bsize, mi_row, mi_col):
+        self.bsize = bsize
+        if bsize == m.BLOCK_8X8 and (mi_row == 3 or mi_col == 3):
+            return 0, 0, 0, 0
+        return 1, 1, 0, self.rng.choice(self.filters)
+
+    def target(self, best, flag):
+        return self.rng.randint(-300, 300)
+
+    def mode(self, ctx, pairs):
+        if self.bsize != m.BLOCK_8X8:
+            return m.NEARESTMV, None
+        while True:
+            delta = self.delta(ctx.best[0], ctx.flag(0))
+            vector = (ctx.best[0][0] + delta[0], ctx.best[0][1] + delta[1])
+            if vector not in self.used:
+                self.used.add(vector)
+                return m.NEWMV, [delta]
+
+
+def case_cand32():
+    """A 32x32 block whose list comes from the format's positions 5 to 7, (-3,0) (0,-3) (-3,-3)."""
+    case = Case("cand32", 113, latency=(20, 80), pred_stall=5)
+    bias = {1: 0, 2: 0, 3: 0}
+    width, height = 64, 64
+    pictures = standard_pictures(case, width, height)
+    refs = {k: p.reference(width, height) for k, p in pictures.items()}
+    cfg = m.FrameConfig(width, height, 1, 0, bias, refs)
+    decoded = case.frame(cfg, pictures, Cand32Policy(case.rng, bias), vector_buffer(case.mem, cfg))
+    words = decoded.frame.words()
+    # nearest is the vector at (1,4), position 5; the one at (1,1), position 7, differs from it
+    assert words[4][4][2] == words[1][4][2] != words[1][1][2]
+    assert words[4][4][2] != words[4][1][2]
+    return case
+
+
+class TallPolicy(Policy):
+    """ZEROMV 8x8 blocks with a single reference."""
+
+    def partition(self, size, mi_row, mi_col):
+        return "none" if size == 8 else "split"
+
+    def block(self, bsize, mi_row, mi_col):
+        return 1, 1, 0, self.rng.choice(self.filters)
+
+    def mode(self, ctx, pairs):
+        return m.ZEROMV, None
+
+
+def case_tall_rows():
+    """References of twice the frame's height, 4128 rows, so that luma windows start on rows 4096 on."""
+    case = Case("tall_rows", 114, latency=(20, 80), pred_stall=5)
+    bias = {1: 0, 2: 0, 3: 0}
+    width, height = 8, 2064
+    picture = case.picture(width, 2 * height, noise=True)
+    pictures = {1: picture, 2: picture, 3: picture}
+    refs = {k: p.reference(width, height) for k, p in pictures.items()}
+    cfg = m.FrameConfig(width, height, 1, 0, bias, refs)
+    # The last block row starts at luma row 2056: its windows start on reference row 4109
+    assert 2 * (cfg.mi_rows - 1) * 8 - 3 > 4096
+    case.frame(cfg, pictures, TallPolicy(case.rng, bias, p_intra=0.0), vector_buffer(case.mem, cfg))
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "fetch_bound": case_fetch_bound,
@@ -782,6 +859,8 @@ BUILDERS = {
     "reset_both": lambda: case_reset("reset_both", 110, SCENARIO_BOTH_RESET),
     "prev_frames": case_prev_frames,
     "stress": case_stress,
+    "cand32": case_cand32,
+    "tall_rows": case_tall_rows,
 }
 
 

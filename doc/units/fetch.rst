@@ -68,7 +68,7 @@ so the intake never limits the burst rate.
      - Clamp the first and last word column and the first row to the
        plane, ``rows * pitch``, edge word indices
    * - 3
-     - Beats per row, first row offset as two 12 x 6 partial products
+     - Beats per row, first row offset as two 13 x 6 partial products
    * - 4
      - First row address (plane base + row offset + first beat column)
    * - Allocate
