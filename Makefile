@@ -113,10 +113,17 @@ $(STAMPS)/global_route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-5_1_grt
 	touch $@
 
-# Detailed routing and filler cells, on a pinned thread count (about 47 GB at its peak, nothing large beside it)
+# Detailed routing and filler cells, on a pinned thread count, with nothing large beside it. Its peak is
+# about 49 GB (r13: killed at 49.0 GB in its second iteration on a host of 47.2 GiB without swap), so the
+# step stops at once where memory and swap together hold less than ROUTE_MEMORY_GB.
 ROUTE_THREADS ?= 14
+ROUTE_MEMORY_GB ?= 52
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/global_route.done
+	@total=$$(awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {print int(kb / 1048576)}' /proc/meminfo); \
+	if [ "$$total" -lt $(ROUTE_MEMORY_GB) ]; then \
+	  echo "route: memory and swap hold $$total GB, under the $(ROUTE_MEMORY_GB) GB that detailed routing needs; add swap (mkswap, swapon)"; \
+	  exit 1; fi
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

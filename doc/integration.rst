@@ -27,6 +27,11 @@ measured on r09c below stands for r10c too. r09e is the kit-update ECO of
 r09c. The outline and the pins below are those of r09, which the rounds
 and the ECO keep.
 
+These views are of the RTL of ``643bac2``, which gives wrong vectors for
+some 32x32 blocks and wrong pixels for windows that start on reference row
+4096 or later. The RTL of ``ea40de4`` mends both. Its layout, r13, keeps
+the core and die of r09 and is routed, but has no signed-off views yet.
+
 Outline
 -------
 

@@ -254,6 +254,16 @@ Runs
      - 0 (router)
      - not reported
      - 12,119 hold buffers, 27 cells more than r10c
+   * - r13
+     - RTL of ``ea40de4`` from synthesis: detailed routing (0 violations) and final report, then the round's first timing session
+     - -39.45 (SS, flow with the extraction)
+     - -1471
+     - not reported
+     - +7.15 (SS)
+     - 0
+     - 0 (router)
+     - 30,018 with macros (synthesis)
+     - 10,898 hold buffers before the round
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
@@ -280,4 +290,6 @@ flow's, one corner a session, with global-route parasitics
 (``runs/r11t_trunk_cts.rst``), and those of r11 the round's own after repair
 in each replayed session (``runs/r11_round_rules.rst``). Those of r12c are
 sign-off's timing checks on its closed database, with ``--only
-timing`` (``runs/r12_chain_time.rst``).
+timing`` (``runs/r12_chain_time.rst``). Those of r13 are the flow's, at SS
+with the extraction, from the round's first session
+(``runs/r13_rtl_repair.rst``).

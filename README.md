@@ -4,15 +4,17 @@ Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder 
 
 ![Routed design of run r10c (the closed design), with the supply straps above M4 hidden and the clock wiring in black: macro rows north and south, the logic band between, the clock entering at the southwest corner](runs/route.png)
 
-The frozen design is r10c: the RTL of `643bac2` (run r09), routed, then repaired by the routed ECO round of `make close`, which now holds every net that it adds to 15 loads and to an estimated slew 50% under the limit (`runs/r10_slew_estimate.rst`). Its sign-off (`make signoff RECORD=1` at commit `f3fae8c`) gives **SIGNOFF PASS** for `ipe` with 28 checks: setup and hold at every corner in both modes (setup +12.8 ps at SS, hold +3.7 ps at FF, both estimates, since the SRAMs have a typical view only), slew and capacitance with no pin over, the port-register skew, the clock-pin slew, the static drop, DRC and LVS.
+The RTL of `ea40de4` is the current design. It mends two defects of the RTL of `643bac2` that gave wrong vectors and pixels for legal input: a 32x32 block ranked its outer candidates (-3,0) and (-3,-3) in the wrong order, and a window whose first row was reference row 4096 or later was read from 4096 rows higher (`runs/r13_rtl_repair.rst`). Its layout, run r13, is routed in detail with no violation and finished (`make finish`; picture `runs/r13_route.png`), and the flow reads setup -39.45 ps at SS on it before any repair (r09: -46.1 ps). It has not yet been through the routed round of `make close`, the sign-off or the kit-update ECO, so no layout of the current RTL is signed off.
 
-The design is still **not signed off** as a whole, and release 1.0 is not declared. The project's own clock check finds the insertion delay and skew at every sink over the specification's limits (`clk_core` up to 488.5 ps at SS against 350, skew 82.7 ps at FF against 80, `clk_ctrl` 454.5 ps against 420), because the frozen design keeps the stock tree. A trunk built by script takes 66 to 80 ps off the latest sink, but three attempts have missed the limit at SS, the last with the trunk in the tree stage, repaired and routed globally (`runs/r11t_trunk_cts.rst`), and the item stands in `signoff/pending` with its figures and cause. A clean `make signoff` has not run as one chain, since its stages add up to about 9.2 h on the host of r09 to r11 (`runs/r11_round_rules.rst`), and the frozen level alone to about 6.4 h there; some stages took up to half as long again on the host of r12 (`runs/r12_chain_time.rst`).
+The last signed-off layout is r10c, of the RTL of `643bac2`, and it carries both defects: the RTL of `643bac2` (run r09), routed, then repaired by the routed ECO round of `make close`, which now holds every net that it adds to 15 loads and to an estimated slew 50% under the limit (`runs/r10_slew_estimate.rst`). Its sign-off (`make signoff RECORD=1` at commit `f3fae8c`) gives **SIGNOFF PASS** for `ipe` with 28 checks: setup and hold at every corner in both modes (setup +12.8 ps at SS, hold +3.7 ps at FF, both estimates, since the SRAMs have a typical view only), slew and capacitance with no pin over, the port-register skew, the clock-pin slew, the static drop, DRC and LVS.
+
+The design is still **not signed off** as a whole, and release 1.0 is not declared: the current RTL has no signed-off layout yet, and r10c and r10e below are of the RTL before its repair. The project's own clock check finds the insertion delay and skew at every sink over the specification's limits (`clk_core` up to 488.5 ps at SS against 350, skew 82.7 ps at FF against 80, `clk_ctrl` 454.5 ps against 420), because r10c keeps the stock tree, as r13 does. A trunk built by script takes 66 to 80 ps off the latest sink, but three attempts have missed the limit at SS, the last with the trunk in the tree stage, repaired and routed globally (`runs/r11t_trunk_cts.rst`), and the item stands in `signoff/pending` with its figures and cause. A clean `make signoff` has not run as one chain, since its stages add up to about 9.2 h on the host of r09 to r11 (`runs/r11_round_rules.rst`), and the frozen level alone to about 6.4 h there; some stages took up to half as long again on the host of r12 (`runs/r12_chain_time.rst`).
 
 The kit-update ECO of r10c is r10e (`runs/r10e_kit_eco.rst`), built in the same chain. It replaced no cell, since the frozen design holds none of the banned ones, and repaired the raised wire capacitance in one routed round (109 of 140,343 cells changed, 0.08%). Its sign-off with the derived kit gives **SIGNOFF PASS** for `ipe_eco` (29 checks, 3,017 s): setup +16.7 ps at SS, hold +10.0 ps at FF (estimates, as above), no slew pin over, and its outline, pins, ports and logic equal the frozen design's. The insertion delay and skew at every sink stay over the specification's limits in the ECO too, since it keeps the frozen tree.
 
 ## RTL freeze
 
-The RTL was frozen at commit `b51fd86` (run r03). Commit `9127688` registers every input at the boundary as the interface requires, because r07's worst setup paths started at `bp_valid` and `m_axi_wready`. Commit `643bac2` takes the start enable's idle from a register, keeps the room left in each window half beside its fill, holds the lanes' tap offset one-hot and gives lanes 2 and 3 their own vertical coefficients, because r08c's sign-off missed setup at SS on those paths. An RTL change needs a reason from a report, a review finding or a failing test. At 53% starting utilization the RTL of `9127688` gives a core of 343.278 x 171.180 um (`CORE_AREA 2.160 2.160 345.438 173.340`) and a die of 347.598 x 175.500 um (61,003 um2, within the locked 61,060). That of `643bac2` gives a core of 344.142 x 171.720 um, and the die margin narrows to 6 rows to stay within the lock (347.382 x 174.960 um, 60,778 um2).
+The RTL was frozen at commit `b51fd86` (run r03). Commit `9127688` registers every input at the boundary as the interface requires, because r07's worst setup paths started at `bp_valid` and `m_axi_wready`. Commit `643bac2` takes the start enable's idle from a register, keeps the room left in each window half beside its fill, holds the lanes' tap offset one-hot and gives lanes 2 and 3 their own vertical coefficients, because r08c's sign-off missed setup at SS on those paths. Commit `ea40de4` puts the 32x32 row of candidate positions in the format's order and keeps the first row of a window in 13 bits, each with a bench case that failed before it (`cand32`, `tall_rows`). An RTL change needs a reason from a report, a review finding or a failing test. At 53% starting utilization the RTL of `9127688` gives a core of 343.278 x 171.180 um (`CORE_AREA 2.160 2.160 345.438 173.340`) and a die of 347.598 x 175.500 um (61,003 um2, within the locked 61,060). That of `643bac2` gives a core of 344.142 x 171.720 um, and the die margin narrows to 6 rows to stay within the lock (347.382 x 174.960 um, 60,778 um2).
 
 ## Targets and measured results
 
@@ -56,7 +58,7 @@ Because `ipe` is one flat level, flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
-Required tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator 5 and Python 3 with NumPy.
+Required tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator 5 and Python 3 with NumPy. Detailed routing of the whole block peaks at about 49 GB, so a host of 48 GB needs swap: `make route` stops at once where memory and swap together hold less than 52 GB (`ROUTE_MEMORY_GB`).
 
 The test command, which CI runs through `.ci/run`, is:
 
