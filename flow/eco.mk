@@ -103,7 +103,7 @@ ECO_ENV = ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_LIB_DIR=$(if $(ECO_LIB_DIR
   ECO_NETS=$(abspath $(ECO_RESULTS))/6_eco_nets.txt ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PORT_SKEW="$(ECO_PORT_SKEW)" ECO_PORT_REACH=$(ECO_PORT_REACH) ECO_DETAIL_ROUTE=$(ECO_DETAIL_ROUTE) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_REPAIR_SLEW_MARGIN=$(ECO_REPAIR_SLEW_MARGIN)
 
-.PHONY: eco-close eco-round eco-session eco-selftest
+.PHONY: eco-close eco-round eco-session eco-finish eco-selftest
 
 # The round repairs ECO_ODB, the routed database, and writes it as the flow variant ECO_VARIANT under
 # ECO_WORK_HOME, from 6_1_fill.odb to 6_final.gds. flow/eco_round.tcl runs one session a step, on these:
@@ -141,6 +141,11 @@ eco-round:
 	  $(MAKE) --no-print-directory eco-session ECO_SESSION="$$step $$name $$input $$output $$edits" || exit 1; \
 	  input=$$output; edits=; index=$$((index + 1)); \
 	done
+	$(MAKE) --no-print-directory eco-finish
+
+# The round's last steps after its route session: final report, GDS and the round's figures. After a
+# failed route session that was run again alone (eco-session), this ends the round.
+eco-finish:
 ifeq ($(ECO_DETAIL_ROUTE),1)
 	cp $(ECO_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_SDC) $(ECO_RESULTS)/6_final.sdc

@@ -175,8 +175,9 @@ if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
   set text [read $stream]
   close $stream
   set nets {}
+  # The router names the instance as the database does, with the hierarchy's slashes and brackets
+  # escaped (u_win\/gen_lane\[0\]...), and the pin after the last slash
   foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set pin [string map {\\ {}} $pin]
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL" || [$inst findITerm [string range $pin [expr {$slash + 1}] end]] eq "NULL"} {
