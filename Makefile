@@ -140,6 +140,8 @@ CLOSED := $(WORK_HOME)/results/asap7/ipe/closed
 CLOSE_SPEF_DIR := $(WORK_HOME)/parasitics
 # Threads of the round's sessions, pinned so that the round repeats exactly
 CLOSE_THREADS ?= 14
+# Setup margin of the round's last session, a Vt swap on the routed design (flow/eco.mk), in ps
+CLOSE_SWAP_MARGIN ?= 10
 .PHONY: close
 close: $(STAMPS)/finish.done
 	mkdir -p $(CLOSE_SPEF_DIR)
@@ -147,7 +149,8 @@ close: $(STAMPS)/finish.done
 	  ln -f $(RESULTS)/6_final.spef $(CLOSE_SPEF_DIR)/$$corner.spef; done
 	$(MAKE) --no-print-directory eco-close ECO_VARIANT=closed ECO_WORK_HOME=$(WORK_HOME) ECO_AFTER= ECO_THREADS=$(CLOSE_THREADS) \
 	  ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc ECO_SPEF_DIR=$(CLOSE_SPEF_DIR) ECO_LIB_DIR= ECO_TCL= \
-	  ECO_BASELINE=SS:func ECO_PASSES="FF:shift FF:func TT:shift TT:func SS:func" ECO_REPAIRS="clock port slew hold setup"
+	  ECO_BASELINE=SS:func ECO_PASSES="FF:shift FF:func TT:shift TT:func SS:func" ECO_REPAIRS="clock port slew hold setup" \
+	  ECO_SWAP_MARGIN=$(CLOSE_SWAP_MARGIN)
 
 # Global placement without the timing loop, for CI; make place runs every placement step again
 $(STAMPS)/global_place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done

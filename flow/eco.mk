@@ -85,6 +85,13 @@ ECO_DETAIL_ROUTE ?= 1
 # that lost its access point beside the new cells; the next attempt drops that pin's net too.
 ECO_ROUTE_ATTEMPTS ?= 3
 
+# Setup margin, in ps, of a last session that repairs by Vt swap alone on the routed design at the
+# baseline's corner and mode, timed with the final report's extraction; empty leaves it out. Routing
+# the changed nets took 26.3 ps from r13c's round, whose sizing had stopped at +20.0 ps, and the Vt swap
+# changes no wire. ECO_SWAP_LIMIT bounds its swaps.
+ECO_SWAP_MARGIN ?=
+ECO_SWAP_LIMIT ?= 200
+
 ECO_RESULTS = $(ECO_WORK_HOME)/results/asap7/ipe/$(ECO_VARIANT)
 ECO_REPORTS = $(ECO_WORK_HOME)/reports/asap7/ipe/$(ECO_VARIANT)
 ECO_STAMPS = $(ECO_WORK_HOME)/stamps
@@ -94,16 +101,17 @@ ECO_INPUTS = $(ECO_ODB) $(ECO_SDC) $(addprefix $(ECO_SPEF_DIR)/,SS.spef TT.spef 
   flow/dont_use.mk flow/route_layers.tcl flow/global_route.tcl flow/final_report.tcl
 ECO_SETTINGS = $(ECO_VARIANT) $(ECO_LIB_DIR) $(ECO_BASELINE) $(ECO_PASSES) $(ECO_REPAIRS) $(ECO_HOLD_MARGIN) \
   $(ECO_CLOCK_SLEW) $(ECO_CLOCK_REACH) $(ECO_SETUP_GUARD) $(ECO_SLEW_BUFFER) $(ECO_SLEW_MARGIN) $(ECO_ESTIMATE_MARGIN) $(ECO_ADDED_LOADS) $(ECO_DELAY_CELL) $(ECO_DELAY_COST) \
-  $(ECO_SETUP_SEQUENCE) $(ECO_SLVT_SHARE) $(ECO_SETUP_MARGIN) $(ECO_PORT_SKEW) $(ECO_PORT_REACH) $(ECO_DETAIL_ROUTE) $(ECO_SLEW_LIMIT) $(ECO_REPAIR_SLEW_MARGIN)
+  $(ECO_SETUP_SEQUENCE) $(ECO_SLVT_SHARE) $(ECO_SETUP_MARGIN) $(ECO_PORT_SKEW) $(ECO_PORT_REACH) $(ECO_DETAIL_ROUTE) $(ECO_SLEW_LIMIT) $(ECO_REPAIR_SLEW_MARGIN) $(ECO_SWAP_MARGIN) $(ECO_SWAP_LIMIT)
 ECO_ORFS = $(ORFS) WORK_HOME=$(abspath $(ECO_WORK_HOME)) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 ECO_ENV = ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_LIB_DIR=$(if $(ECO_LIB_DIR),$(abspath $(ECO_LIB_DIR))) \
   ECO_REPAIRS="$(ECO_REPAIRS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW="$(ECO_CLOCK_SLEW)" \
   ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) ECO_GUARD=$(abspath $(ECO_RESULTS))/6_eco_guard.txt \
   ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_ESTIMATE_MARGIN=$(ECO_ESTIMATE_MARGIN) ECO_ADDED_LOADS=$(ECO_ADDED_LOADS) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DELAY_COST=$(ECO_DELAY_COST) ECO_ORIGINAL=$(abspath $(ECO_ODB)) \
   ECO_NETS=$(abspath $(ECO_RESULTS))/6_eco_nets.txt ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PORT_SKEW="$(ECO_PORT_SKEW)" ECO_PORT_REACH=$(ECO_PORT_REACH) ECO_DETAIL_ROUTE=$(ECO_DETAIL_ROUTE) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_REPAIR_SLEW_MARGIN=$(ECO_REPAIR_SLEW_MARGIN)
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_PORT_SKEW="$(ECO_PORT_SKEW)" ECO_PORT_REACH=$(ECO_PORT_REACH) ECO_DETAIL_ROUTE=$(ECO_DETAIL_ROUTE) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_REPAIR_SLEW_MARGIN=$(ECO_REPAIR_SLEW_MARGIN) \
+  ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) ECO_SWAP_LIMIT=$(ECO_SWAP_LIMIT)
 
-.PHONY: eco-close eco-round eco-session eco-finish eco-selftest
+.PHONY: eco-close eco-round eco-session eco-finish eco-swap eco-selftest
 
 # The round repairs ECO_ODB, the routed database, and writes it as the flow variant ECO_VARIANT under
 # ECO_WORK_HOME, from 6_1_fill.odb to 6_final.gds. flow/eco_round.tcl runs one session a step, on these:
@@ -141,6 +149,15 @@ eco-round:
 	  $(MAKE) --no-print-directory eco-session ECO_SESSION="$$step $$name $$input $$output $$edits" || exit 1; \
 	  input=$$output; edits=; index=$$((index + 1)); \
 	done
+	$(MAKE) --no-print-directory eco-finish
+	$(if $(ECO_SWAP_MARGIN),$(MAKE) --no-print-directory eco-swap)
+
+# The Vt swap session on the final database with its extraction, then the final report again
+eco-swap:
+	mkdir -p $(ECO_RESULTS)/swap_spef
+	for corner in SS TT FF; do ln -sfn ../6_final.spef $(ECO_RESULTS)/swap_spef/$$corner.spef; done
+	$(MAKE) --no-print-directory eco-session ECO_SPEF_DIR=$(ECO_RESULTS)/swap_spef \
+	  ECO_SESSION="$(ECO_BASELINE):swap 6_eco_swap $(abspath $(ECO_RESULTS))/6_final.odb $(abspath $(ECO_RESULTS))/6_1_fill.odb"
 	$(MAKE) --no-print-directory eco-finish
 
 # The round's last steps after its route session: final report, GDS and the round's figures. After a

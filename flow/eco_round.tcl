@@ -167,7 +167,7 @@ if {$step eq "route"} {
 }
 
 lassign [split $step :] corner mode role
-set repairs [expr {$role eq "base" ? {} : $::env(ECO_REPAIRS)}]
+set repairs [expr {$role eq "base" ? {} : ($role eq "swap" ? {swap} : $::env(ECO_REPAIRS))}]
 puts "eco: $corner corner, $mode mode, repairs: [expr {[llength $repairs] ? $repairs : {none}}]"
 fact step $corner $mode [expr {$role eq "base" ? "base" : "repair"}]
 
@@ -821,6 +821,80 @@ if {"setup" in $repairs && [dict exists $guarded step $corner] && [dict get $gua
   fact repair slvt_cells $slvt $cells $sequential
   if {100.0 * $slvt / $cells > $::env(ECO_SLVT_SHARE) || $sequential > $sequential_before} {
     error "eco: setup repair took SLVT over $::env(ECO_SLVT_SHARE)% of the cells or onto sequential cells"
+  }
+}
+
+# Setup that the route took back, repaired on the routed design by Vt swap alone: a cell on a path under
+# ECO_SWAP_MARGIN ps takes its SLVT twin, which has the same footprint and pins, so no wire changes and
+# the extraction stays exact. Cells are swapped one at a time, the slowest cell of the path first, until
+# the endpoint reaches the margin. Sequential cells keep their Vt, and SLVT stays within its share.
+proc vt_twin {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $name] || ![regsub {_ASAP7_75t_[RL]$} $name _ASAP7_75t_SL twin]} {
+    return ""
+  }
+  set other [[ord::get_db] findMaster $twin]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight] ||
+      [lsort [lmap term [$other getMTerms] {$term getName}]] ne [lsort [lmap term [$master getMTerms] {$term getName}]]} {
+    return ""
+  }
+  return $twin
+}
+proc path_cells {path} {
+  set cells {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output" && [$pin instance] ne ""} {
+      lappend cells [list [expr {$arrival - $previous}] [$pin instance]]
+    }
+    set previous $arrival
+  }
+  return [lsort -real -decreasing -index 0 $cells]
+}
+if {"swap" in $repairs} {
+  set margin $::env(ECO_SWAP_MARGIN)
+  lassign [slvt_cells] slvt_before cells sequential_before
+  set swaps 0
+  # Endpoints are kept by name and their paths found again after each swap, since a swap rebuilds the
+  # cell's timing graph and leaves earlier path objects behind
+  set ends [lmap path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 \
+    -endpoint_path_count 1] {get_full_name [$path pin]}]
+  foreach name $ends {
+    while 1 {
+      set current [lindex [find_timing_paths -to [find_pin $name] -path_delay max] 0]
+      if {[get_property $current slack] >= $margin} {
+        break
+      }
+      set chosen ""
+      foreach stage [path_cells $current] {
+        set db_inst [sta::sta_to_db_inst [lindex $stage 1]]
+        if {$db_inst ne "NULL" && [set twin [vt_twin $db_inst]] ne ""} {
+          set chosen [lindex $stage 1]
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        puts [format "eco: %s left at %.1f ps, with no cell to swap on its path" $name [get_property $current slack]]
+        break
+      }
+      set old [[$db_inst getMaster] getName]
+      replace_cell $chosen [lindex [get_lib_cells */$twin] 0]
+      incr swaps
+      if {$swaps > $::env(ECO_SWAP_LIMIT)} {
+        error "eco: more than $::env(ECO_SWAP_LIMIT) Vt swaps"
+      }
+      set slack [get_property [lindex [find_timing_paths -to [find_pin $name] -path_delay max] 0] slack]
+      puts [format "eco: %s %s to %s, %s at %.1f ps" [get_full_name $chosen] $old $twin $name $slack]
+    }
+  }
+  lassign [slvt_cells] slvt cells sequential
+  fact repair vt_swaps $swaps
+  fact repair slvt_cells $slvt $cells $sequential
+  if {100.0 * $slvt / $cells > $::env(ECO_SLVT_SHARE) || $sequential > $sequential_before} {
+    error "eco: Vt swap took SLVT over $::env(ECO_SLVT_SHARE)% of the cells or onto sequential cells"
   }
 }
 
