@@ -27,10 +27,16 @@ measured on r09c below stands for r10c too. r09e is the kit-update ECO of
 r09c. The outline and the pins below are those of r09, which the rounds
 and the ECO keep.
 
-These views are of the RTL of ``643bac2``, which gives wrong vectors for
-some 32x32 blocks and wrong pixels for windows that start on reference row
-4096 or later. The RTL of ``ea40de4`` mends both. Its layout, r13, keeps
-the core and die of r09 and is routed, but has no signed-off views yet.
+r13 is the RTL of ``ea40de4``, which mends two defects of the RTL of
+``643bac2`` (wrong vectors for some 32x32 blocks, wrong pixels for windows
+that start on reference row 4096 or later), laid out from synthesis with the
+same core and die, and r13c is r13 after the routed round, signed off for
+``ipe`` and the frozen design. Its hand-off views are written
+(``make views-base``). Figures below that name r09, r09c or r10c are of the
+earlier RTL's layout with the same outline and pins; timing at the ports
+follows from the same port budgets, and r13c's own figures are in the
+README's targets table. The kit-update ECO has not yet been taken on r13c:
+r10e, the last one, is of r10c.
 
 Outline
 -------
@@ -836,11 +842,12 @@ and ``scan_en`` and ``scan_mode``, which functional mode holds.
 Not signed off
 --------------
 
-The block is not signed off as a whole. r10c, the closed design, gives
-SIGNOFF PASS for ``ipe`` with 28 checks, DRC and LVS among them, but the
-insertion and skew limits of ``make check-clocks`` are not met. A scripted
-clock trunk, tried on the placed design (r10t) and in the tree stage with
-repair and global routing (r11t), reaches 434.4 to 459.9 ps at SS, so your
+The block is not signed off as a whole. r13c, the closed design of the
+current RTL, gives SIGNOFF PASS for ``ipe`` with 28 checks, DRC and
+LVS among them, but the insertion limits of ``make check-clocks`` are not
+met, and its kit-update ECO has not run. A scripted clock trunk, tried on
+the earlier RTL's placed design (r10t) and in the tree stage with repair
+and global routing (r11t), reached 434.4 to 459.9 ps at SS, so your
 neighbours must be balanced to the insertion below.
 
 .. list-table::
@@ -851,30 +858,26 @@ neighbours must be balanced to the insertion below.
      - Limit
      - Figure
      - Run
-   * - ``clk_core`` insertion at SS
+   * - ``clk_core`` insertion at SS / TT
      - 350 ps
-     - 406.8 to 488.5 ps at the sinks
-     - r10c
+     - 376.5 to 456.1 ps at SS, 300.7 to 374.7 ps at TT, at the sinks
+     - r13c
    * - ``clk_ctrl`` insertion at SS
      - 420 ps
-     - 444.6 to 454.5 ps at the sinks
-     - r10c
+     - 434.0 to 440.6 ps at the sinks
+     - r13c
    * - ``clk_core`` skew at SS / TT / FF
      - 80 ps
-     - 81.7 / 79.8 / 82.7 ps, SRAM clock pins included
-     - r10c
+     - 79.5 / 74.0 / 75.4 ps, SRAM clock pins included (met)
+     - r13c
    * - Kit-update ECO
      - signed off
-     - signed off (SIGNOFF PASS, 29 checks; setup +16.7 ps at SS, hold
-       +10.0 ps at FF, no slew pin over), and the outline, pins, ports and
-       logic equal r10c's; its clock insertion and skew stay over the
-       limits, as the frozen design's
+     - not taken on r13c; r10e, of the earlier RTL, gave SIGNOFF PASS
+       (29 checks)
      - r10e
 
-Setup at SS / TT / FF (+12.8 / +135.6 / +186.7 ps), hold at SS / TT / FF
-(+26.5 / +19.4 / +3.8 ps in func mode, +26.2 / +19.4 / +3.7 ps in shift
-mode), slew (worst 319.3 ps at FF) and capacitance, the port-register skew
-(32.0 ps at FF), the static drop (1.22% on VDD, 1.27% on VSS), the
-clock-pin slew (32.2 ps at TT), DRC (0) and LVS meet their limits in r10c,
-and the scan shift through every chain and the four-state reset of the
-final netlist pass.
+Setup at SS / TT / FF (+9.6 / +137.8 / +192.2 ps), hold at SS / TT / FF
+(+29.0 / +16.6 / +7.0 ps in both modes), slew (worst 298.9 ps at FF) and
+capacitance, the port-register skew, the static drop, the clock-pin slew,
+DRC and LVS meet their limits in r13c, and the scan shift through every
+chain and the four-state reset of the final netlist pass.

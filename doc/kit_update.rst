@@ -325,8 +325,12 @@ The latest ECO ran from r10c, the closed design of ``runs/r10_slew_estimate.rst`
 as run r10e (``runs/r10e_kit_eco.rst``): no banned instance, 109 of 140,343
 standard cells changed (0.08%), the outline, pins and macros equal r10c's,
 and its sign-off gives SIGNOFF PASS for ``ipe_eco`` (29 checks; setup
-+16.7 ps at SS, hold +10.0 ps at FF, no slew pin over). The figures below
-are those of the ECO before it.
++16.7 ps at SS, hold +10.0 ps at FF, no slew pin over). r10c is of the RTL
+of ``643bac2``. The frozen design of the current RTL, r13c
+(``runs/r13_rtl_repair.rst``), has not had the ECO yet; its trial ECO reads
+setup at SS 11.5 ps worse under the derived kit (+9.6 to -2.0 ps) and the
+window read path 10.0 ps worse. The figures below are those of the ECO
+before r10e.
 
 The ECO ran from the closed design of r09 (r09c) as run r09e
 (``runs/r09e_kit_eco.rst``), built by ``make eco-checks`` on 14 threads

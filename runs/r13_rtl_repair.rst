@@ -181,17 +181,181 @@ figures of the routed ``base`` database:
 The misses are of r09's size, which r10c's and r12c's rounds closed to
 +12.8 and +12.4 ps at sign-off.
 
-What is left
-------------
+The routed round (r13c)
+-----------------------
 
-The round was stopped in its second session (FF, shift mode), and ``make
-close`` starts it again from the routed database.
-The layout of ``ea40de4`` still needs the routed round (about 2.5 h on this
-host: r12c's six timing sessions took 3,913 s and its route session 4,475
-s), the sign-off of both levels with the own checks, the kit-update ECO
-taken again on top, and the views (``make signoff RECORD=1``, 13,419 s
-from r10c's closed design). Until then r10c, of the RTL before the repair,
-stays the last signed-off layout.
+``make close`` ran the round from the routed ``base`` database with the
+settings of r12c. Figures are the flow's, one corner a session, with the
+finish stage's extraction for unchanged nets and the placement estimate for
+new ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - After
+     - Repairs
+     - Time
+   * - SS, func, timing only
+     - setup -39.45 ps over 133 endpoints, hold +7.15 ps, 78 slew pins
+     - (no repair)
+     - 22,511 nets guarded from hold repair
+     - 178 s
+   * - FF, shift
+     - hold -30.48 ps over 86 endpoints, 125 slew pins
+     - hold +10.03 ps, 0 slew pins
+     - 2 port registers moved, 2 slew buffers, 62 buffers for new nets'
+       estimates, 244 hold buffers (10,898 to 11,142)
+     - 561 s
+   * - FF, func
+     - setup +182.28 ps, hold +3.82 ps
+     - hold +10.03 ps
+     - 2 hold buffers
+     - 390 s
+   * - TT, shift and func
+     - hold +22.02 ps, setup +123.56 ps (func)
+     - unchanged
+     - none
+     - 374 s, 294 s
+   * - SS, func
+     - setup -39.45 ps, TNS -1,470.4 ps, hold +30.24 ps
+     - setup +20.04 ps, 0 endpoints under 0
+     - sizing and Vt swap; SLVT 14,285 of 133,471 standard cells (10.7%)
+     - 1,008 s
+   * - Route
+     - 1,246 cells changed: 321 added, 925 resized; 237 placed again
+     - 0 violations, 835,577 um, 1,298,954 vias
+     - 3,173 nets routed again (52 guided by hand within one gcell)
+     - 4,924 s on 14 threads, peak 47.9 GB
+
+The six timing sessions took 2,805 s. The first attempt of the route
+session stopped after about 85 minutes, in the router's third iteration,
+with DRT-1231 on a pin that had lost its access point beside the new
+cells::
+
+   [ERROR DRT-1231] Pin u_win\/gen_lane\[0\].u_lane\/gen_ref\[1\].u_pipe\/history\[28\]$_DFF_P_/SE does not have access point
+   Error: eco_round.tcl, 167 eco: DRT-1231 names u_win/gen_lane[0].u_lane/gen_ref[1].u_pipe/history[28]$_DFF_P_/SE, which is not a pin
+
+The round notes the nets of such pins for its next attempt, but its parser
+took the backslashes out of the name, while the router prints the name as
+the database holds it, escapes included; no earlier round had met the
+error on an escaped name. ``scripts/eco_route.tcl`` now looks the name up as
+printed, which finds ``net16065``. The timing sessions do not use that
+code, so the route session ran again alone (``make eco-session`` with its
+words, the noted net in ``6_eco_drop_nets.txt``) and the round was ended by
+the new target ``make eco-finish`` (final report, GDS, figures;
+``eco_report: PASS``). The round's stamp was then written for the changed
+scripts, so ``make close`` reads the round as up to date. The lookup was
+tried on the session's input database, where it finds the pin; a whole
+round with the fixed parser meeting DRT-1231 by itself has not run.
+
+Setup after the route, and the Vt swap
+--------------------------------------
+
+The first sign-off of the closed database (``make signoff-frozen
+RECORD=1``) passed every check it reached but one: setup at SS in func
+mode, -6.2 ps at one of 28,233 endpoints,
+``u_win/gen_lane[3].u_lane/gen_ref[0].u_pipe/u_horizontal/gen_pair[0].held[16]``,
+from the lane's ``tap_select[4]`` through a 64-load buffer and 24 cells.
+The round's sizing had stopped at +20.04 ps with the placement estimate on
+the changed nets, and routing them took 26.3 ps back (r10c's round lost 7.3
+ps the same way). That run was stopped once the miss was known, and its
+figures are not recorded.
+
+The round now ends, when ``ECO_SWAP_MARGIN`` is set (``make close`` sets
+10 ps), with a session at the baseline's corner and mode on the final
+database and its own extraction (``make eco-swap``): on each path under the
+margin, the slowest cell takes its SLVT twin, which has the same footprint
+and pins, so no wire changes and the extraction stays exact; sequential
+cells keep their Vt. The final report and GDS then run again. Its first
+attempt stopped with a failed assertion in OpenSTA, since it kept path
+objects across a swap, which rebuilds the cell's timing graph; endpoints
+are now found again by name after each swap.
+
+On r13c the session swapped 20 cells in 187 s: setup -6.25 to +9.57 ps at
+SS with the flow's extraction, hold +29.01 ps at SS before and after, SLVT
+on 14,305 of 133,473 standard cells (10.7%), ``eco_report: PASS``. The
+swapped cells lie on the lane's horizontal filter inputs (8 of
+``OA22x2``, one ``XNOR2x2``) and the fetch reader's edge registers (11 of
+``OA211x2``). It ran alone on the closed database, and the round's stamp
+was written again for it.
+
+``runs/route.png`` is the closed database.
+
+Sign-off of r13c
+----------------
+
+``make signoff-frozen RECORD=1`` at ``62fdcb0``, with the own checks
+beside it, 2,777 s: **SIGNOFF PASS** for ``ipe`` with 28
+checks. Worst paths by clock, mode and corner are in
+``runs/r13c_worst_paths.txt`` (``make excerpts RUN=r13c``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r13c
+     - r10c (RTL of ``643bac2``)
+   * - Setup WNS at SS / TT / FF, func
+     - +9.6 / +137.8 / +192.2 ps
+     - +12.8 / +135.6 / +186.7 ps
+   * - Hold WNS at SS / TT / FF, func and shift
+     - +29.0 / +16.6 / +7.0 ps
+     - +26.5 / +19.4 / +3.8 ps (shift +26.2 / +19.4 / +3.7)
+   * - Worst slew at SS / TT / FF (320 ps)
+     - 297.3 / 284.7 / 298.9 ps
+     - 318.7 / 305.9 / 319.3 ps
+   * - Clock-pin slew at TT, port-register skew
+     - 35.3 ps; 23.8 / 25.0 / 27.5 ps at SS / TT / FF
+     - 32.2 ps; 22.4 / 27.2 / 32.0 ps
+   * - Static drop, power at TT
+     - VDD 1.23%, VSS 1.27%; 162.9 mW
+     - VDD 1.22%, VSS 1.27%; 162.9 mW
+   * - DRC / LVS
+     - 0 violations / pass
+     - 0 violations / pass
+   * - Wire, hold buffers, SLVT
+     - 835,577 um; 11,144; 10.7%
+     - 835,937 um; 12,119; 12.9%
+
+Own checks (``build/signoff/own_checks.log``): the floorplan checks of the
+final database, the unit sizes (flat netlist 114,015 cells against 125,070),
+the scan shift through all 16 chains, the four-state reset of the 14
+control outputs and the trial ECO pass. ``make check-clocks`` fails on
+insertion alone, as listed in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` insertion, skew
+     - ``clk_ctrl`` insertion
+   * - SS
+     - 376.5 to 456.1 ps, 79.5 ps
+     - 434.0 to 440.6 ps
+   * - TT
+     - 300.7 to 374.7 ps, 74.0 ps
+     - 341.5 to 347.7 ps
+   * - FF
+     - 260.7 to 336.1 ps, 75.4 ps
+     - 292.6 to 299.1 ps
+
+The latest sink at every corner is ``u_scale/piece[83]``. Against r10c the
+tree is 32 to 40 ps earlier, since the tree stage trimmed four delay
+buffers, and the skew now meets 80 ps at every corner; the insertion
+limits of 350 ps (``clk_core``, at SS and TT) and 420 ps (``clk_ctrl``, at
+SS) are still missed.
+
+The trial ECO of the kit update on r13c (``make trial-eco``) finds no
+banned instance and reads setup at SS -11.5 ps worse under the derived kit
+(+9.6 to -2.0 ps, 2.4 ps of TNS), and -10.0 ps on the window read path
+(97.9 to 87.9 ps). The kit-update ECO itself has not been taken on r13c,
+so it would repair that loss in its own round.
+
+The hand-off views of r13c (``make views-base``) were written one corner a
+session from the sign-off's extraction: GDS, LEF, both netlists, Liberty and
+SPEF at SS, TT and FF, and the SDC of each mode; ``views_check`` passes.
 
 Stage times of this run on this host, from an empty build: synthesis to
 global routing 1 h 47 min (11:07 to 12:53), detailed routing 2 h 14 min

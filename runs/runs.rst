@@ -264,6 +264,16 @@ Runs
      - 0 (router)
      - 30,018 with macros (synthesis)
      - 10,898 hold buffers before the round
+   * - r13c
+     - ``make close`` on r13's routed design, with the Vt swap after its route; ``make signoff-frozen RECORD=1`` at ``62fdcb0``
+     - +9.6 (SS, sign-off)
+     - 0
+     - +282.8
+     - +29.0 (SS), +16.6 (TT), +7.0 (FF)
+     - 0
+     - 0
+     - 17,947
+     - 11,144 hold buffers, 20 Vt swaps
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
@@ -291,5 +301,5 @@ flow's, one corner a session, with global-route parasitics
 in each replayed session (``runs/r11_round_rules.rst``). Those of r12c are
 sign-off's timing checks on its closed database, with ``--only
 timing`` (``runs/r12_chain_time.rst``). Those of r13 are the flow's, at SS
-with the extraction, from the round's first session
-(``runs/r13_rtl_repair.rst``).
+with the extraction, from the round's first session, and those of r13c
+sign-off's on the closed database (``runs/r13_rtl_repair.rst``).
