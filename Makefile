@@ -133,9 +133,10 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
 	$(ORFS) do-finish do-gds
 	touch $@
 
-# Hold, slew and clock-pin slew repair of the routed database, as an ECO round (flow/eco.mk) into the
-# flow variant 'closed'. The flow's extraction serves every corner, since the kit has one set of RC
-# rules and its SPEF equals the sign-off's.
+# Clock-pin slew, port skew, slew, hold and setup repair of the routed database, as an ECO round
+# (flow/eco.mk) into the flow variant 'closed', ending with a Vt swap for setup on the routed result.
+# The flow's extraction serves every corner, since the kit has one set of RC rules and its SPEF equals
+# the sign-off's.
 CLOSED := $(WORK_HOME)/results/asap7/ipe/closed
 CLOSE_SPEF_DIR := $(WORK_HOME)/parasitics
 # Threads of the round's sessions, pinned so that the round repeats exactly
