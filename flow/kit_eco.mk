@@ -16,11 +16,15 @@ KIT_ECO_FLOORPLAN ?= $(WORK_HOME)/results/asap7/ipe/base/2_floorplan.odb
 # slew and hold at FF and TT in both modes, and setup by sizing at SS last. Each repair session records
 # its corner before the repair, so the baseline needs no session at FF or TT, and the round compares
 # setup against the one baseline it keeps.
+# The round ends with the Vt swap session of flow/eco.mk at a 10 ps margin, as the routed round does:
+# the derived kit takes 11.5 ps of setup from r13c at SS (trial ECO), and routing a round's changed nets
+# gave back 26.3 ps of its sizing there. Each cell that the kit bans is banned at every Vt but the
+# sequential ones, which the swap leaves, so an SLVT twin is never a banned cell.
 # The settings go to the round in the environment, since a variable on make's command line would reach
 # every session and source the edits in each. RCX_RULES must be on the command line to reach the final
 # report over the platform's own setting.
 KIT_ECO_ROUND = ECO_WORK_HOME=$(KIT_ECO_HOME) ECO_VARIANT=$(KIT_ECO_VARIANT) ECO_ODB=$(KIT_ECO_START) \
-  ECO_BASELINE=SS:func ECO_REPAIRS="clock port slew hold setup" \
+  ECO_BASELINE=SS:func ECO_REPAIRS="clock port slew hold setup" ECO_SWAP_MARGIN=10 \
   ECO_SDC=$(dir $(KIT_ECO_START))6_final.sdc ECO_SPEF_DIR=$(KIT_ECO_SPEF) ECO_LIB_DIR=$(KIT_UPDATE)/lib \
   ECO_TCL=$(CURDIR)/flow/kit_eco.tcl ECO_AFTER= ECO_BANNED=$(KIT_UPDATE)/banned_cells.txt \
   KIT=$(KIT_UPDATE) KIT_ECO_SDC=$(CURDIR)/constraints/ipe_func.sdc
