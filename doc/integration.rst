@@ -35,8 +35,8 @@ same core and die, and r13c is r13 after the routed round, signed off for
 (``make views-base``). Figures below that name r09, r09c or r10c are of the
 earlier RTL's layout with the same outline and pins; timing at the ports
 follows from the same port budgets, and r13c's own figures are in the
-README's targets table. The kit-update ECO has not yet been taken on r13c:
-r10e, the last one, is of r10c.
+README's targets table. r13e is the kit-update ECO of r13c, signed off
+for ``ipe_eco`` with its views written (``make views-eco``).
 
 Outline
 -------
@@ -844,8 +844,9 @@ Not signed off
 
 The block is not signed off as a whole. r13c, the closed design of the
 current RTL, gives SIGNOFF PASS for ``ipe`` with 28 checks, DRC and
-LVS among them, but the insertion limits of ``make check-clocks`` are not
-met, and its kit-update ECO has not run. A scripted clock trunk, tried on
+LVS among them, and its kit-update ECO, r13e, gives SIGNOFF PASS for
+``ipe_eco`` with 29 checks, but the insertion limits of ``make
+check-clocks`` are met by neither. A scripted clock trunk, tried on
 the earlier RTL's placed design (r10t) and in the tree stage with repair
 and global routing (r11t), reached 434.4 to 459.9 ps at SS, so your
 neighbours must be balanced to the insertion below.
@@ -870,11 +871,11 @@ neighbours must be balanced to the insertion below.
      - 80 ps
      - 79.5 / 74.0 / 75.4 ps, SRAM clock pins included (met)
      - r13c
-   * - Kit-update ECO
-     - signed off
-     - not taken on r13c; r10e, of the earlier RTL, gave SIGNOFF PASS
-       (29 checks)
-     - r10e
+   * - ``clk_core`` and ``clk_ctrl`` insertion at SS after the kit-update
+       ECO
+     - 350 / 420 ps
+     - 381.0 to 460.7 ps and 438.2 to 445.0 ps at the sinks (skew 79.7 ps)
+     - r13e
 
 Setup at SS / TT / FF (+9.6 / +137.8 / +192.2 ps), hold at SS / TT / FF
 (+29.0 / +16.6 / +7.0 ps in both modes), slew (worst 298.9 ps at FF) and

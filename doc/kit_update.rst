@@ -263,7 +263,12 @@ SS, setup by sizing and Vt swap with a 20 ps margin. The route session then plac
 every other cell locked, drops the wires of the changed nets only, routes
 them again, fills and connects the supplies, and the flow writes the final
 database, DEF, netlist, SPEF and GDS into
-``build/ipe/kit_eco/results/asap7/ipe/kit_eco``. No RTL or bench change is
+``build/ipe/kit_eco/results/asap7/ipe/kit_eco``. As in ``make close``, a
+last session times the routed design at SS with the final report's
+extraction and swaps the slowest cell of each path under 10 ps to its SLVT
+twin, which has the same footprint and pins, so no wire changes. The kit
+bans each of its cells at every Vt but the sequential ones, which the swap
+leaves, so the twin is never a banned cell. No RTL or bench change is
 needed, so ``eco/`` holds no patch.
 
 The replacements follow the derived kit's ``banned_cells.txt``:
@@ -321,16 +326,20 @@ per corner and a ``[frozen]`` table on the start.
 Results
 ~~~~~~~
 
-The latest ECO ran from r10c, the closed design of ``runs/r10_slew_estimate.rst``,
-as run r10e (``runs/r10e_kit_eco.rst``): no banned instance, 109 of 140,343
-standard cells changed (0.08%), the outline, pins and macros equal r10c's,
-and its sign-off gives SIGNOFF PASS for ``ipe_eco`` (29 checks; setup
-+16.7 ps at SS, hold +10.0 ps at FF, no slew pin over). r10c is of the RTL
-of ``643bac2``. The frozen design of the current RTL, r13c
-(``runs/r13_rtl_repair.rst``), has not had the ECO yet; its trial ECO reads
-setup at SS 11.5 ps worse under the derived kit (+9.6 to -2.0 ps) and the
-window read path 10.0 ps worse. The figures below are those of the ECO
-before r10e.
+The latest ECO ran from r13c, the closed design of the RTL of ``ea40de4``
+(``runs/r13_rtl_repair.rst``), as run r13e (``runs/r13e_kit_eco.rst``),
+built by ``make eco-checks`` on 14 threads and signed off with
+``signoff run signoff/ipe_eco.toml``. r13c holds no banned instance, so the
+ECO is the raised wire capacitance and its repair. The derived kit took
+setup at SS from +9.6 ps in r13c's sign-off to -2.0 ps in the round's
+baseline, as the trial ECO predicted. The round sized it to +19.8 ps,
+routing the 833 changed nets took it to +13.9 ps, and the closing Vt swap
+found no endpoint under its 10 ps margin. 243 of 140,281 standard cells
+changed (0.17%), the outline, pins and macros equal r13c's, and the
+sign-off gives SIGNOFF PASS for ``ipe_eco`` (29 checks; setup +13.9 ps at
+SS, hold +10.1 ps at FF, no slew pin over). The clock check misses the
+insertion limits at SS and TT, as on r13c. The figures below are those of
+an earlier ECO, of the RTL of ``643bac2``.
 
 The ECO ran from the closed design of r09 (r09c) as run r09e
 (``runs/r09e_kit_eco.rst``), built by ``make eco-checks`` on 14 threads

@@ -350,8 +350,9 @@ SS) are still missed.
 The trial ECO of the kit update on r13c (``make trial-eco``) finds no
 banned instance and reads setup at SS -11.5 ps worse under the derived kit
 (+9.6 to -2.0 ps, 2.4 ps of TNS), and -10.0 ps on the window read path
-(97.9 to 87.9 ps). The kit-update ECO itself has not been taken on r13c,
-so it would repair that loss in its own round.
+(97.9 to 87.9 ps). The kit-update ECO of r13c, r13e
+(``runs/r13e_kit_eco.rst``), found the same -2.0 ps in its round's baseline
+and repaired it.
 
 The hand-off views of r13c (``make views-base``) were written one corner a
 session from the sign-off's extraction: GDS, LEF, both netlists, Liberty and

@@ -274,6 +274,16 @@ Runs
      - 0
      - 17,947
      - 11,144 hold buffers, 20 Vt swaps
+   * - r13e
+     - kit-update ECO of r13c (``make eco-checks`` at ``0e1f8d4``); ``signoff run signoff/ipe_eco.toml``, SIGNOFF PASS
+     - +13.9 (SS, sign-off, derived kit)
+     - 0
+     - +279.1
+     - +29.7 (SS), +19.0 (TT), +10.1 (FF)
+     - 0
+     - 0
+     - 17,953
+     - 11,147 hold buffers, 243 cells changed, 0 Vt swaps
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
@@ -302,4 +312,5 @@ in each replayed session (``runs/r11_round_rules.rst``). Those of r12c are
 sign-off's timing checks on its closed database, with ``--only
 timing`` (``runs/r12_chain_time.rst``). Those of r13 are the flow's, at SS
 with the extraction, from the round's first session, and those of r13c
-sign-off's on the closed database (``runs/r13_rtl_repair.rst``).
+sign-off's on the closed database (``runs/r13_rtl_repair.rst``). Those of
+r13e are sign-off's with the derived kit (``runs/r13e_kit_eco.rst``).

@@ -16,16 +16,16 @@ ipe,timed_endpoints,70420
 ipe,wire_length_um,835577
 ipe_eco,bench_fetch_bound_pixels_per_kcycle,492
 ipe_eco,bench_pixels_per_kcycle,935
-ipe_eco,cell_area_um2,17882
+ipe_eco,cell_area_um2,17953.4
 ipe_eco,core_area_um2,59096.1
 ipe_eco,die_area_um2,60778
 ipe_eco,excepted_endpoints,16
 ipe_eco,exceptions,7
-ipe_eco,hold_slack_ns,0.010036
+ipe_eco,hold_slack_ns,0.010129
 ipe_eco,max_delays_ns,1
 ipe_eco,period_ns,1
-ipe_eco,power_mw,163.142
-ipe_eco,setup_slack_ns,0.016722
-ipe_eco,synth_cells,123446
-ipe_eco,timed_endpoints,70390
-ipe_eco,wire_length_um,836024
+ipe_eco,power_mw,163.183
+ipe_eco,setup_slack_ns,0.013941
+ipe_eco,synth_cells,123239
+ipe_eco,timed_endpoints,70420
+ipe_eco,wire_length_um,835672

@@ -6,9 +6,9 @@ Firebrickle-IPE is the VP9 inter-prediction engine of a streaming video decoder 
 
 The RTL of `ea40de4` is the current design. It mends two defects of the RTL of `643bac2` that gave wrong vectors and pixels for legal input: a 32x32 block ranked its outer candidates (-3,0) and (-3,-3) in the wrong order, and a window whose first row was reference row 4096 or later was read from 4096 rows higher (`runs/r13_rtl_repair.rst`). Its layout is r13c: laid out from synthesis (r13), repaired by the routed ECO round of `make close`, which now ends with a Vt swap on the routed database, and signed off with `make signoff-frozen RECORD=1` at commit `62fdcb0`. It gives **SIGNOFF PASS** for `ipe` with 28 checks: setup and hold at every corner in both modes (setup +9.6 ps at SS, hold +7.0 ps at FF, both estimates, since the SRAMs have a typical view only), slew and capacitance with no pin over, the port-register skew, the clock-pin slew, the static drop, DRC and LVS. Its hand-off views are written (`make views-base`, `views_check` PASS).
 
-The kit-update ECO has not yet been taken again on r13c, so the current RTL has no signed-off ECO level. The last kit-update ECO, r10e, is of r10c, the signed-off layout of the RTL of `643bac2`, which carries both defects (`runs/r10e_kit_eco.rst`); its column in the table below stands for that layout only. `make eco-checks` then `signoff run signoff/ipe_eco.toml` and `make views-eco` take it again from r13c.
+The kit-update ECO of r13c is r13e: built by `make eco-checks` at commit `0e1f8d4`, whose round repairs the 11.6 ps of setup at SS that the derived kit takes, and signed off with `signoff run signoff/ipe_eco.toml`. It gives **SIGNOFF PASS** for `ipe_eco` with 29 checks (setup +13.9 ps at SS, hold +10.1 ps at FF, both estimates), with 243 of 140,281 standard cells changed and the outline, pins and macros equal to r13c's. Its hand-off views are written (`make views-eco`, `views_check` PASS; `runs/r13e_kit_eco.rst`).
 
-The design is still **not signed off** as a whole, and release 1.0 is not declared: the kit-update ECO of the current RTL has not run, and the project's own clock check finds the insertion delay over the specification's limits (`clk_core` up to 456.1 ps at SS and 374.7 ps at TT against 350, `clk_ctrl` 440.6 ps at SS against 420), because r13c keeps the stock tree. Its skew at every sink now lies within 80 ps (79.5 / 74.0 / 75.4 ps at SS / TT / FF). A trunk built by script takes 66 to 80 ps off the latest sink, but three attempts on the earlier RTL's placement missed the limit at SS, the last with the trunk in the tree stage, repaired and routed globally (`runs/r11t_trunk_cts.rst`), and the item stands in `signoff/pending` with its figures and cause. A clean `make signoff` has not run as one chain; on this host, r13 took about 4 h from synthesis to the finished route, and the round about 2 h 20 min, besides a route attempt of about 85 minutes that stopped on a pin without access point (`runs/r13_rtl_repair.rst`).
+The design is still **not signed off** as a whole, and release 1.0 is not declared: the project's own clock check finds the insertion delay over the specification's limits (`clk_core` up to 456.1 ps at SS and 374.7 ps at TT against 350, `clk_ctrl` 440.6 ps at SS against 420 in r13c; 460.7, 378.3 and 445.0 ps in r13e), because both keep the stock tree. Their skew at every sink lies within 80 ps (79.5 / 74.0 / 75.4 ps at SS / TT / FF in r13c, 79.7 / 74.7 / 77.2 ps in r13e). A trunk built by script takes 66 to 80 ps off the latest sink, but three attempts on the earlier RTL's placement missed the limit at SS, the last with the trunk in the tree stage, repaired and routed globally (`runs/r11t_trunk_cts.rst`), and the item stands in `signoff/pending` with its figures and cause. A clean `make signoff` has not run as one chain; on this host, r13 took about 4 h from synthesis to the finished route, and the round about 2 h 20 min, besides a route attempt of about 85 minutes that stopped on a pin without access point (`runs/r13_rtl_repair.rst`), and the kit-update ECO with its sign-off and views about 2 h 55 min (`runs/r13e_kit_eco.rst`).
 
 ## RTL freeze
 
@@ -16,41 +16,41 @@ The RTL was frozen at commit `b51fd86` (run r03). Commit `9127688` registers eve
 
 ## Targets and measured results
 
-Figures name their run. Setup and hold slack, and the trial ECO's figures for setup and the window read path, are estimates: the SRAM macros have a typical Liberty view only, which every corner uses with a 10% derate (`doc/integration.rst`, limits of the views). r13c is the frozen design of the current RTL (`ea40de4`): laid out from synthesis (r13), repaired by the routed ECO round of `make close` and signed off with `make signoff-frozen RECORD=1` at commit `62fdcb0` (`runs/r13_rtl_repair.rst`). r10e is the kit-update ECO of r10c, the signed-off layout of the RTL of `643bac2`, built and signed off with `signoff/ipe_eco.toml` in r10c's chain (`runs/r10e_kit_eco.rst`); it has not been taken again on r13c, so its figures stand for the earlier RTL.
+Figures name their run. Setup and hold slack, and the trial ECO's figures for setup and the window read path, are estimates: the SRAM macros have a typical Liberty view only, which every corner uses with a 10% derate (`doc/integration.rst`, limits of the views). r13c is the frozen design of the current RTL (`ea40de4`): laid out from synthesis (r13), repaired by the routed ECO round of `make close` and signed off with `make signoff-frozen RECORD=1` at commit `62fdcb0` (`runs/r13_rtl_repair.rst`). r13e is the kit-update ECO of r13c, built by `make eco-checks` at commit `0e1f8d4` and signed off with `signoff run signoff/ipe_eco.toml` (`runs/r13e_kit_eco.rst`).
 
-| Target | Required | Frozen design (r13c) | Kit-update ECO (r10e, RTL of `643bac2`) |
+| Target | Required | Frozen design (r13c) | Kit-update ECO (r13e) |
 | --- | --- | --- | --- |
 | Throughput, design mix | 747 pixels per 1,000 cycles | 935 | 935 |
 | Fetch-bound rate (8x8 compound) | reported | 492 | 492 |
-| Bench on RTL | all runs pass | 15 of 15 items (with `cand32` and `tall_rows`) | 13 of 15 on the current bench: the RTL of `643bac2` fails `cand32` and `tall_rows` |
-| Flag bound on `bp_hp_valid` (interface) | within 384 counted cycles | worst 55, checked in every run | same bound on the RTL of `643bac2` |
+| Bench on RTL | all runs pass | 15 of 15 items (with `cand32` and `tall_rows`) | 15 of 15 items |
+| Flag bound on `bp_hp_valid` (interface) | within 384 counted cycles | worst 55, checked in every run | worst 55, checked in every run |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the listed survivor of `ipe_regs_core.sv`) | 29 of 30, 20 of 20 |
 | Coverage | 90% lines and branches | 99.65% lines, 99.41% branches | 99.65%, 99.41% |
-| Planned size by unit (specification, +10%) | every unit and the flat netlist within limit | pass: flat 114,015 against 125,070 (plan 113,700); statement of work's estimate 50,000 | pass: flat 113,834 |
-| Setup WNS at SS, func (estimate) | 0 ps | +9.6 ps (r13 before the round: -39.45 ps, 133 endpoints, the flow's) | +16.7 ps |
-| Setup WNS at TT / FF, func (estimate) | 0 ps | +137.8 / +192.2 ps | +131.3 / +183.7 ps |
-| Hold WNS at SS / TT / FF, func and shift (estimate) | 0 ps | +29.0 / +16.6 / +7.0 ps in both modes | +28.3 / +19.4 / +10.0 ps (shift +29.3 / +19.4 / +10.0) |
-| Hold buffers | reported | 10,898 before the round, 11,144 after | 12,126 |
-| Slew (Liberty, 320 ps) | no pin over | 0; worst 297.3 / 284.7 / 298.9 ps at SS / TT / FF | 0, worst 311.7 / 300.1 / 314.1 ps |
+| Planned size by unit (specification, +10%) | every unit and the flat netlist within limit | pass: flat 114,015 against 125,070 (plan 113,700); statement of work's estimate 50,000 | as r13c (same synthesis) |
+| Setup WNS at SS, func (estimate) | 0 ps | +9.6 ps (r13 before the round: -39.45 ps, 133 endpoints, the flow's) | +13.9 ps (-2.0 ps under the derived kit before the round) |
+| Setup WNS at TT / FF, func (estimate) | 0 ps | +137.8 / +192.2 ps | +134.2 / +188.5 ps |
+| Hold WNS at SS / TT / FF, func and shift (estimate) | 0 ps | +29.0 / +16.6 / +7.0 ps in both modes | +29.7 / +19.0 / +10.1 ps in both modes |
+| Hold buffers | reported | 10,898 before the round, 11,144 after | 11,147 |
+| Slew (Liberty, 320 ps) | no pin over | 0; worst 297.3 / 284.7 / 298.9 ps at SS / TT / FF | 0, worst 303.5 / 291.2 / 303.0 ps |
 | Capacitance (Liberty) | no pin over | 0 | 0 |
-| Clock-pin slew at TT | at most 60 ps | 35.3 ps | 33.3 ps |
-| Port-register skew, `clk_core` | at most 50 ps | 23.8 / 25.0 / 27.5 ps at SS / TT / FF | 22.4 / 27.3 / 32.1 ps |
-| Insertion delay, `clk_core` (specification) | at most 350 ps | 376.5 to 456.1 ps at SS, 300.7 to 374.7 at TT, 260.7 to 336.1 at FF | 410.6 to 494.2 / 323.9 to 405.5 / 279.5 to 363.4 ps |
-| Insertion delay, `clk_ctrl` | at most 420 ps | 434.0 to 440.6 ps at SS | 450.0 to 460.0 ps |
-| Skew, every sink, SRAM pins included | at most 80 ps | 79.5 / 74.0 / 75.4 ps at SS / TT / FF | 83.7 / 81.6 / 84.0 ps |
-| IR drop | at most 3% per rail | VDD 1.23%, VSS 1.27% | VDD 1.22%, VSS 1.27% |
-| Power, workload at TT | reported | 162.9 mW | 163.1 mW |
+| Clock-pin slew at TT | at most 60 ps | 35.3 ps | 37.2 ps |
+| Port-register skew, `clk_core` | at most 50 ps | 23.8 / 25.0 / 27.5 ps at SS / TT / FF | 23.4 / 24.5 / 26.9 ps |
+| Insertion delay, `clk_core` (specification) | at most 350 ps | 376.5 to 456.1 ps at SS, 300.7 to 374.7 at TT, 260.7 to 336.1 at FF | 381.0 to 460.7 / 303.6 to 378.3 / 261.9 to 339.1 ps |
+| Insertion delay, `clk_ctrl` | at most 420 ps | 434.0 to 440.6 ps at SS | 438.2 to 445.0 ps |
+| Skew, every sink, SRAM pins included | at most 80 ps | 79.5 / 74.0 / 75.4 ps at SS / TT / FF | 79.7 / 74.7 / 77.2 ps |
+| IR drop | at most 3% per rail | VDD 1.23%, VSS 1.27% | VDD 1.23%, VSS 1.27% |
+| Power, workload at TT | reported | 162.9 mW | 163.2 mW |
 | DRC (kit deck) / LVS | clean | 0 violations / pass | 0 violations / pass |
 | Banned instances left | 0 | 0 (synthesis keeps them out; `make trial-eco` finds none) | 0 of 0 found, read from the derived kit's list |
-| Outline, pins, pin order, ports, logic against the frozen design | equal | | equal to r10c (`[frozen]` in sign-off; `make eco-checks`: outline, 699 pins, 23 macros) |
-| Cells changed besides replacements | under 10% | | 109 of 140,343 (0.08%): 25 added, 84 resized, 0 moved |
-| Flow timing against sign-off, one corner a session | within about 10 ps | the round's sizing +20.04 ps at SS before routing its 3,173 nets, sign-off -6.2 ps after; the Vt swap's +9.57 ps with the flow's extraction, sign-off +9.6 ps | round's estimate +20.3 ps, sign-off +16.7 ps |
-| Detailed routing | 0 violations | 0, 835,577 um, 1,298,954 vias (base: 2 h 14 min on 14 threads; round: 3,173 nets, 82 min, second attempt) | 0, 836,024 um, 1,303,799 vias |
-| Detailed routing peak memory | within the machine's 48 GB | 49.0 GB at the base route's peak, with a 16 GB swap file on a host of 47.2 GiB; round 47.9 GB | 46.6 GB |
+| Outline, pins, pin order, ports, logic against the frozen design | equal | | equal to r13c (`[frozen]` in sign-off; `make eco-checks`: outline, 699 pins, 23 macros) |
+| Cells changed besides replacements | under 10% | | 243 of 140,281 (0.17%): 5 added, 238 resized, 0 moved |
+| Flow timing against sign-off, one corner a session | within about 10 ps | the round's sizing +20.04 ps at SS before routing its 3,173 nets, sign-off -6.2 ps after; the Vt swap's +9.57 ps with the flow's extraction, sign-off +9.6 ps | round's sizing +19.8 ps before routing its 833 nets, +13.9 ps after with the final report's extraction, so the Vt swap changed no cell; sign-off +13.9 ps |
+| Detailed routing | 0 violations | 0, 835,577 um, 1,298,954 vias (base: 2 h 14 min on 14 threads; round: 3,173 nets, 82 min, second attempt) | 0, 835,672 um, 1,299,224 vias (round: 833 nets, 67 min, first attempt) |
+| Detailed routing peak memory | within the machine's 48 GB | 49.0 GB at the base route's peak, with a 16 GB swap file on a host of 47.2 GiB; round 47.9 GB | 46.7 GB |
 | Outline | within 61,060 um2, 2:1 | die 347.382 x 174.960 um (60,778 um2) | same |
-| SLVT share | at most 28% | 10.7% of standard cells (14,305 of 133,473, the round's count) | 12.9% (17,187 of 133,556) |
-| Trial ECO under the derived kit (DR-6; estimate) | recorded | -11.5 ps setup at SS (+9.6 to -2.0), -10.0 ps on the window read path (`make trial-eco` on r13c) | the ECO itself: -9.1 ps before repair |
-| Hand-off views | written, one corner a session | GDS, LEF, netlists, Liberty and SPEF at SS / TT / FF, SDC per mode (`make views-base`); `views_check` PASS | the same set with the derived Liberty and the ECO's extraction; `views_check` PASS |
+| SLVT share | at most 28% | 10.7% of standard cells (14,305 of 133,473, the round's count) | 10.8% (14,415 of 133,478, the round's count) |
+| Trial ECO under the derived kit (DR-6; estimate) | recorded | -11.5 ps setup at SS (+9.6 to -2.0), -10.0 ps on the window read path (`make trial-eco` on r13c) | the ECO itself: -2.0 ps at SS before repair |
+| Hand-off views | written, one corner a session | GDS, LEF, netlists, Liberty and SPEF at SS / TT / FF, SDC per mode (`make views-base`); `views_check` PASS | the same set with the derived Liberty and the ECO's extraction (`make views-eco`); `views_check` PASS |
 
 Because `ipe` is one flat level, flat timing across a hierarchy does not apply.
 
@@ -95,9 +95,8 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 
 ## Open
 
-- Kit-update ECO of r13c: not taken yet, so the current RTL has no signed-off ECO level. `make eco-checks` builds it from `build/ipe/results/asap7/ipe/closed` (about 47 GB in its route session), then `signoff run signoff/ipe_eco.toml` and `make views-eco`. r10e, the last one, is of the RTL of `643bac2`.
 - Clock tree: r13c keeps the stock tree, which puts delay buffers ahead of the ungated register tree to match its gated branches. `clk_core` insertion reaches 456.1 ps at SS and 374.7 ps at TT (350 allowed), and `clk_ctrl` 440.6 ps at SS (420); skew is 79.5 / 74.0 / 75.4 ps at SS / TT / FF (80). On the earlier RTL's placement, a trunk built by script (`make trunk-study`) measured 345.3 to 434.4 ps at SS with 89.1 ps of skew with placement parasitics, and the insertion budget derived there puts 350 ps at SS at the edge of this floorplan (`runs/r10t_clock_trunk.rst`). Built in the tree stage with `make cts CTS_TRUNK=1`, repaired and routed globally, it reached 459.9 ps at SS with 103.6 ps of skew and met the limits at FF only (`runs/r11t_trunk_cts.rst`). It is not the default, and detailed routing of it has not run.
-- Setup after the round's route: the round sizes setup against the placement estimate of the changed nets, and routing them took 26.3 ps back in r13c (7.3 ps in r10c), so the round now ends with a Vt swap on the routed database (`make eco-swap`, margin 10 ps). Its first use ran alone on r13c's closed database, not inside a whole round.
+- Setup after the round's route: the round sizes setup against the placement estimate of the changed nets, and routing them took 26.3 ps back in r13c (7.3 ps in r10c), so the round now ends with a Vt swap on the routed database (`make eco-swap`, margin 10 ps). Its first use ran alone on r13c's closed database, not inside a whole round; in r13e's round it ran inside `make eco-checks` but found no endpoint under its margin (routing took 5.9 ps back), so it has not yet swapped a cell inside a round.
 - The route session's retry after DRT-1231 now finds pins by the router's escaped names; it was tried on r13c's input database, but a whole round that meets the error and retries by itself has not run.
 - Window read path: it meets setup on r13c (97.9 ps at SS through the SRAM outputs, `make trial-eco`), but two placements of a slightly smaller core put its multiplexers at the west edge (`runs/r09_setup_rtl.rst`). The path depends on the placement, with no region or register stage to hold it.
-- `make signoff` as one chain from a clean checkout has not run. On the host of r13, synthesis to the finished route took about 4 h (detailed routing 2 h 14 min, with swap), the routed round about 2 h 20 min besides a stopped route attempt, and the frozen level's sign-off with the own checks 2,777 s; the kit-update ECO with its sign-off and views took 13,419 s after r10c's closed design on the host of r09 to r11. Release 1.0 waits on that run and on the misses above.
+- `make signoff` as one chain from a clean checkout has not run. On the host of r13, synthesis to the finished route took about 4 h (detailed routing 2 h 14 min, with swap), the routed round about 2 h 20 min besides a stopped route attempt, and the frozen level's sign-off with the own checks 2,777 s; the kit-update ECO took 7,042 s, its sign-off 3,450 s and its views 836 s beside it (r13e). Release 1.0 waits on that run and on the misses above.
