@@ -95,7 +95,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make c
 
 ## Open
 
-- Clock tree: r13c keeps the stock tree, which puts delay buffers ahead of the ungated register tree to match its gated branches. `clk_core` insertion reaches 456.1 ps at SS and 374.7 ps at TT (350 allowed), and `clk_ctrl` 440.6 ps at SS (420); skew is 79.5 / 74.0 / 75.4 ps at SS / TT / FF (80). On the earlier RTL's placement, a trunk built by script (`make trunk-study`) measured 345.3 to 434.4 ps at SS with 89.1 ps of skew with placement parasitics, and the insertion budget derived there puts 350 ps at SS at the edge of this floorplan (`runs/r10t_clock_trunk.rst`). Built in the tree stage with `make cts CTS_TRUNK=1`, repaired and routed globally, it reached 459.9 ps at SS with 103.6 ps of skew and met the limits at FF only (`runs/r11t_trunk_cts.rst`). It is not the default, and detailed routing of it has not run.
+- Clock tree: r13c keeps the stock tree, which puts delay buffers ahead of the ungated register tree to match its gated branches. `clk_core` insertion reaches 456.1 ps at SS and 374.7 ps at TT (350 allowed), and `clk_ctrl` 440.6 ps at SS (420); skew is 79.5 / 74.0 / 75.4 ps at SS / TT / FF (80). Its kit-update ECO, r13e, keeps the tree and gives 460.7, 378.3 and 445.0 ps. On the earlier RTL's placement, a trunk built by script (`make trunk-study`) measured 345.3 to 434.4 ps at SS with 89.1 ps of skew with placement parasitics, and the insertion budget derived there puts 350 ps at SS at the edge of this floorplan (`runs/r10t_clock_trunk.rst`). Built in the tree stage with `make cts CTS_TRUNK=1`, repaired and routed globally, it reached 459.9 ps at SS with 103.6 ps of skew and met the limits at FF only (`runs/r11t_trunk_cts.rst`). It is not the default, and detailed routing of it has not run.
 - Setup after the round's route: the round sizes setup against the placement estimate of the changed nets, and routing them took 26.3 ps back in r13c (7.3 ps in r10c), so the round now ends with a Vt swap on the routed database (`make eco-swap`, margin 10 ps). Its first use ran alone on r13c's closed database, not inside a whole round; in r13e's round it ran inside `make eco-checks` but found no endpoint under its margin (routing took 5.9 ps back), so it has not yet swapped a cell inside a round.
 - The route session's retry after DRT-1231 now finds pins by the router's escaped names; it was tried on r13c's input database, but a whole round that meets the error and retries by itself has not run.
 - Window read path: it meets setup on r13c (97.9 ps at SS through the SRAM outputs, `make trial-eco`), but two placements of a slightly smaller core put its multiplexers at the west edge (`runs/r09_setup_rtl.rst`). The path depends on the placement, with no region or register stage to hold it.
