@@ -113,18 +113,26 @@ $(STAMPS)/global_route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-5_1_grt
 	touch $@
 
-# Detailed routing and filler cells, on a pinned thread count, with nothing large beside it. Its peak is
-# about 49 GB (r13: killed at 49.0 GB in its second iteration on a host of 47.2 GiB without swap), so the
-# step stops at once where memory and swap together hold less than ROUTE_MEMORY_GB.
+# Detailed routing and filler cells, on a pinned thread count, with nothing large beside it. The router
+# holds each batch of its workers until the batch ends, and under glibc's allocator what the batches
+# freed stayed with the process: the route peaked at 46.7 GiB, over what a host of 47.2 GiB without
+# swap holds. Under jemalloc (Debian's libjemalloc2), which returns freed memory to the system, the same
+# route wrote the same wires at a peak of 41.8 GiB (runs/r14_route_memory.rst). Every session that
+# routes in detail runs under ROUTE_ENV, and each stops at once where the allocator is missing, or where
+# memory and swap together hold less than ROUTE_MEMORY_GB (GiB, as /proc/meminfo counts them).
 ROUTE_THREADS ?= 14
-ROUTE_MEMORY_GB ?= 52
+ROUTE_MEMORY_GB ?= 45
+ROUTE_ALLOCATOR ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ENV = LD_PRELOAD=$(ROUTE_ALLOCATOR) MALLOC_CONF=background_thread:true
+ROUTE_CHECK = if [ ! -f $(ROUTE_ALLOCATOR) ]; then \
+	  echo "route: $(ROUTE_ALLOCATOR) is missing; install Debian's libjemalloc2 (apt-get install libjemalloc2)"; exit 1; fi; \
+	total=$$(awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {print int(kb / 1048576)}' /proc/meminfo); \
+	if [ "$$total" -lt $(ROUTE_MEMORY_GB) ]; then \
+	  echo "route: memory and swap hold $$total GiB, under the $(ROUTE_MEMORY_GB) GiB that detailed routing needs"; exit 1; fi
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/global_route.done
-	@total=$$(awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {print int(kb / 1048576)}' /proc/meminfo); \
-	if [ "$$total" -lt $(ROUTE_MEMORY_GB) ]; then \
-	  echo "route: memory and swap hold $$total GB, under the $(ROUTE_MEMORY_GB) GB that detailed routing needs; add swap (mkswap, swapon)"; \
-	  exit 1; fi
-	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@$(ROUTE_CHECK)
+	$(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final database, DEF, netlist and GDS
@@ -322,9 +330,10 @@ signoff-frozen: close
 
 # Sign-off of both levels as one chain: the frozen design's sign-off with the own checks beside it, the
 # kit-update ECO built beside them and checked, the ECO's sign-off, and the hand-off views of both. Every
-# part runs, and any miss fails the target. The ECO's route session holds about 46 GB (doc/kit_update.rst)
-# and waits for SIGNOFF_ECO_FREE_GB of free memory, which it finds only once the frozen design's sign-off
-# has ended. RECORD=1 writes both runs' figures to runs/signoff.csv.
+# part runs, and any miss fails the target. The ECO's route session routes the whole block in detail
+# under ROUTE_ENV (43.3 GiB peak in the routed round of r14, runs/r14_route_memory.rst) and waits for
+# SIGNOFF_ECO_FREE_GB GiB of free memory, which it finds only once the frozen design's sign-off has ended.
+# RECORD=1 writes both runs' figures to runs/signoff.csv.
 SIGNOFF_ECO_THREADS ?= 14
 SIGNOFF_ECO_FREE_GB ?= 44
 signoff: close

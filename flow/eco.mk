@@ -178,13 +178,14 @@ endif
 # round passes them one session at a time, and a failed session can be run again alone with its words.
 eco-session:
 	@set -- $(ECO_SESSION); step=$$1; name=$$2; \
-	memory=$(ECO_FREE_GB); if [ $$step = route ] && [ "$(ECO_DETAIL_ROUTE)" = 1 ]; then memory=$(ECO_ROUTE_FREE_GB); fi; \
+	memory=$(ECO_FREE_GB); route_env=; if [ $$step = route ] && [ "$(ECO_DETAIL_ROUTE)" = 1 ]; then \
+	  memory=$(ECO_ROUTE_FREE_GB); route_env="$(ROUTE_ENV)"; $(ROUTE_CHECK); fi; \
 	while [ $$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo) -lt $$memory ]; do \
 	  echo "eco-close: waiting for $$memory GB of free memory"; sleep 300; \
 	done; \
 	echo "eco-close: $$name"; mkdir -p $(ECO_RESULTS) $(ECO_REPORTS); \
 	drop=$(abspath $(ECO_RESULTS))/6_eco_drop_nets.txt; attempt=$$([ -s $$drop ] && wc -l < $$drop || echo 0); attempt=$$((attempt + 1)); \
-	until $(ECO_ENV) ECO_STEP=$$step ECO_INPUT=$$3 ECO_OUTPUT=$$4 ECO_TCL=$$5 ECO_REPORT=$(abspath $(ECO_REPORTS))/$$name.tsv \
+	until env $$route_env $(ECO_ENV) ECO_STEP=$$step ECO_INPUT=$$3 ECO_OUTPUT=$$4 ECO_TCL=$$5 ECO_REPORT=$(abspath $(ECO_REPORTS))/$$name.tsv \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=$$name; do \
 	  if [ $$step != route ] || [ ! -s $$drop ] || [ $$attempt -ge $(ECO_ROUTE_ATTEMPTS) ] || \
 	     [ $$(wc -l < $$drop) -lt $$attempt ]; then exit 1; fi; \
