@@ -115,11 +115,13 @@ $(STAMPS)/global_route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 
 # Detailed routing and filler cells, on a pinned thread count, with nothing large beside it. The router
 # holds each batch of its workers until the batch ends, and under glibc's allocator what the batches
-# freed stayed with the process: the route peaked at 46.7 GiB, over what a host of 47.2 GiB without
-# swap holds. Under jemalloc (Debian's libjemalloc2), which returns freed memory to the system, the same
-# route wrote the same wires at a peak of 41.8 GiB (runs/r14_route_memory.rst). Every session that
-# routes in detail runs under ROUTE_ENV, and each stops at once where the allocator is missing, or where
-# memory and swap together hold less than ROUTE_MEMORY_GB (GiB, as /proc/meminfo counts them).
+# freed stayed with the process: on a host of 47.2 GiB the route was killed without swap, and held
+# 46.7 GiB resident with swap taking the rest. Under jemalloc (Debian's libjemalloc2), which returns
+# freed memory to the system, the same route wrote the same wires at a peak of 41.8 GiB, and a round's
+# route session at 43.3 GiB (runs/r14_route_memory.rst). Every session that routes in detail runs under
+# ROUTE_ENV, and each stops at once where the allocator is missing, or where memory and swap together
+# hold less than ROUTE_MEMORY_GB (GiB, as /proc/meminfo counts them): the 43.3 GiB peak and about
+# 1.5 GiB for the system beside it.
 ROUTE_THREADS ?= 14
 ROUTE_MEMORY_GB ?= 45
 ROUTE_ALLOCATOR ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2

@@ -15,8 +15,9 @@ ECO_AFTER ?= $(STAMPS)/finish.done
 ECO_BANNED ?= $(KIT_UPDATE)/banned_cells.txt
 ECO_THREADS ?= 4
 
-# Free memory to wait for ahead of each session, in GB. Detailed routing of the whole block held
-# 44 GB with 4 threads, since it loads every routed wire; swap takes the rest.
+# Free memory to wait for ahead of each session, in GiB. A route session routes the whole block in
+# detail, under ROUTE_ENV and ROUTE_CHECK of the Makefile: it peaked at 43.3 GiB on 14 threads, both in
+# the routed round and in the kit-update ECO of r14 (runs/r14_route_memory.rst).
 ECO_FREE_GB ?= 14
 ECO_ROUTE_FREE_GB ?= 40
 
@@ -181,7 +182,7 @@ eco-session:
 	memory=$(ECO_FREE_GB); route_env=; if [ $$step = route ] && [ "$(ECO_DETAIL_ROUTE)" = 1 ]; then \
 	  memory=$(ECO_ROUTE_FREE_GB); route_env="$(ROUTE_ENV)"; $(ROUTE_CHECK); fi; \
 	while [ $$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo) -lt $$memory ]; do \
-	  echo "eco-close: waiting for $$memory GB of free memory"; sleep 300; \
+	  echo "eco-close: waiting for $$memory GiB of free memory"; sleep 300; \
 	done; \
 	echo "eco-close: $$name"; mkdir -p $(ECO_RESULTS) $(ECO_REPORTS); \
 	drop=$(abspath $(ECO_RESULTS))/6_eco_drop_nets.txt; attempt=$$([ -s $$drop ] && wc -l < $$drop || echo 0); attempt=$$((attempt + 1)); \

@@ -284,6 +284,16 @@ Runs
      - 0
      - 17,953
      - 11,147 hold buffers, 243 cells changed, 0 Vt swaps
+   * - r14
+     - r13c and r13e built again from a clean checkout on a host of 47.2 GiB without swap, detailed routing under jemalloc; ``make close``, then ``make signoff RECORD=1`` at ``d6cb0ef``, SIGNOFF PASS for both levels
+     - +9.6 (SS, sign-off); +13.9 with the derived kit
+     - 0
+     - as r13c and r13e
+     - as r13c and r13e
+     - 0
+     - 0
+     - as r13c and r13e
+     - route peak 41.8 GiB, route sessions 43.3 GiB; 20 Vt swaps in the round
 
 Slacks of r01 and r02 are at SS with placement parasitics and ideal clocks,
 from ``make placed-timing``. Those of r03 are with the built tree and
@@ -313,4 +323,5 @@ sign-off's timing checks on its closed database, with ``--only
 timing`` (``runs/r12_chain_time.rst``). Those of r13 are the flow's, at SS
 with the extraction, from the round's first session, and those of r13c
 sign-off's on the closed database (``runs/r13_rtl_repair.rst``). Those of
-r13e are sign-off's with the derived kit (``runs/r13e_kit_eco.rst``).
+r13e are sign-off's with the derived kit (``runs/r13e_kit_eco.rst``). Those of
+r14 are sign-off's, from ``make signoff`` (``runs/r14_route_memory.rst``).
